@@ -1,0 +1,227 @@
+Rhodonite-LMX specification
+===========================
+
+Rhodonite-LMX is the die-to-SerDes lane-mapping crossbar of a retimer chiplet. It receives four UCIe advanced-package x32 modules, repairs and deskews their byte lanes, and places the 128 data byte lanes of the four modules onto sixteen 64-bit SerDes transmit lanes. The block is built on ASAP7 and closes at 1.0625 GHz at SS (0.63 V, 100 C).
+
+The design has two levels. The receive partition ``lmx_rxpart`` serves one module and is hardened once and placed four times, as ``u_rxpart0`` to ``u_rxpart3``, all in R0. The top ``lmx_top`` holds the bond unit, the lane maps, the crossbar, sixteen elastic buffers on ``fakeregfile_64x64`` SRAMs, the SerDes output registers, the pass-through and a 32-bit AHB-Lite register file. Ports and registers are listed in the interface document.
+
+Data path
+---------
+
+Each module delivers a 256-bit word per ``fclk`` cycle, and each SerDes lane sends a 64-bit word per ``serdes_tx_clk`` cycle, so the 16 lanes together carry the four modules' data (1,024 bits a cycle) when the clocks are equal.
+
+Partition, ``fclk`` domain
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition processes each cycle's 34 byte lanes in the following steps.
+
+Capture
+   ``rx_data`` and ``rx_valid`` are registered on the rising edge of ``fclk`` in flops placed just above their pins.
+
+Deskew
+   Each physical lane l and the valid bit pass through a three-stage delay line. The lane's programmed deskew d (0 to 3) selects the tap, so the lane's byte reaches the next step d cycles later than a lane with deskew 0. The data of a word must therefore be sent on the lanes with the skew that the deskew values undo: a lane that the PHY delivers one cycle early gets a deskew of 1.
+
+PRBS check
+   Each of the 34 physical lanes, after deskew, has a PRBS-31 checker (polynomial x^31 + x^28 + 1) when ``PRBS_EN`` is set. The bit stream of a lane is taken bit 0 first within each byte, so the bit at position i of the stream is bit ``i mod 8`` of byte ``i div 8``. The checker keeps the last 31 received bits, and predicts each new bit as ``b[i] = b[i-31] xor b[i-28]``. It seeds itself from the received bits and has no other state. A byte in which any of the eight bits differs from its prediction is an errored byte. A byte that arrives while the checker's 31 stored bits are all zero is also an errored byte, so that a lane stuck at 0 is reported. A lane stuck at 1 fails every prediction. Because the checker predicts from the received bits, one flipped bit fails its own prediction and the two predictions that use it 28 and 31 bits later, so it counts as two or three errored bytes. Each lane has a 16-bit counter of errored bytes, which saturates at 65,535. For the first four cycles after ``PRBS_EN`` rises, while the checker fills, no error is counted. The checker's history shifts on every cycle, whatever ``rx_valid`` and ``PRBS_EN`` say. While ``PRBS_EN`` is 0 the counters hold their values, and setting it does not clear them. A snapshot of a lane number above 33 returns 0 and clears nothing. Counters are read and cleared through the register file (``PRBS_CTRL``). A clear and an increment in one cycle leave the counter at 1, and the snapshot takes the value before the clear.
+
+Repair
+   Spare shift, reversal and x16 degrade are applied in that order, and the result is registered.
+
+   Spare shift turns the 34 physical lanes into 32 logical lanes by skipping up to two failed lanes. With spare A on lane a and spare B on lane b (each only if enabled), logical lane i is taken from physical lane ``p = i + s1 + s2``, where ``s1 = 1`` if spare A is on and ``i >= a``, and ``s2 = 1`` if spare B is on and ``i + s1 >= b``. With ``a < b`` this is the i-th lane that is not failed. The two spare lanes (32 and 33) carry data only when a failed lane pushes the data up to them, and software must set ``a < b`` when both are enabled.
+
+   Reversal maps logical lane i to ``31 - i``.
+
+   x16 degrade carries each 256-bit word in two cycles over 16 logical lanes, lanes 0 to 15 or, with ``X16_UPPER``, lanes 16 to 31. The first half cycle carries bytes 0 to 15 of the word and the second half bytes 16 to 31. Both halves have ``rx_valid`` high. Markers are detected on each cycle before the halves are joined (see Framing). A marker discards any first half that is waiting for its second, and the next valid cycle after a marker, after reset or after a configuration load is a first half. The far die must therefore send a marker after an even number of half-words, and a word that is cut by a marker is lost.
+
+Framing
+   A cycle with valid high is data. A cycle with valid low in which every active lane carries the marker code ``0xB5`` is an alignment marker. Active lanes are the 32 logical lanes in x32 and the 16 chosen lanes in x16. Any other cycle with valid low is an idle cycle and is not written to the FIFO. In x16 a word is written when its second half arrives.
+
+FIFO
+   Data words and markers (256 bits and a marker flag) are written into a 16-entry flop FIFO with Gray-coded pointers. Each entry is clock-gated by its write enable. When the write side finds the FIFO full it drops the word and raises an overflow event (``RX_OVERFLOW``), which also forces the bond to realign. While the FIFO is being cleared after a reset, words are dropped without an overflow event, because ``out_resync`` already reports the loss. The data of a marker entry is undefined.
+
+Partition, ``core_clk`` domain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read side presents the head of the FIFO in registers: ``out_data`` and ``out_marker`` (the head word, valid when ``out_level`` is not zero) and ``out_level`` (the number of words that ``pop`` may remove). ``out_level`` already counts every ``pop`` up to and including the previous cycle, so the bond can pop in consecutive cycles while ``out_level`` is at least 1 and no other account of words in flight is needed. A ``pop`` while ``out_level`` is 0 is ignored.
+
+``out_resync`` is high while the FIFO is being cleared after a reset of either side, and for one cycle when an overflow event of the write side reaches ``core_clk``. Either means that words were lost, and the bond realigns.
+
+Bond
+~~~~
+
+The bond unit in ``core_clk`` pops all four partitions in the same cycle whenever each shows a word. It never stalls the partitions, because the UCIe side has no flow control.
+
+The bond has two states, aligning and locked. It starts aligning after its own reset, after any partition raises ``out_resync``, and after a misalignment. While aligning:
+
+* a data head is popped and discarded, in each partition on its own;
+* a marker head is held. When all four heads are markers, the four are popped together, the bond is locked, and the marker counts as a common marker;
+* the first held marker starts a window of 8 ``core_clk`` cycles. If the four markers are not all present when it ends, every held marker is popped and dropped (``MARKER_DROP``), and the search goes on.
+
+While locked, in a cycle in which all four partitions show a word:
+
+* four data heads are popped together and form one 1,024-bit word for the crossbar. If the elastic buffers have no room for it, the word is discarded and ``TX_OVERFLOW`` is raised;
+* four marker heads are popped together and form a common marker;
+* a mixture of markers and data raises ``MISALIGN`` and returns the bond to aligning, without popping in that cycle.
+
+A lost or a one-sided marker therefore costs one marker period, and markers of different periods are never paired, because the held markers are dropped long before the next marker period.
+
+Lane maps and crossbar
+~~~~~~~~~~~~~~~~~~~~~~
+
+SerDes lane n has eight byte slots. Slot k of lane n is slot ``s = 8n + k`` and is sent in bits ``64n + 8k + 7`` to ``64n + 8k``. Byte lane b of the crossbar input is logical byte lane ``b mod 32`` of partition ``b div 32``.
+
+Each slot chooses one of C candidate byte lanes, where C is the parameter ``CANDIDATES`` (a multiple of 4 from 4 to 16). Candidate c of slot s, with ``d = c mod 4`` and ``j = c div 4``, is byte lane
+
+    ``b(s, c) = 32 * ((s div 32 + d) mod 4) + ((s mod 32) + j * (128 div C)) mod 32``
+
+so every slot has C/4 candidates in each partition, and candidate 0 is byte lane s (the identity map). The chosen value is the slot's select in the active map.
+
+The active map (``core_clk``) resets to all zeros, the identity map. The shadow map (``hclk``) is written over AHB and has no reset. An ``UPDATE`` of ``MAP`` requests a swap. The request is taken at the next common marker after the synchronized request rises: the word before the marker uses the old map and the word after it the new one. The active map is then equal to the shadow map, and the swap is acknowledged.
+
+The crossbar takes exactly one ``core_clk`` cycle, from the partition output registers to the elastic buffer write registers.
+
+Elastic buffers
+~~~~~~~~~~~~~~~
+
+Each SerDes lane has an elastic buffer of 64 words of 64 bits in one ``fakeregfile_64x64``, written on ``core_clk`` and read on ``serdes_tx_clk``. All 16 are written and read in step, so one write pointer and one read pointer serve them. Markers are not written. The write pointer is published to the read side, in Gray code, in the cycle after the SRAM write has taken place.
+
+After a reset of either side, the read side sends the idle word and waits until its synchronized fill reaches the start level (``START_LEVEL``, reset value 16), or until 64 ``serdes_tx_clk`` cycles have passed since the synchronized fill first became non-zero, whichever comes first. From then on it reads whenever its synchronized fill is not zero, and sends the idle word only when the buffer is empty. No word is left in the buffers at the end of a burst, and the first short burst after reset leaves within 64 cycles. An idle word sent after the start because the buffer was empty raises ``TX_UNDERRUN``.
+
+The write side sees the fill through the synchronized read pointer. It has room for a word when that fill, counting the words in its own write pipeline, is below 64.
+
+SerDes output
+~~~~~~~~~~~~~
+
+The read data or the idle word is registered in the output register, which drives ``serdes_tx_data``. All 16 lanes send a word from their buffer, or all send the idle word, in the same cycle.
+
+Pass-through
+~~~~~~~~~~~~
+
+``pt_in_data`` and ``pt_in_valid`` are registered next to their top-edge pins and again above the channel between partitions 2 and 3, and leave through that channel to the bottom edge. The latency is exactly two ``core_clk`` cycles. The pass-through flops have no reset, so the port takes a word in every cycle, also in the cycles just after ``core_rst_n`` rises.
+
+What the far die must send
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A marker on all four modules after the same number of data words, at most every 4,096 ``fclk`` cycles. The markers are the non-data cycles that the elastic buffers delete to absorb a clock offset: one in 4,096 cycles is 244 ppm, above the 200 ppm between ``fclk`` and ``serdes_tx_clk`` that the block absorbs.
+* In x16 degrade, an even number of half-words between markers.
+* The marker code ``0xB5`` on every active lane, and data whose lanes are not all ``0xB5`` in a cycle with valid low only as a marker.
+* Skew between modules at the bond of at most 6 ``fclk`` cycles (see the FIFO depth below).
+
+Clocks and modes
+----------------
+
+================= ================== =========== ============ ===================================================
+Clock             Source             func period shift period Tree target
+================= ================== =========== ============ ===================================================
+``core_clk``      core PLL, left     941 ps      10 ns        skew 100 ps across both levels, insertion 595 ps
+``fclk0..3``      module PHY, bottom 1.0 ns      10 ns        skew 80 ps, insertion 350 ps from the partition pin
+``serdes_tx_clk`` SerDes PLL, top    1.0 ns      10 ns        skew 80 ps, insertion 350 ps
+``hclk``          fabric, left       4.0 ns      10 ns        none
+================= ================== =========== ============ ===================================================
+
+The clocks are asynchronous to each other. Setup uncertainty is 3% of the period and hold uncertainty 10 ps, in both modes. Timing uses 5% on-chip variation on cells and nets, and 10% on the SRAM, which has a typical view only.
+
+In ``func`` mode ``scan_en`` and ``test_mode`` are 0. In ``shift`` mode both are 1, and every clock runs at 100 MHz. ``test_mode`` holds every internal reset inactive, so that the reset synchronizers, which are not in the chains, cannot disturb shifting.
+
+The UCIe capture flops see ``fclk`` within about 200 ps of the partition pin at SS. With the full 350 ps insertion the earliest data (250 ps input delay and about 30 ps of wire and buffer) would miss hold by about 100 ps. The rest of the ``fclk`` domain is kept within 80 ps of the capture row.
+
+Crossings
+~~~~~~~~~
+
+============================================ ============================================ ==============================================
+From                                         To                                           Scheme
+============================================ ============================================ ==============================================
+``fclk`` FIFO write pointer                  ``core_clk``                                 Gray code, two-flop synchronizer
+``fclk`` FIFO entries                        ``core_clk`` head registers                  qualified by the synchronized write pointer
+``core_clk`` FIFO read pointer               ``fclk``                                     Gray code, two-flop synchronizer
+``core_clk`` elastic write pointer           ``serdes_tx_clk``                            Gray code, two-flop synchronizer
+``serdes_tx_clk`` elastic read pointer       ``core_clk``                                 Gray code, two-flop synchronizer
+FIFO clear requests and acknowledges         the other side of each two-clock FIFO        two-flop synchronizer, level handshake
+``hclk`` receive configuration               ``fclk``                                     staged, loaded on the synchronized request
+``hclk`` idle word and start level           ``serdes_tx_clk``                            staged, loaded on the synchronized request
+``hclk`` shadow map                          ``core_clk``                                 held, loaded on the synchronized request at a marker
+``hclk`` PRBS lane and clear                 ``fclk``                                     staged, used on the synchronized request
+``fclk`` PRBS snapshot                       ``hclk``                                     held, captured on the synchronized acknowledge
+acknowledges                                 ``hclk``                                     two-flop synchronizer
+error event toggles, lock, domain in reset   ``hclk``                                     two-flop synchronizer
+``fclk`` overflow toggle                     ``core_clk``                                 two-flop synchronizer
+============================================ ============================================ ==============================================
+
+Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of at most the faster clock's period, with ``set_false_path -hold``. Gray pointers are bounded to less than one destination period, so that only one bit changes between samples.
+
+Configuration transfers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Configuration for another domain crosses by one mechanism. Writing ``UPDATE`` copies the programmed fields into a staging register and raises a level request. The staging register does not change until the acknowledge returns. The destination synchronizes the request, loads the staged fields when the synchronized request rises, and then raises its acknowledge, which follows the request level. When the register file sees the acknowledge high it drops the request and marks the destination applied. The transfer is pending until the acknowledge has fallen again.
+
+After its own reset a destination loads nothing until it has seen the request low. When the register file sees a destination's domain in reset, it drops the request and marks the destination not applied until software writes ``UPDATE`` again. After ``hresetn`` every destination keeps what it last loaded, and the register file shows it as not applied.
+
+Error events
+~~~~~~~~~~~~
+
+Events in ``core_clk``, ``fclk`` and ``serdes_tx_clk`` cross to ``hclk`` as toggles. After each flip the toggle is held for at least 14 cycles of its own clock, which is more than three ``hclk`` periods at 1.0625 GHz, so that ``hclk`` sees every level. An event during the hold is remembered as one pending event, and the toggle flips again for it when the hold ends. The register file sets the event's flag on each edge that its synchronizer sees. While a domain is in reset its events are ignored: the register file takes the domain's in-reset level through a synchronizer one stage shorter than the toggle's, so that the reset is seen before a toggle that the reset clears.
+
+Each domain also reports its in-reset level to ``hclk``. The level stays high for 14 cycles of the domain's clock after its reset ends, so that ``hclk`` sees even the shortest reset.
+
+Resets
+------
+
+Each domain has its own active-low reset port. ``core_rst_n``, ``fclkm_rst_n`` and ``serdes_tx_rst_n`` are synchronized into their domains by two-flop reset synchronizers, which assert asynchronously and release on the domain's clock. Flops behind a reset synchronizer use synchronous reset, because ASAP7 scan flops have no reset pin. ``hresetn`` is the synchronous reset of the ``hclk`` domain directly, since AHB already releases it on an ``hclk`` edge, and a release synchronizer would swallow the first transfer after reset. Datapath storage (FIFO entries, deskew lines, SRAM write data, output data, pass-through flops) has no reset.
+
+Two-clock FIFOs
+~~~~~~~~~~~~~~~
+
+Each two-clock FIFO (the partition FIFO and the elastic buffers) is cleared on both sides when either side's reset asserts. Each side that is reset raises a clear request, which the other side synchronizes. The other side clears its pointer while it sees the request and answers with an acknowledge that follows the request. The reset side drops its request only when it is out of reset and sees the acknowledge, and takes part in traffic again when the acknowledge has fallen. The other side takes part again when the request has fallen. Until then each side shows no words and no room. A side whose clock is stopped therefore holds the other side empty until its clock runs and it has cleared its own pointer, and no stale entry is ever offered.
+
+What a reset of each domain does
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================== ========================================================================================================================
+Reset                Effect
+==================== ========================================================================================================================
+``fclkm_rst_n``      Partition m's capture and repair pipeline and its loaded configuration clear to 0, its PRBS counters clear, its FIFO empties on both sides, and ``out_resync`` rises, so the bond realigns. Words of module m in flight are lost. Other modules' words are discarded by the bond until the next common marker. The register file drops partition m's pending request and shows it not applied.
+``core_rst_n``       The bond returns to aligning, the active map returns to the identity map, a pending map swap is abandoned, and the read sides of the four partition FIFOs and the write side of the elastic buffers clear (so both sides of each). The register file shows the map not applied. The pass-through keeps passing words.
+``serdes_tx_rst_n``  The elastic buffers empty on both sides, the loaded idle word and start level return to 0 and 16, and the read side waits for the start level again. The bond discards words with ``TX_OVERFLOW`` while the buffers show no room. The register file shows the transmit side not applied.
+``hresetn``          The register file's registers return to their reset values, the sticky flags clear, and every request drops. The shadow map keeps its contents. The partitions, the active map and the transmit side keep what they loaded.
+==================== ========================================================================================================================
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+``core_rst_n``, ``fclkm_rst_n`` and ``serdes_tx_rst_n`` must each be held low for at least 4 rising edges of their own clock. The synchronous resets act on the first edge after the synchronizer asserts. Two more edges, with ``pt_in_valid`` at a known level, flush the two pass-through valid flops, and the FIFO clear handshakes then complete by themselves after release, however short the reset was. The in-reset level reported to ``hclk`` is stretched in the domain, so the register file needs no longer reset. ``hresetn`` must be held low for at least one rising edge of ``hclk``, as AHB requires. A reset may start from any state, at any point of a transfer between clocks.
+
+Sizes and budgets
+-----------------
+
+FIFO depth
+~~~~~~~~~~
+
+The partition FIFO holds 16 entries. The write side sees the read pointer about 3 ``fclk`` cycles late, and the read side sees a new word about 4 ``core_clk`` cycles after it is written, so a module that runs ahead of the slowest by k cycles holds about k + 4 words at its read side and appears to hold k + 8 at its write side. The depth covers a skew of 6 ``fclk`` cycles between modules, with two entries of margin, and the bond's marker window of 8 cycles covers that skew with the same margin.
+
+Elastic buffers
+~~~~~~~~~~~~~~~
+
+The 64 words cover the start level of 16, the write and read pointer synchronization (about 8 words together) and the drift of 200 ppm over one marker period of 4,096 cycles (under one word), with the rest as margin for bursts that arrive while the transmit side is starting.
+
+Crossbar path
+~~~~~~~~~~~~~
+
+The crossbar path runs from the partition output register to the SRAM write register, up to about 350 um. Its budget at SS is 941 ps, less 28 ps of uncertainty, up to 50 ps of skew between the levels, setup and 5% OCV, about 800 ps. Clock-to-output, a partition output buffer, seven or eight repeaters, the C:1 select and setup come to about 450 ps.
+
+The partition's ``core_clk`` outputs reach their pins within 150 ps of the clock edge. ``pop`` may arrive at the partition pin 550 ps after the clock edge, which leaves about 330 ps for its fanout to the head registers.
+
+Size
+~~~~
+
+The partition's estimate is 23,000 placed cells, and the top's own estimate is 19,000 placed cells and 16 SRAMs. ``CANDIDATES`` is set from the cell count of a trial placement of the top, with port, SRAM hold and bus repeater buffers in, to bring the top nearest its estimate. The record of that choice is kept with the runs.
+
+Floorplan
+---------
+
+The outline is twice as wide as tall. The four partitions sit along the bottom edge in PHY order, partition 0 on the left, all R0, with channels of 10 um between them. A strip of about 4 um under them holds the top's port buffers for the UCIe pins. A partition's size follows from its cell area at 58% utilization. The die width is four partition widths, three channels and the side margins, and its height is half of that.
+
+The band between the partitions and the SRAM row is sized by its centre cut. The four 256-bit buses all cross the line between partitions 1 and 2, so that cut carries at least 1,024 bus bits and the map, configuration and PRBS nets, on at most 70% of the M4 and M6 tracks, because the top reaches over the partitions only on M7. That needs a band of about 55 um.
+
+The SRAMs form a row along the top edge, in eight mirrored pairs (MY, then R0), so that each pair's pins face a shared channel of about 20 um. The channel holds both lanes' write registers, the SRAM input hold buffers, the read registers and the output registers. Each pair's selects, maps and idle muxes sit in the band just under it. Pair j sits under the output pins of SerDes lanes 2j and 2j+1. A gap in the row above the channel between partitions 2 and 3 carries the pass-through. Its input pins are on the top edge above the gap, stage one is placed next to them, and stage two sits just above the channel mouth. The register file sits at the left edge beside the AHB pins.
+
+Routing is M1 to M6 in the partition and M1 to M7 at the top. Each partition's supply pins are its M6 straps, which the top joins from M7. The SRAMs' supply pins are M4 stripes, crossed by M5 straps. Static IR drop is shared as 1.0% for the partition and 1.5% for the top, counting 3 mW per SRAM.
