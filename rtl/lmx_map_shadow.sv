@@ -1,5 +1,5 @@
 module lmx_map_shadow #(
-  parameter int CANDIDATES = 8
+  parameter int CANDIDATES = 4
 ) (
   input  logic             hclk,
   input  logic             map_write,

@@ -1,5 +1,5 @@
 module lmx_regfile #(
-  parameter int CANDIDATES = 8
+  parameter int CANDIDATES = 4
 ) (
   input  logic             hclk,
   input  logic             hresetn,
