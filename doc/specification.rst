@@ -63,7 +63,7 @@ While locked, in a cycle in which all four partitions show a word:
 * four marker heads are popped together and form a common marker;
 * a mixture of markers and data raises ``MISALIGN`` and returns the bond to aligning, without popping in that cycle.
 
-A lost or a one-sided marker therefore costs one marker period, and markers of different periods are never paired, because the held markers are dropped long before the next marker period.
+A lost or a one-sided marker therefore costs one marker period, and markers of different periods are never paired, because the held markers are dropped long before the next marker period. A lost marker on modules that are skewed by 3 ``fclk`` cycles or more can fill the FIFOs of the partitions that hold their markers for the whole window, so ``RX_OVERFLOW`` can be raised with ``MARKER_DROP``. The words lost that way lie in the marker period that is discarded anyway.
 
 Lane maps and crossbar
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -74,7 +74,7 @@ Each slot chooses one of C candidate byte lanes, where C is the parameter ``CAND
 
     ``b(s, c) = 32 * ((s div 32 + d) mod 4) + ((s mod 32) + j * (128 div C)) mod 32``
 
-so every slot has C/4 candidates in each partition, and candidate 0 is byte lane s (the identity map). The chosen value is the slot's select in the active map.
+so every slot has C/4 candidates in each partition, and candidate 0 is byte lane s (the identity map). The chosen value is the slot's select in the active map. Where C is not a power of two, a select of C or more gives a zero byte. This design sets C to 4 (see Size).
 
 The active map (``core_clk``) resets to all zeros, the identity map. The shadow map (``hclk``) is written over AHB and has no reset. An ``UPDATE`` of ``MAP`` requests a swap. The request is taken at the next common marker after the synchronized request rises: the word before the marker uses the old map and the word after it the new one. The active map is then equal to the shadow map, and the swap is acknowledged.
 
@@ -102,7 +102,7 @@ Pass-through
 What the far die must send
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* A marker on all four modules after the same number of data words, at most every 4,096 ``fclk`` cycles. The markers are the non-data cycles that the elastic buffers delete to absorb a clock offset: one in 4,096 cycles is 244 ppm, above the 200 ppm between ``fclk`` and ``serdes_tx_clk`` that the block absorbs.
+* A marker on all four modules after the same number of data words, at least 256 and at most 4,096 ``fclk`` cycles apart. The markers are the non-data cycles that the elastic buffers delete to absorb a clock offset: one in 4,096 cycles is 244 ppm, above the 200 ppm between ``fclk`` and ``serdes_tx_clk`` that the block absorbs. The lower bound lets a partition that fell behind during alignment (up to the 8 words of the marker window) drain its backlog, at the 6% by which ``core_clk`` is faster than ``fclk``, before the next marker, so that a lost or one-sided marker costs one marker period.
 * In x16 degrade, an even number of half-words between markers.
 * The marker code ``0xB5`` on every active lane, and data whose lanes are not all ``0xB5`` in a cycle with valid low only as a marker.
 * Skew between modules at the bond of at most 6 ``fclk`` cycles (see the FIFO depth below).
@@ -213,7 +213,7 @@ The partition's ``core_clk`` outputs reach their pins within 150 ps of the clock
 Size
 ~~~~
 
-The partition's estimate is 23,000 placed cells, and the top's own estimate is 19,000 placed cells and 16 SRAMs. ``CANDIDATES`` is set from the cell count of a trial placement of the top, with port, SRAM hold and bus repeater buffers in, to bring the top nearest its estimate. The record of that choice is kept with the runs.
+The partition's estimate is 23,000 placed cells, and the top's own estimate is 19,000 placed cells and 16 SRAMs. ``CANDIDATES`` is set from the cell count of a trial placement of the top, with port, SRAM hold and bus repeater buffers in, to bring the top nearest its estimate. Synthesis alone gives the top about 18,900 cells at C = 4 and 27,000 at C = 8, and placement only adds buffers, so C = 4 is the value nearest the estimate and is the design's default. The counts of each trial are kept with the runs.
 
 Floorplan
 ---------
