@@ -1,0 +1,151 @@
+# Run from the project's root: make -f flow/Makefile TARGET
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+THREADS ?= 6
+BUILD := build/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+# the platform sets its own list, so this one goes on each command line
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export DONT_USE_CELLS := $(DONT_USE)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(BUILD) \
+  NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)'
+OPENROAD = TMPDIR=/tmp openroad -no_init -threads $(THREADS) -exit
+
+# floorplan and placement settings
+export LMX_UTILIZATION := 0.58
+export LMX_BAND_UM := 60
+export LMX_PLACE_DENSITY := 0.65
+PART_PLACE := LMX_SIGNAL_LAYERS=M2-M6 LMX_CLOCK_LAYERS=M4-M6 LMX_TIMING_DRIVEN=1
+TOP_PLACE := LMX_SIGNAL_LAYERS=M2-M7 LMX_CLOCK_LAYERS=M4-M7 LMX_TIMING_DRIVEN=0
+PART_CHAINS := fclk {0 1 2 3 4 5 6 7} core_clk {8}
+TOP_CHAINS := core_clk {36 37 38 39} serdes_tx_clk {40 41} hclk {42 43}
+
+PART := $(BUILD)/lmx_rxpart
+TOP := $(BUILD)/lmx_top
+RTL := $(sort $(wildcard rtl/*.sv))
+CORNERS := SS TT FF
+
+.DELETE_ON_ERROR:
+
+.PHONY: all synth-rxpart floorplan-rxpart place-rxpart views-rxpart synth-top floorplan-top place-top \
+  check-rxpart check-top early-rxpart early-top ci FORCE
+all: place-rxpart views-rxpart place-top check-rxpart check-top
+
+# A stage reruns when the content of its inputs or settings changes: each stage depends on a
+# stamp that holds their hashes and is rewritten only when they differ.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis, by ORFS with the project's own script
+$(PART)/synth.inputs: FORCE $(RTL) constraints/lmx_rxpart.sdc flow/lmx_rxpart.mk flow/synth.tcl
+	$(call stamp,$(DONT_USE))
+$(PART)/1_synth.v: $(PART)/synth.inputs
+	rm -f $(BUILD)/results/asap7/lmx_rxpart/base/1_*
+	$(ORFS) DESIGN_CONFIG=flow/lmx_rxpart.mk $(BUILD)/results/asap7/lmx_rxpart/base/1_2_yosys.v > $(PART)/1_synth.log 2>&1
+	cp $(BUILD)/results/asap7/lmx_rxpart/base/1_2_yosys.v $@
+	cp $(BUILD)/reports/asap7/lmx_rxpart/base/synth_stat.txt $(PART)/synth_stat.txt
+synth-rxpart: $(PART)/1_synth.v
+
+$(TOP)/synth.inputs: FORCE $(RTL) constraints/lmx_top.sdc flow/lmx_top.mk flow/synth.tcl
+	$(call stamp,$(DONT_USE))
+$(TOP)/1_synth.v: $(TOP)/synth.inputs
+	rm -f $(BUILD)/results/asap7/lmx_top/base/1_*
+	$(ORFS) DESIGN_CONFIG=flow/lmx_top.mk $(BUILD)/results/asap7/lmx_top/base/1_2_yosys.v > $(TOP)/1_synth.log 2>&1
+	cp $(BUILD)/results/asap7/lmx_top/base/1_2_yosys.v $@
+	cp $(BUILD)/reports/asap7/lmx_top/base/synth_stat.txt $(TOP)/synth_stat.txt
+synth-top: $(TOP)/1_synth.v
+
+# partition
+$(PART)/floorplan.inputs: FORCE $(PART)/1_synth.v flow/floorplan_rxpart.tcl flow/outline.tcl flow/libraries.tcl
+	$(call stamp,$(LMX_UTILIZATION) $(LMX_BAND_UM))
+$(PART)/2_floorplan.odb: $(PART)/floorplan.inputs
+	LMX_NETLIST=$(PART)/1_synth.v LMX_OUTPUT=$@ $(OPENROAD) flow/floorplan_rxpart.tcl > $(PART)/2_floorplan.log 2>&1
+floorplan-rxpart: $(PART)/2_floorplan.odb
+
+$(PART)/pdn.inputs: FORCE $(PART)/2_floorplan.odb flow/pdn_rxpart.tcl
+	$(stamp)
+$(PART)/3_pdn.odb: $(PART)/pdn.inputs
+	LMX_INPUT=$(PART)/2_floorplan.odb LMX_OUTPUT=$@ $(OPENROAD) flow/pdn_rxpart.tcl > $(PART)/3_pdn.log 2>&1
+
+$(PART)/scan.inputs: FORCE $(PART)/3_pdn.odb flow/scan.tcl
+	$(call stamp,$(PART_CHAINS) $(LMX_PLACE_DENSITY) $(DONT_USE))
+$(PART)/4_scan.odb: $(PART)/scan.inputs
+	LMX_INPUT=$(PART)/3_pdn.odb LMX_OUTPUT=$@ LMX_SCAN_REPORT=$(PART)/scan_chains.txt LMX_SCAN_CHAINS='$(PART_CHAINS)' \
+	  $(OPENROAD) flow/scan.tcl > $(PART)/4_scan.log 2>&1
+
+$(PART)/place.inputs: FORCE $(PART)/4_scan.odb flow/place.tcl flow/timing_report.tcl constraints/lmx_rxpart.sdc
+	$(call stamp,$(LMX_PLACE_DENSITY) $(DONT_USE) $(PART_PLACE))
+$(PART)/5_place.odb: $(PART)/place.inputs
+	$(PART_PLACE) LMX_MODE=func LMX_SDC=constraints/lmx_rxpart.sdc LMX_INPUT=$(PART)/4_scan.odb LMX_OUTPUT=$@ \
+	  LMX_TIMING_REPORT=$(PART)/place_timing.txt LMX_PATH_REPORT=$(PART)/place_paths.txt \
+	  $(OPENROAD) flow/place.tcl > $(PART)/5_place.log 2>&1
+place-rxpart: $(PART)/5_place.odb
+
+# partition views for the top, one corner a session
+$(PART)/views.inputs: FORCE $(PART)/5_place.odb flow/abstract.tcl constraints/lmx_rxpart.sdc
+	$(stamp)
+$(PART)/lmx_rxpart.lef $(foreach corner,$(CORNERS),$(PART)/lmx_rxpart_$(corner).lib) &: $(PART)/views.inputs
+	LMX_CORNER=SS LMX_MODE=func LMX_SDC=constraints/lmx_rxpart.sdc LMX_INPUT=$(PART)/5_place.odb \
+	  LMX_OUTPUT_LIB=$(PART)/lmx_rxpart_SS.lib LMX_OUTPUT_LEF=$(PART)/lmx_rxpart.lef \
+	  $(OPENROAD) flow/abstract.tcl > $(PART)/views_SS.log 2>&1
+	for corner in TT FF; do \
+	  LMX_CORNER=$$corner LMX_MODE=func LMX_SDC=constraints/lmx_rxpart.sdc LMX_INPUT=$(PART)/5_place.odb \
+	    LMX_OUTPUT_LIB=$(PART)/lmx_rxpart_$$corner.lib $(OPENROAD) flow/abstract.tcl > $(PART)/views_$$corner.log 2>&1 || exit 1; \
+	done
+views-rxpart: $(PART)/lmx_rxpart.lef
+
+# top, with the partition's views and the SRAM
+TOP_MACROS = LMX_MACRO_LEFS='$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PART)/lmx_rxpart.lef' \
+  LMX_MACRO_LIBS='$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PART)/lmx_rxpart_SS.lib'
+
+$(TOP)/floorplan.inputs: FORCE $(TOP)/1_synth.v $(PART)/lmx_rxpart.lef $(PART)/lmx_rxpart_SS.lib flow/floorplan_top.tcl flow/outline.tcl flow/libraries.tcl
+	$(call stamp,$(LMX_BAND_UM))
+$(TOP)/2_floorplan.odb: $(TOP)/floorplan.inputs
+	$(TOP_MACROS) LMX_NETLIST=$(TOP)/1_synth.v LMX_OUTPUT=$@ $(OPENROAD) flow/floorplan_top.tcl > $(TOP)/2_floorplan.log 2>&1
+floorplan-top: $(TOP)/2_floorplan.odb
+
+$(TOP)/pdn.inputs: FORCE $(TOP)/2_floorplan.odb flow/pdn_top.tcl
+	$(stamp)
+$(TOP)/3_pdn.odb: $(TOP)/pdn.inputs
+	$(TOP_MACROS) LMX_INPUT=$(TOP)/2_floorplan.odb LMX_OUTPUT=$@ $(OPENROAD) flow/pdn_top.tcl > $(TOP)/3_pdn.log 2>&1
+
+$(TOP)/scan.inputs: FORCE $(TOP)/3_pdn.odb flow/scan.tcl
+	$(call stamp,$(TOP_CHAINS) $(LMX_PLACE_DENSITY) $(DONT_USE))
+$(TOP)/4_scan.odb: $(TOP)/scan.inputs
+	$(TOP_MACROS) LMX_INPUT=$(TOP)/3_pdn.odb LMX_OUTPUT=$@ LMX_SCAN_REPORT=$(TOP)/scan_chains.txt LMX_SCAN_CHAINS='$(TOP_CHAINS)' \
+	  $(OPENROAD) flow/scan.tcl > $(TOP)/4_scan.log 2>&1
+
+$(TOP)/place.inputs: FORCE $(TOP)/4_scan.odb flow/place.tcl flow/timing_report.tcl flow/congestion.tcl constraints/lmx_top.sdc
+	$(call stamp,$(LMX_PLACE_DENSITY) $(DONT_USE) $(TOP_PLACE))
+$(TOP)/5_place.odb: $(TOP)/place.inputs
+	$(TOP_MACROS) $(TOP_PLACE) LMX_MODE=func LMX_SDC=constraints/lmx_top.sdc LMX_INPUT=$(TOP)/4_scan.odb LMX_OUTPUT=$@ \
+	  LMX_TIMING_REPORT=$(TOP)/place_timing.txt LMX_PATH_REPORT=$(TOP)/place_paths.txt \
+	  $(OPENROAD) flow/place.tcl > $(TOP)/5_place.log 2>&1
+	$(TOP_MACROS) $(TOP_PLACE) LMX_INPUT=$@ LMX_IMAGES=$(BUILD) QT_QPA_PLATFORM=offscreen \
+	  TMPDIR=/tmp openroad -no_init -gui -threads $(THREADS) flow/congestion.tcl > $(TOP)/congestion.log 2>&1
+place-top: $(TOP)/5_place.odb
+
+# floorplan and scan targets
+check-rxpart: $(PART)/5_place.odb
+	$(PART_PLACE) LMX_LEVEL=partition LMX_INPUT=$< LMX_SCAN_REPORT=$(PART)/scan_chains.txt LMX_SCAN_CHAINS='$(PART_CHAINS)' \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+check-top: $(TOP)/5_place.odb
+	$(TOP_MACROS) $(TOP_PLACE) LMX_LEVEL=top LMX_INPUT=$< LMX_SCAN_REPORT=$(TOP)/scan_chains.txt LMX_SCAN_CHAINS='$(TOP_CHAINS)' \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+# early sign-off of each level
+early-rxpart: $(PART)/5_place.odb
+	signoff run signoff/lmx_rxpart.toml --early $< -j $(THREADS)
+early-top: $(TOP)/1_synth.v
+	signoff run signoff/lmx_top.toml --early $< -j $(THREADS)
+
+# continuous integration: the partition through placement, then its constraints, macros and supplies
+ci: $(PART)/5_place.odb
+	for mode in func shift; do \
+	  LMX_MODE=$$mode LMX_INPUT=$< LMX_SDC=constraints/lmx_rxpart.sdc $(OPENROAD) flow/ci_check.tcl || exit 1; \
+	done

@@ -1,0 +1,17 @@
+source flow/libraries.tcl
+read_db $::env(LMX_INPUT)
+source $platform/setRC.tcl
+
+# timing view of one corner
+# The session holds this corner alone, and the SDC is read without its driving cells, which
+# write_timing_model would otherwise count into every arc.
+set ::env(LMX_TIMING_VIEW) 1
+read_sdc $::env(LMX_SDC)
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+write_timing_model -library_name lmx_rxpart_$corner -cell_name lmx_rxpart $::env(LMX_OUTPUT_LIB)
+
+# physical view
+if {[info exists ::env(LMX_OUTPUT_LEF)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(LMX_OUTPUT_LEF)
+}

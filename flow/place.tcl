@@ -1,0 +1,45 @@
+source flow/libraries.tcl
+read_db $::env(LMX_INPUT)
+source $platform/setRC.tcl
+read_sdc $::env(LMX_SDC)
+
+# test controls
+# The flow leaves scan_en and test_mode free, so that the scan paths are repaired together with
+# the functional ones; both are static in each mode, so nothing is timed from them here.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+set_false_path -from [get_ports {scan_en test_mode}]
+
+set_dont_use $::env(DONT_USE_CELLS)
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $::env(LMX_SIGNAL_LAYERS) -clock $::env(LMX_CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(LMX_SIGNAL_LAYERS) 0.25
+
+# port buffers
+buffer_ports -inputs -outputs
+
+# global placement
+# At the top, the timing-driven passes stop with RSZ-2008 while rebuffering a port buffer's long
+# net, so the top is placed for wire length and routing, and repaired afterwards.
+set drivers [expr {$::env(LMX_TIMING_DRIVEN) ? "-timing_driven" : ""}]
+global_placement {*}$drivers -routability_driven -density $::env(LMX_PLACE_DENSITY)
+
+# electrical repair
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# setup repair
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+check_placement -verbose
+
+# supplies of the cells added since the grid
+global_connect
+
+# reports
+estimate_parasitics -placement
+report_design_area
+write_db $::env(LMX_OUTPUT)
+source flow/timing_report.tcl
