@@ -110,6 +110,7 @@
     "top": "lmx_tb",
     "files": [
       "model/lmx_ref_model.sv",
+      "tb/lmx_tb_traffic.sv",
       "tb/lmx_tb.sv"
     ],
     "inc": [],
@@ -132,7 +133,8 @@
   "spec": "doc/specification.rst",
   "model": "model/lmx_ref_model.sv",
   "macros": [
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "lmx_rxpart"
   ],
   "platform": "asap7",
   "flow": {

@@ -82,7 +82,7 @@ foreach {outside chains} [list $fclk_outside {0 1 2 3 4 5 6 7} $core_outside {8}
 # asynchronous inputs
 # the register file holds cfg_data, prbs_lane and prbs_clear while their request is high, and
 # the requests and raw resets enter through synchronizers; the partition takes 400 ps of the
-# 1000 ps crossing bound and the top the rest
+# crossing bound and leaves the rest to the top
 set async_inputs [get_ports {cfg_data[*] cfg_req prbs_lane[*] prbs_clear prbs_req fclk_rst_n core_rst_n}]
 set_max_delay -ignore_clock_latency 400.0 -from $async_inputs
 # asynchronous inputs: sampled only behind a synchronizer, so no hold relation exists

@@ -20,14 +20,14 @@
   "inc": [],
   "clocks": [
     {
-      "port": "fclk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
-    },
-    {
       "port": "core_clk",
       "period_ns": 0.941,
       "target_ns": 0.941
+    },
+    {
+      "port": "fclk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
     }
   ],
   "reset": {
@@ -60,6 +60,7 @@
       "rtl/lmx_passthru.sv",
       "rtl/lmx_top.sv",
       "model/lmx_ref_model.sv",
+      "tb/lmx_tb_traffic.sv",
       "tb/lmx_tb.sv"
     ],
     "inc": [],

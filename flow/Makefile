@@ -120,29 +120,32 @@ $(TOP)/4_scan.odb: $(TOP)/scan.inputs
 	$(TOP_MACROS) LMX_INPUT=$(TOP)/3_pdn.odb LMX_OUTPUT=$@ LMX_SCAN_REPORT=$(TOP)/scan_chains.txt LMX_SCAN_CHAINS='$(TOP_CHAINS)' \
 	  $(OPENROAD) flow/scan.tcl > $(TOP)/4_scan.log 2>&1
 
-$(TOP)/place.inputs: FORCE $(TOP)/4_scan.odb flow/place.tcl flow/timing_report.tcl flow/congestion.tcl constraints/lmx_top.sdc
+$(TOP)/place.inputs: FORCE $(TOP)/4_scan.odb flow/place.tcl flow/timing_report.tcl constraints/lmx_top.sdc
 	$(call stamp,$(LMX_PLACE_DENSITY) $(DONT_USE) $(TOP_PLACE))
 $(TOP)/5_place.odb: $(TOP)/place.inputs
 	$(TOP_MACROS) $(TOP_PLACE) LMX_MODE=func LMX_SDC=constraints/lmx_top.sdc LMX_INPUT=$(TOP)/4_scan.odb LMX_OUTPUT=$@ \
 	  LMX_TIMING_REPORT=$(TOP)/place_timing.txt LMX_PATH_REPORT=$(TOP)/place_paths.txt \
 	  $(OPENROAD) flow/place.tcl > $(TOP)/5_place.log 2>&1
-	$(TOP_MACROS) $(TOP_PLACE) LMX_INPUT=$@ LMX_IMAGES=$(BUILD) QT_QPA_PLATFORM=offscreen \
+
+# trial global route of the placed top, with pictures of the layout and its congestion
+$(BUILD)/lmx_top_congestion.png: $(TOP)/5_place.odb flow/congestion.tcl
+	$(TOP_MACROS) $(TOP_PLACE) LMX_INPUT=$< LMX_IMAGES=$(BUILD) QT_QPA_PLATFORM=offscreen \
 	  TMPDIR=/tmp openroad -no_init -gui -threads $(THREADS) flow/congestion.tcl > $(TOP)/congestion.log 2>&1
-place-top: $(TOP)/5_place.odb
+place-top: $(TOP)/5_place.odb $(BUILD)/lmx_top_congestion.png
 
 # floorplan and scan targets
 check-rxpart: $(PART)/5_place.odb
-	$(PART_PLACE) LMX_LEVEL=partition LMX_INPUT=$< LMX_SCAN_REPORT=$(PART)/scan_chains.txt LMX_SCAN_CHAINS='$(PART_CHAINS)' \
+	$(PART_PLACE) LMX_LEVEL=partition LMX_INPUT=$< LMX_SCAN_CHAINS='$(PART_CHAINS)' \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 check-top: $(TOP)/5_place.odb
-	$(TOP_MACROS) $(TOP_PLACE) LMX_LEVEL=top LMX_INPUT=$< LMX_SCAN_REPORT=$(TOP)/scan_chains.txt LMX_SCAN_CHAINS='$(TOP_CHAINS)' \
+	$(TOP_MACROS) $(TOP_PLACE) LMX_LEVEL=top LMX_INPUT=$< LMX_SCAN_CHAINS='$(TOP_CHAINS)' \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
 # early sign-off of each level
 early-rxpart: $(PART)/5_place.odb
-	signoff run signoff/lmx_rxpart.toml --early $< -j $(THREADS)
+	signoff run signoff/lmx_rxpart.toml --early $< --out build/signoff/lmx_rxpart.early -j $(THREADS)
 early-top: $(TOP)/1_synth.v
-	signoff run signoff/lmx_top.toml --early $< -j $(THREADS)
+	signoff run signoff/lmx_top.toml --early $< --out build/signoff/lmx_top.early -j $(THREADS)
 
 # continuous integration: the partition through placement, then its constraints, macros and supplies
 ci: $(PART)/5_place.odb

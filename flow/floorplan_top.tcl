@@ -206,7 +206,8 @@ cut_rows -halo_width_x 2.0 -halo_width_y 1.08 -row_min_width 14.0
 
 # placement regions
 # Pass-through stage one sits in the gap by its input pins and stage two just above the mouth of
-# the channel; the register file sits at the left edge by the AHB pins.
+# the channel; the register file sits at the left edge by the AHB pins. The placer keeps every
+# other cell out of a region, so each leaves a strip along the die edge for the port buffers.
 proc region {name box cells} {
   set region [odb::dbRegion_create $::block $name]
   odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $::dbu)} }]
@@ -244,7 +245,8 @@ proc port_flops {pattern} {
   }
   return [lsort -unique $flops]
 }
-region pass_in [list $gap_left $sram_y $gap_right [expr {$die_height - $edge_um}]] [port_flops pt_in_*]
+set port_strip 2.16
+region pass_in [list $gap_left $sram_y $gap_right [expr {$die_height - $edge_um - $port_strip}]] [port_flops pt_in_*]
 region pass_out [list [expr {$mouth - 15}] [expr {$band_low + 1.08}] [expr {$mouth + 15}] [expr {$band_low + 9}]] [port_flops pt_out_*]
 
 set regfile {}
@@ -257,7 +259,7 @@ foreach inst [$block getInsts] {
   }
 }
 set regfile_width [expr {1.6 * $regfile_area / ($band_high - $split)}]
-region register_file [list $edge_um $split [expr {$edge_um + $regfile_width}] $band_high] $regfile
+region register_file [list [expr {$edge_um + $port_strip}] $split [expr {$edge_um + $port_strip + $regfile_width}] $band_high] $regfile
 
 # taps and end caps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L

@@ -33,6 +33,16 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 detailed_placement
+
+# placement regions have served their purpose here, and check_placement fails on a design that
+# still holds them (a vector range error), so they are removed before the check
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 check_placement -verbose
 
 # supplies of the cells added since the grid

@@ -1,17 +1,17 @@
-# slack per clock, setup and hold
-# Path objects last only until the next search, so each one's slack is read at once.
+# slack per path group, setup and hold
+# path objects last only until the next search, so each slack is read at once
 set report [open $::env(LMX_TIMING_REPORT) w]
-foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+foreach group [lsort [sta::path_group_names]] {
   foreach {side label} {max setup min hold} {
-    set worst [lindex [find_timing_paths -path_group $clock -path_delay $side] 0]
+    set worst [lindex [find_timing_paths -path_group [list $group] -path_delay $side] 0]
     set slack [expr {$worst eq "" ? "none" : [format %.1f [get_property $worst slack]]}]
     set total 0.0
     set failing 0
-    foreach path [find_timing_paths -path_group $clock -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    foreach path [find_timing_paths -path_group [list $group] -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
       set total [expr {$total + [get_property $path slack]}]
       incr failing
     }
-    puts $report [format "%-14s %-5s worst %8s ps  total negative %10.1f ps  failing endpoints %6d" $clock $label $slack $total $failing]
+    puts $report [format "%-16s %-5s worst %8s ps  total negative %10.1f ps  failing endpoints %6d" $group $label $slack $total $failing]
   }
 }
 close $report
