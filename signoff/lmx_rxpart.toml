@@ -16,6 +16,11 @@ synth = "build/flow/lmx_rxpart/1_synth.v"
 odb = "build/flow/lmx_rxpart/6_final.odb"
 gds = "build/flow/lmx_rxpart/6_final.gds"
 
+# the bench runs the whole top, with its SRAMs
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
 # budgets at the partition pins, from the interface document
 [[timing.port]]
 name = "*"
