@@ -5,7 +5,7 @@ FLOW := $(MAKE) --no-print-directory -f flow/Makefile THREADS=$(THREADS)
 SIGNOFF := signoff run -j $(THREADS)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: help lint bench bench-rxpart bench-top synth place views early check ci signoff
+.PHONY: help lint bench bench-rxpart bench-top synth place views early check ci ci-flow ci-early-rxpart ci-early-top ci-check
 
 help:
 	@echo "lint          verilator lint of the RTL"
@@ -38,5 +38,13 @@ early:
 check:
 	$(FLOW) check-rxpart check-top
 
-ci: lint bench
-	$(FLOW) ci early-rxpart early-top check-rxpart
+# every step runs, so that one failure does not hide another
+ci-flow:
+	$(FLOW) ci
+ci-early-rxpart:
+	$(FLOW) early-rxpart
+ci-early-top:
+	$(FLOW) early-top
+ci-check:
+	$(FLOW) check-rxpart
+ci: lint bench-rxpart bench-top ci-flow ci-early-rxpart ci-early-top ci-check

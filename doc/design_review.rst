@@ -19,57 +19,57 @@ First review
      - With 8 FIFO entries, a module trailing another by about 1 ns at full rate makes the leading module's write side see a full FIFO, because the pointer round trip takes about 8 ns, so a word is dropped or overwritten.
      - serious
      - 16 entries, 5-bit ``out_level``, write-side full check with an overflow event that forces realignment. The specification states the skew the depth covers (6 ``fclk`` cycles).
-     - bench ``test=skew``
+     - bench ``test=skew_markers`` (modules 6 cycles apart at full rate, no word lost)
    * - R2
      - A bond that holds marker heads while it restarts lets three FIFOs overflow, and later pairs markers of different periods without an error.
      - serious
      - The bond aligns by discarding. A marker head is held for a window of 8 cycles and then dropped, and the bond never stalls the partitions. With no room in the elastic buffers it pops and discards with ``TX_OVERFLOW``.
-     - bench ``test=markers``, ``test=resets``
+     - bench ``test=skew_markers`` (lost and one-sided markers, full FIFOs, serdes clock stopped), ``test=resets`` (``serdes_tx_rst_n`` alone in traffic)
    * - R3
      - A low read watermark leaves the tail of every burst in the SRAMs, and the sustained workload delivers 1,016.8 bits a cycle instead of 1,024.
      - serious
      - A start level applies only after reset. Afterwards the read side reads whenever its fill is not zero.
-     - bench ``test=burst``, ``test=workload`` (throughput figure)
+     - bench ``test=workload`` (every word out after the burst, throughput figure)
    * - R4
      - The idle word and the watermarks cross from ``hclk`` to ``serdes_tx_clk`` without a scheme, so a half-written idle word or a torn watermark is used.
      - serious
      - One staged crossing with a level request serves every destination domain, and the crossing table lists it with its bound.
-     - bench ``test=burst`` (idle word and start level changed in traffic), sign-off ``crossings``
+     - bench ``test=ahb`` (idle word and start level changed in traffic), ``test=reset_sweep``. Sign-off ``crossings`` has not been run.
    * - R5
      - A one-cycle error pulse in ``core_clk`` is seen by the 4 ns ``hclk`` about one time in four.
      - moderate
      - Events cross as toggles and set sticky flags, cleared by a write of one. Events of a domain in reset are ignored.
-     - bench ``test=ahb``
+     - bench ``test=skew_markers`` and ``test=ahb`` (single events in each domain, each read from its flag)
    * - R6
      - A write right after ``UPDATE`` changes the bus that ``fclk`` is loading, a partition reloads after its own reset without an update, and ``hresetn`` reloads defaults in mid-traffic.
      - moderate
      - A staging register held until the acknowledge, a level request loaded only on its rising edge, error responses while pending, not-applied status after a destination reset, and destinations that keep their contents across ``hresetn``.
-     - bench ``test=ahb``, ``test=resets``
+     - bench ``test=repair`` (configuration written in the cycle after ``UPDATE``), ``test=resets``, ``test=reset_sweep``
    * - R7
      - A release synchronizer on ``hresetn`` holds the register file in reset for two more edges, so the first write after reset is answered OKAY and lost.
      - serious
      - ``hresetn`` is the synchronous reset of the ``hclk`` domain directly. Only its copies into other domains are synchronized.
-     - bench ``test=resets`` (access in the first cycle after ``hresetn``)
+     - bench ``test=ahb`` and ``test=resets`` (access in the first cycle after ``hresetn``)
    * - R8
      - With ``fclk0`` stopped during ``fclk0_rst_n``, the core side of the FIFO clears and the fclk side does not, so stale entries are offered and a Gray pointer jumps by several bits.
      - serious
      - A clear handshake on every two-clock FIFO. Each side shows no words and no room until the other side has cleared.
-     - bench ``test=reset_min`` (stopped clocks), four-state simulation
+     - bench ``test=resets`` (``fclk0`` and ``serdes_tx_clk`` stopped during their resets). The four-state simulation is not built yet.
    * - R9
      - Pre-selects at the partitions put about 2,600 nets across the centre of a 41 um band with about 1,500 tracks.
      - serious
      - Raw 256-bit buses along the band, the whole select under each SRAM pair, shadow maps at the pairs, and a band of about 55 um for 70% of the M4 and M6 tracks.
-     - congestion map of the top's trial placement, global route overflow
+     - congestion map of the top's trial placement and its global route (0 overflow), under ``runs/``
    * - R10
      - With 350 ps of ``fclk`` insertion, every UCIe capture flop misses hold at SS by about 100 ps.
      - serious
      - Capture flops see ``fclk`` within about 200 ps of the pin, and the rest of the domain stays within 80 ps of them.
-     - partition timing at SS and FF, per-lane capture table
+     - partition timing at SS and FF after the clock tree and the per-lane capture table, not run yet
    * - R11
      - A 10 um SRAM pair channel needs 76% of its area for registers, selects, maps and hold buffers before any growth.
      - serious
      - A channel of about 20 um with registers and hold buffers only. Selects, maps and idle muxes sit in the band under each pair.
-     - top trial placement, utilization and congestion around the pairs
+     - top trial placement, utilization and congestion around the pairs, under ``runs/``
    * - R12
      - Choosing ``CANDIDATES`` from the synthesized cell count picks 16, and the port, hold and repeater buffers then put the top far above its estimate.
      - moderate
@@ -92,22 +92,22 @@ Second review
      - In x16 degrade, an ``UPDATE`` or a reset released between the two halves of a word makes the partition join the second half of one word with the first half of the next, for ever. Each marker period still holds the right number of words, so the bond stays locked and no flag is raised.
      - serious
      - Markers are detected before the halves are joined. A marker discards a waiting first half, and the next valid cycle after a marker, a reset or a configuration load is a first half.
-     - bench ``test=repair``
+     - bench ``test=x16_traffic`` (six reloads that land between halves)
    * - S2
      - A short ``fclk`` reset of one partition loses words in its FIFO only. The other modules' heads are all data, so the bond stays locked and sends words of different periods side by side. The partition's overflow had no way to the bond.
      - serious
      - The partition's ``out_resync`` (FIFO being cleared, or an overflow event synchronized into ``core_clk``) returns the bond to aligning, so nothing is forwarded before the next common marker.
-     - bench ``test=markers``
+     - bench ``test=resets`` (``fclk2`` reset at minimum length in traffic, no mixed words)
    * - S3
      - Two events in quick succession flip an error toggle twice between two ``hclk`` samples, and the flag is never set. An event repeated every cycle can hide for ever.
      - moderate
      - After each flip the toggle holds for 14 cycles, more than three ``hclk`` periods. An event during the hold is kept as one pending event and flips the toggle when the hold ends.
-     - bench ``test=ahb``
+     - bench ``test=skew_markers`` (words discarded in successive core cycles set ``TX_OVERFLOW``)
    * - S4
      - After reset, a first burst shorter than the start level never leaves the elastic buffers, and a link that waits for a reply hangs.
      - serious
      - The read side also starts 64 ``serdes_tx_clk`` cycles after its synchronized fill first becomes non-zero.
-     - bench ``test=burst``
+     - bench ``test=ahb`` (a first short burst leaves within 64 cycles)
    * - S5
      - A lane stuck at 0 seeds its PRBS-31 checker with zeros, which then predicts zeros, so the lane reports no errors.
      - serious
@@ -117,4 +117,4 @@ Second review
      - The pass-through valid flops, reset through the core reset synchronizer, drop a word sent in the first cycle after ``core_rst_n`` rises, though the port has no ready.
      - moderate
      - The pass-through flops have no reset. The minimum core reset length includes two edges with a known ``pt_in_valid`` to flush them.
-     - bench ``test=passthru``
+     - bench ``test=workload`` and ``test=resets`` (pass-through compared in every cycle, also during and just after ``core_rst_n``)

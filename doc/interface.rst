@@ -125,7 +125,7 @@ Port                        Dir    Clock           Description
 ``prbs_ack``                out    ``fclk``        Snapshot acknowledge, level
 ``prbs_count[15:0]``        out    ``fclk``        Snapshot, stable while ``prbs_ack`` is high and until the next request
 ``ovf_toggle``              out    ``fclk``        Flips once for each FIFO overflow event, at most once per 14 ``fclk`` cycles
-``fclk_in_reset``           out    (async)         High while the fclk domain is in reset, and for 14 ``fclk`` cycles after
+``fclk_in_reset``           out    (async)         High while the fclk domain is in reset, and for 24 ``fclk`` cycles after
 ``scan_en``                 in     (static)        Scan shift enable
 ``test_mode``               in     (static)        Holds internal resets inactive
 ``scan_in[8:0]``            in     each chain's    Chains 0 to 7 on ``fclk``, chain 8 on ``core_clk``

@@ -154,14 +154,14 @@ Configuration transfers
 
 Configuration for another domain crosses by one mechanism. Writing ``UPDATE`` copies the programmed fields into a staging register and raises a level request. The staging register does not change until the acknowledge returns. The destination synchronizes the request, loads the staged fields when the synchronized request rises, and then raises its acknowledge, which follows the request level. When the register file sees the acknowledge high it drops the request and marks the destination applied. The transfer is pending until the acknowledge has fallen again.
 
-After its own reset a destination loads nothing until it has seen the request low. When the register file sees a destination's domain in reset, it drops the request and marks the destination not applied until software writes ``UPDATE`` again. After ``hresetn`` every destination keeps what it last loaded, and the register file shows it as not applied.
+After its own reset a destination loads nothing until its in-reset level (see Error events) has fallen and it has then seen the request low. The in-reset level lasts longer than the register file takes to see the reset and drop the request, so a request raised just as the destination's reset began is never loaded. When the register file sees a destination's domain in reset, it drops the request and marks the destination not applied until software writes ``UPDATE`` again. After ``hresetn`` every destination keeps what it last loaded, and the register file shows it as not applied.
 
 Error events
 ~~~~~~~~~~~~
 
 Events in ``core_clk``, ``fclk`` and ``serdes_tx_clk`` cross to ``hclk`` as toggles. After each flip the toggle is held for at least 14 cycles of its own clock, which is more than three ``hclk`` periods at 1.0625 GHz, so that ``hclk`` sees every level. An event during the hold is remembered as one pending event, and the toggle flips again for it when the hold ends. The register file sets the event's flag on each edge that its synchronizer sees. While a domain is in reset its events are ignored: the register file takes the domain's in-reset level through a synchronizer one stage shorter than the toggle's, so that the reset is seen before a toggle that the reset clears.
 
-Each domain also reports its in-reset level to ``hclk``. The level stays high for 14 cycles of the domain's clock after its reset ends, so that ``hclk`` sees even the shortest reset.
+Each domain also reports its in-reset level to ``hclk``. The level stays high for 24 cycles of the domain's clock after its reset ends, so that ``hclk`` sees even the shortest reset. With the shortest reset the level lasts at least 30 cycles (28 ns in ``core_clk``), more than the 18 ns that the register file needs to synchronize it, drop a request and have the drop synchronized back.
 
 Resets
 ------
@@ -179,7 +179,7 @@ What a reset of each domain does
 ==================== ========================================================================================================================
 Reset                Effect
 ==================== ========================================================================================================================
-``fclkm_rst_n``      Partition m's capture and repair pipeline and its loaded configuration clear to 0, its PRBS counters clear, its FIFO empties on both sides, and ``out_resync`` rises, so the bond realigns. Words of module m in flight are lost. Other modules' words are discarded by the bond until the next common marker. The register file drops partition m's pending request and shows it not applied.
+``fclkm_rst_n``      Partition m's capture and repair pipeline and its loaded configuration clear to 0, its PRBS counters clear, its FIFO empties on both sides, and ``out_resync`` rises, so the bond realigns. Words of module m in flight are lost. Words that the bond had already popped before ``out_resync`` reached it still leave, with the configuration that was loaded when they were received, even where that configuration was loaded only a few cycles before the reset and is then reported not applied. Other modules' words are discarded by the bond until the next common marker. The register file drops partition m's pending request and shows it not applied.
 ``core_rst_n``       The bond returns to aligning, the active map returns to the identity map, a pending map swap is abandoned, and the read sides of the four partition FIFOs and the write side of the elastic buffers clear (so both sides of each). The register file shows the map not applied. The pass-through keeps passing words.
 ``serdes_tx_rst_n``  The elastic buffers empty on both sides, the loaded idle word and start level return to 0 and 16, and the read side waits for the start level again. The bond discards words with ``TX_OVERFLOW`` while the buffers show no room. The register file shows the transmit side not applied.
 ``hresetn``          The register file's registers return to their reset values, the sticky flags clear, and every request drops. The shadow map keeps its contents. The partitions, the active map and the transmit side keep what they loaded.

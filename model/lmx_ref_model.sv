@@ -401,6 +401,8 @@ package lmx_ref_model;
     jump_rule_t rule;
     bit strict_after_jump;
     jump_t jumps [$];
+    int loose_part;
+    int loose_period;
     int delivered;
     int garbage;
     int swaps_seen;
@@ -408,6 +410,8 @@ package lmx_ref_model;
     logic [63:0] idle_now;
     logic [63:0] idle_before;
     bit idle_before_allowed;
+    logic [63:0] idle_brief;
+    bit idle_brief_allowed;
     int idle_now_seen;
     int idle_count;
 
@@ -429,6 +433,8 @@ package lmx_ref_model;
       next_g = -1;
       rule = JUMP_TO_PERIOD;
       strict_after_jump = 1;
+      loose_part = -1;
+      loose_period = -1;
       last_registered = -1;
       delivered = 0;
       garbage = 0;
@@ -436,6 +442,8 @@ package lmx_ref_model;
       idle_now = '0;
       idle_before = '0;
       idle_before_allowed = 0;
+      idle_brief = '0;
+      idle_brief_allowed = 0;
       idle_now_seen = 0;
       idle_count = 0;
       started = 0;
@@ -511,8 +519,26 @@ package lmx_ref_model;
       return 1;
     endfunction
 
+    // a partition reset during its transfer may decode one period with either configuration
+    function void loosen(int part, int period);
+      loose_part = part;
+      loose_period = period;
+    endfunction
+
     function bit word_matches(int g, logic [1023:0] word, lane_map map);
-      return complete(g) && map.apply(raw[g]) === word;
+      logic [1023:0] wanted;
+      if (!complete(g)) begin
+        return 0;
+      end
+      wanted = map.apply(raw[g]);
+      if (loose_part >= 0 && period_of[g] == loose_period) begin
+        for (int s = 0; s < SLOTS; s++) begin
+          if (map.source[s] / 32 == loose_part) begin
+            wanted[8 * s +: 8] = word[8 * s +: 8];
+          end
+        end
+      end
+      return wanted === word;
     endfunction
 
     // the map a word of period start g shows, or null
@@ -595,7 +621,7 @@ package lmx_ref_model;
       if (is_idle(word, value)) begin
         if (value === idle_now) begin
           idle_now_seen++;
-        end else if (!(idle_before_allowed && value === idle_before)) begin
+        end else if (!(idle_before_allowed && value === idle_before) && !(idle_brief_allowed && value === idle_brief)) begin
           failure = $sformatf("idle word %016h is neither the loaded idle word %016h nor the one before", value, idle_now);
           return;
         end

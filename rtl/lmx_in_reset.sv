@@ -1,5 +1,5 @@
 module lmx_in_reset #(
-  parameter int HOLD = 14
+  parameter int HOLD = 24
 ) (
   input  logic clk,
   input  logic rst,

@@ -3,6 +3,7 @@ module lmx_map_active #(
 ) (
   input  logic                              clk,
   input  logic                              rst,
+  input  logic                              in_reset,
   input  logic                              map_req,
   input  logic [128*4-1:0]                  map_shadow,
   input  logic                              common_marker,
@@ -27,11 +28,11 @@ module lmx_map_active #(
   );
 
   // swap request, taken at a common marker
-  // req_last_q is set in reset, so a request still high after reset waits until it has been seen low
+  // req_last_q is set until the in-reset level falls, so a request still high then waits until it has been seen low
   assign swap = pending_q & common_marker;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (in_reset) begin
       req_last_q <= 1'b1;
       pending_q  <= 1'b0;
       ack_q      <= 1'b0;

@@ -56,16 +56,18 @@ module lmx_rxpart (
     .rst_out   (core_rst)
   );
 
-  lmx_in_reset #(.HOLD(14)) u_fclk_in_reset (
+  lmx_in_reset u_fclk_in_reset (
     .clk      (fclk),
     .rst      (fclk_rst),
     .in_reset (fclk_in_reset)
   );
 
   // configuration
+  // requests are ignored until the in-reset level falls, so that a request raised
+  // while the register file had not yet seen this reset is never loaded
   lmx_rx_config u_config (
     .clk         (fclk),
-    .rst         (fclk_rst),
+    .rst         (fclk_in_reset),
     .cfg_data    (cfg_data),
     .cfg_req     (cfg_req),
     .cfg_ack     (cfg_ack),
@@ -75,7 +77,7 @@ module lmx_rxpart (
 
   lmx_cfg_load u_prbs_load (
     .clk       (fclk),
-    .rst       (fclk_rst),
+    .rst       (fclk_in_reset),
     .req_async (prbs_req),
     .load      (prbs_snapshot),
     .ack       (prbs_ack)

@@ -290,6 +290,7 @@ module lmx_top #(
   lmx_map_active #(.CANDIDATES(CANDIDATES)) u_map_active (
     .clk           (core_clk),
     .rst           (core_rst),
+    .in_reset      (core_in_reset),
     .map_req       (map_req),
     .map_shadow    (map_shadow),
     .common_marker (common_marker),
@@ -356,9 +357,10 @@ module lmx_top #(
   );
 
   // serdes output
+  // held until the in-reset level falls, as for the partitions' configuration
   lmx_tx_config u_tx_config (
     .clk                (serdes_tx_clk),
-    .rst                (tx_rst),
+    .rst                (tx_in_reset),
     .cfg_req            (tx_cfg_req),
     .staged_idle_word   (staged_idle_word),
     .staged_start_level (staged_start_level),

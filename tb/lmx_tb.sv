@@ -1628,6 +1628,8 @@ module lmx_tb;
     rx_config_t cfg;
     lane_map map;
     ahb_result_t result;
+    logic [63:0] idle;
+    int period;
     int words;
     watchdog_ns = 150000.0;
     start_up();
@@ -1643,7 +1645,8 @@ module lmx_tb;
     cfg.spare_a_lane = 5'd5;
     program_rx(0, cfg);
     for (int offset = 0; offset < 32; offset++) begin
-      void'(traffic.queue_period(24));
+      period = traffic.queue_period(24);
+      traffic.sb.loosen(0, period);
       #(12.0);
       traffic.sb.rule = JUMP_TO_PERIOD;
       traffic.sb.strict_after_jump = 1;
@@ -1662,14 +1665,20 @@ module lmx_tb;
       wait_status(32'h0000_0101, 32'h0, 200.0, "RX0 after a reset during its transfer");
       void'(traffic.queue_period(words));
       wait_delivered(3000.0, $sformatf("fclk0 reset %0d ns into a receive transfer", offset));
+      traffic.sb.loosen(-1, -1);
     end
     check_errors(8'h00, 8'h7F, "receive transfers against fclk0_rst_n");
 
     // transmit configuration against serdes_tx_rst_n
     for (int offset = 0; offset < 32; offset++) begin
-      reg_write(REG_IDLE_LO, $urandom);
-      reg_write(REG_IDLE_HI, $urandom);
+      idle = traffic.random64();
+      reg_write(REG_IDLE_LO, idle[31:0]);
+      reg_write(REG_IDLE_HI, idle[63:32]);
       reg_write(REG_START_LEVEL, 32'd20);
+
+      // the idle word may be loaded for a few cycles before the reset clears it, so it may leave until the reset has acted
+      traffic.sb.idle_brief = idle;
+      traffic.sb.idle_brief_allowed = 1;
       void'(traffic.queue_period(24));
       #(12.0);
       traffic.sb.rule = JUMP_ANY;
@@ -1682,6 +1691,7 @@ module lmx_tb;
         begin
           #(real'(offset));
           serdes_reset();
+          traffic.sb.idle_brief_allowed = 0;
         end
       join
       void'(ahb_results.pop_front());
