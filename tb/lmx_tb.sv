@@ -831,6 +831,49 @@ module lmx_tb;
     end
   endtask
 
+  // domain d: fclk0..3, then core_clk, then serdes_tx_clk
+  task automatic check_in_reset_level(int domain);
+    ahb_result_t result;
+    real release_ns;
+    real base_ns;
+    real sample_ns;
+    real fall_ns;
+    int index;
+    index = 20 + domain;
+    if (domain < 4) begin
+      fclk_reset(domain);
+    end else if (domain == 4) begin
+      core_reset();
+    end else begin
+      serdes_reset();
+    end
+    release_ns = $realtime;
+    @(posedge hclk);
+    #(1.0);
+    base_ns = $realtime;
+    for (int i = 0; i < 24; i++) begin
+      ahb_push(0, REG_STATUS, 32'h0);
+    end
+    ahb_run(1);
+    fall_ns = -1.0;
+    for (int i = 0; i < 24; i++) begin
+      result = result_pop(0, "STATUS after a reset");
+      sample_ns = base_ns + HCLK_PERIOD * real'(i + 1) - 1.0;
+      if (sample_ns < release_ns + 20.0) begin
+        expect_true(result.rdata[index], $sformatf("STATUS bit %0d low %0.1f ns after its reset ended", index, sample_ns - release_ns));
+      end
+      if (fall_ns < 0.0 && !result.rdata[index]) begin
+        fall_ns = sample_ns - release_ns;
+      end
+      if (fall_ns >= 0.0) begin
+        expect_true(!result.rdata[index], $sformatf("STATUS bit %0d high again after it fell", index));
+      end
+    end
+    $display("in-reset level of domain %0d seen low %0.1f ns after its reset ended", domain, fall_ns);
+    expect_true(fall_ns >= 0.0 && fall_ns < 56.0, $sformatf("STATUS bit %0d still high %0.1f ns after its reset ended", index,
+                                                            base_ns + HCLK_PERIOD * 24.0 - release_ns));
+  endtask
+
   // until one STATUS bit reads level
   task automatic wait_status_bit(int index, bit level, string what);
     wait_status(32'h1 << index, 32'(level) << index, 400.0, what);
@@ -1001,7 +1044,7 @@ module lmx_tb;
     for (int m = 0; m < 4; m++) begin
       next_cfgs[m] = traffic.phase_config(0, m);
     end
-    for (int phase = 0; phase < 10; phase++) begin
+    for (int phase = 0; phase < 14; phase++) begin
       cfgs = next_cfgs;
       for (int m = 0; m < 4; m++) begin
         next_cfgs[m] = traffic.phase_config(phase + 1, m);
@@ -1109,7 +1152,7 @@ module lmx_tb;
     int count_b;
     int total;
     ahb_result_t result;
-    watchdog_ns = 120000.0;
+    watchdog_ns = 160000.0;
     start_up();
     for (int m = 0; m < 4; m++) begin
       cfgs[m] = traffic.random_deskew('0);
@@ -1234,12 +1277,65 @@ module lmx_tb;
     prbs_expect(1, 4, "PRBS on again");
     prbs_expect(1, 30, "PRBS on again");
 
-    // a lane that errs in every cycle saturates its counter
-    traffic.stuck_high[3][8 * 6 +: 8] = 8'hFF;
-    #(65600.0);
-    traffic.stuck_high[3] = '0;
+    // a different count on every lane, so that a lane select that picks another lane is seen
+    for (int m = 0; m < 4; m++) begin
+      traffic.stuck_high[m] = '1;
+    end
+    for (int l = 0; l < PHYSICAL_LANES; l++) begin
+      #(2.0);
+      for (int m = 0; m < 4; m++) begin
+        traffic.stuck_high[m][8 * ((l + 9 * m) % PHYSICAL_LANES) +: 8] = 8'h00;
+      end
+    end
+    #(60.0);
+    for (int m = 0; m < 4; m++) begin
+      for (int l = 0; l < PHYSICAL_LANES; l++) begin
+        prbs_expect(m, l, "staggered stuck lanes");
+      end
+    end
+
+    // every lane errs in every cycle, half stuck at 0 and half at 1, swapped halfway, until every counter saturates
+    for (int m = 0; m < 4; m++) begin
+      for (int l = 0; l < PHYSICAL_LANES; l++) begin
+        if ((l + m) % 2 == 0) begin
+          traffic.stuck_low[m][8 * l +: 8] = 8'hFF;
+        end else begin
+          traffic.stuck_high[m][8 * l +: 8] = 8'hFF;
+        end
+      end
+    end
+    #(32800.0);
+    for (int m = 0; m < 4; m++) begin
+      {traffic.stuck_low[m], traffic.stuck_high[m]} = {traffic.stuck_high[m], traffic.stuck_low[m]};
+    end
+    #(32800.0);
+    for (int m = 0; m < 4; m++) begin
+      traffic.stuck_low[m] = '0;
+      traffic.stuck_high[m] = '0;
+    end
     #(60.0);
     prbs_expect(3, 6, "saturated counter");
+    for (int m = 0; m < 3; m++) begin
+      prbs_expect(m, 5 + 11 * m, "saturated counter");
+    end
+
+    // the cleared lane restarts, every other lane keeps 65,535
+    traffic.flip_mask[0][8 * 5 + 3] = 1;
+    traffic.flip_mask[1][8 * 16 + 0] = 1;
+    traffic.flip_mask[2][8 * 27 + 6] = 1;
+    traffic.flip_mask[3][8 * 6 + 1] = 1;
+    #(60.0);
+    for (int m = 0; m < 4; m++) begin
+      for (int l = 0; l < PHYSICAL_LANES; l++) begin
+        int count;
+        int model_count;
+        prbs_snapshot(m, l, 0, count);
+        model_count = traffic.model[m].checkers[l].snapshot(0);
+        expect_true(count == model_count && (count == 65535) == (l != ((m == 3) ? 6 : 5 + 11 * m)),
+                    $sformatf("after one clear per partition: partition %0d lane %0d counted %0d errored bytes, expected %0d", m, l,
+                              count, model_count));
+      end
+    end
     check_errors(8'h00, 8'h00, "PRBS run");
   endtask
 
@@ -1383,6 +1479,25 @@ module lmx_tb;
       wait_delivered(3000.0, "gap in traffic");
     end
     expect_true(single_underrun > 0, "no gap gave a single idle word");
+
+    // a second overflow on each partition and a second misalignment, after their flags were cleared
+    for (int m = 0; m < 4; m++) begin
+      mark_jumps();
+      void'(traffic.queue_period(100));
+      traffic.queue_extra_words(m, 17);
+      traffic.queue_gap(40);
+      traffic.queue_periods(1, 100);
+      wait_delivered(3000.0, "second partition FIFO overflow");
+      expect_no_jump("second partition FIFO overflow");
+      check_errors(8'(1 << m), 8'h00, $sformatf("second FIFO overflow of partition %0d", m));
+    end
+    mark_jumps();
+    void'(traffic.queue_period(words));
+    traffic.queue_extra_words(3, 3);
+    traffic.queue_periods(2, words);
+    wait_delivered(3000.0, "second misalignment");
+    expect_no_jump("second misalignment");
+    check_errors(8'h10, 8'h00, "second misalignment");
 
     // serdes_tx_clk stopped: 64 words fit, the 65th is discarded
     #(100.0);
@@ -1576,6 +1691,26 @@ module lmx_tb;
     expect_true(traffic.sb.jumps.size() > jump_mark && traffic.sb.jumps[traffic.sb.jumps.size() - 1].to_g == traffic.sb.first_of_period[period],
                 "fclk0 stopped in reset: words did not resume at the first period after it");
     check_errors(8'h00, 8'h7F, "fclk0 reset with its clock stopped");
+
+    // test_mode holds every internal reset inactive
+    wait_index_fed(40, 80, words);
+    mark_jumps();
+    traffic.sb.rule = JUMP_NONE;
+    test_mode = 1;
+    #(5.0);
+    core_rst_n = 0;
+    serdes_tx_rst_n = 0;
+    fclk_rst_n = 4'h0;
+    #(30.0);
+    core_rst_n = 1;
+    serdes_tx_rst_n = 1;
+    fclk_rst_n = 4'hF;
+    #(5.0);
+    test_mode = 0;
+    traffic.feed(words);
+    wait_words(traffic.sb.delivered + 10);
+    expect_no_jump("resets held by test_mode");
+    check_errors(8'h00, 8'h00, "resets held by test_mode");
 
     // hresetn alone: traffic goes on untouched, registers return to their reset values
     apply_tx(idle, 24);
@@ -1881,6 +2016,12 @@ module lmx_tb;
       end
     end
 
+    // in-reset level of each domain after a minimum reset
+    for (int domain = 0; domain < 6; domain++) begin
+      check_in_reset_level(domain);
+    end
+    wait_out_of_reset();
+
     // read and write masks
     rw_addresses = '{REG_IDLE_LO, REG_IDLE_HI, REG_START_LEVEL};
     rw_masks = '{32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0000_003F};
@@ -2003,6 +2144,21 @@ module lmx_tb;
     fclk_rst_n[2] = 1;
     wait_out_of_reset();
 
+    // a second UPDATE of a pending destination is refused
+    reg_write(REG_IDLE_LO, 32'h0);
+    reg_write(REG_IDLE_HI, 32'h0);
+    for (int bit_index = 0; bit_index < 5; bit_index++) begin
+      ahb_push(1, REG_UPDATE, 32'h1 << bit_index);
+      ahb_push(1, REG_UPDATE, 32'h1 << bit_index);
+      ahb_push(0, REG_STATUS, 32'h0);
+      ahb_run();
+      void'(result_pop(0, $sformatf("UPDATE bit %0d", bit_index)));
+      void'(result_pop(1, $sformatf("second UPDATE bit %0d while pending", bit_index)));
+      result = result_pop(0, "STATUS");
+      expect_true(result.rdata[8 + bit_index], $sformatf("STATUS %08h: UPDATE bit %0d not pending", result.rdata, bit_index));
+      wait_status(32'h0000_1F1F, (32'h2 << bit_index) - 32'h1, 600.0, $sformatf("UPDATE bit %0d applied", bit_index));
+    end
+
     // the pending swap is taken at the first marker
     apply_tx(traffic.random64(), 16);
     begin_traffic(0);
@@ -2061,6 +2217,37 @@ module lmx_tb;
     expect_true(traffic.sb.idle_now_seen > 0, "the new idle word never appeared");
     reg_check(REG_START_LEVEL, 32'd33, 32'hFFFF_FFFF, "START_LEVEL");
     check_errors(8'h00, 8'h00, "idle word changed in traffic");
+
+    // writes while a transmit transfer waits for serdes_tx_clk do not reach that transfer
+    idle = traffic.random64();
+    reg_write(REG_IDLE_LO, idle[31:0]);
+    reg_write(REG_IDLE_HI, idle[63:32]);
+    reg_write(REG_START_LEVEL, 32'd24);
+    serdes_running = 0;
+    #(5.0);
+    ahb_push(1, REG_UPDATE, 32'h10);
+    ahb_push(1, REG_IDLE_LO, ~idle[31:0]);
+    ahb_push(1, REG_IDLE_HI, ~idle[63:32]);
+    ahb_push(1, REG_START_LEVEL, 32'd40);
+    ahb_run();
+    for (int i = 0; i < 4; i++) begin
+      void'(result_pop(0, "UPDATE of TX and writes behind it"));
+    end
+    traffic.sb.set_idle(idle, 1);
+    #(20.0);
+    serdes_running = 1;
+    wait_applied(6'b01_0000, "transmit configuration with later writes");
+    traffic.sb.idle_before_allowed = 0;
+    for (int i = 0; i < 3; i++) begin
+      void'(traffic.queue_period(30));
+      traffic.queue_gap(40);
+    end
+    traffic.sb.idle_now_seen = 0;
+    wait_delivered(3000.0, "idle word staged before later writes");
+    #(60.0);
+    expect_true(traffic.sb.idle_now_seen > 0, "the staged idle word never appeared");
+    reg_check(REG_IDLE_LO, ~idle[31:0], 32'hFFFF_FFFF, "IDLE_LO written behind an UPDATE");
+    check_errors(8'h00, 8'h00, "writes behind a transmit transfer");
   endtask
 
   // run selection: each run is a process of its own, which keeps the generated code of each small

@@ -396,7 +396,16 @@ package lmx_tb_traffic;
           cfg.spare_a_en = (m == 0 || m == 2);
           cfg.spare_a_lane = 5'(a);
         end
-        9: begin
+        9, 10, 11, 12: begin
+          cfg.reverse = ((m + phase) % 2 == 1);
+          cfg.x16 = ((m + phase) % 4 != 0);
+          cfg.x16_upper = ((m + phase / 2) % 2 == 1);
+          cfg.spare_a_en = ((m + phase) % 3 == 0);
+          cfg.spare_b_en = ((m + phase) % 3 != 2);
+          cfg.spare_a_lane = 5'(a);
+          cfg.spare_b_lane = 5'(b);
+        end
+        13: begin
           cfg = '0;
         end
         default: begin
