@@ -9,6 +9,9 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 export DONT_USE_CELLS := $(DONT_USE)
 
+# once the scan flops are in, repair may size them: the core_clk outputs have 150 ps from the edge
+export LMX_PLACE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(BUILD) \
   NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)'
 OPENROAD = TMPDIR=/tmp openroad -no_init -threads $(THREADS) -exit
@@ -79,7 +82,7 @@ $(PART)/4_scan.odb: $(PART)/scan.inputs
 	  $(OPENROAD) flow/scan.tcl > $(PART)/4_scan.log 2>&1
 
 $(PART)/place.inputs: FORCE $(PART)/4_scan.odb flow/place.tcl flow/timing_report.tcl constraints/lmx_rxpart.sdc
-	$(call stamp,$(LMX_PLACE_DENSITY) $(DONT_USE) $(PART_PLACE))
+	$(call stamp,$(LMX_PLACE_DENSITY) $(LMX_PLACE_DONT_USE) $(PART_PLACE))
 $(PART)/5_place.odb: $(PART)/place.inputs
 	$(PART_PLACE) LMX_MODE=func LMX_SDC=constraints/lmx_rxpart.sdc LMX_INPUT=$(PART)/4_scan.odb LMX_OUTPUT=$@ \
 	  LMX_TIMING_REPORT=$(PART)/place_timing.txt LMX_PATH_REPORT=$(PART)/place_paths.txt \
@@ -121,7 +124,7 @@ $(TOP)/4_scan.odb: $(TOP)/scan.inputs
 	  $(OPENROAD) flow/scan.tcl > $(TOP)/4_scan.log 2>&1
 
 $(TOP)/place.inputs: FORCE $(TOP)/4_scan.odb flow/place.tcl flow/timing_report.tcl constraints/lmx_top.sdc
-	$(call stamp,$(LMX_PLACE_DENSITY) $(DONT_USE) $(TOP_PLACE))
+	$(call stamp,$(LMX_PLACE_DENSITY) $(LMX_PLACE_DONT_USE) $(TOP_PLACE))
 $(TOP)/5_place.odb: $(TOP)/place.inputs
 	$(TOP_MACROS) $(TOP_PLACE) LMX_MODE=func LMX_SDC=constraints/lmx_top.sdc LMX_INPUT=$(TOP)/4_scan.odb LMX_OUTPUT=$@ \
 	  LMX_TIMING_REPORT=$(TOP)/place_timing.txt LMX_PATH_REPORT=$(TOP)/place_paths.txt \

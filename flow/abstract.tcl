@@ -3,8 +3,8 @@ read_db $::env(LMX_INPUT)
 source $platform/setRC.tcl
 
 # timing view of one corner
-# The session holds this corner alone, and the SDC is read without its driving cells, which
-# write_timing_model would otherwise count into every arc.
+# the session holds this corner alone, and the SDC is read without its driving cells, which
+# write_timing_model would otherwise count into every arc
 set ::env(LMX_TIMING_VIEW) 1
 read_sdc $::env(LMX_SDC)
 set_wire_rc -clock -layer M5

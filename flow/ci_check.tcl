@@ -21,20 +21,38 @@ set messages [utl::redirectStringEnd]
 set unmatched [regexp -all -inline -line {^\[WARNING STA-\d+\].*} $messages]
 verdict [expr {![llength $unmatched]}] "$mode: the SDC reads without warnings [lrange $unmatched 0 2]"
 
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, and would call every
+# register behind a gate unclocked in shift; there the gates' SE pins are left free, and so not
+# counted below, and only the scan flops take the shift value, as sign-off times them
+set free_pins {}
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+  set scan_flops [get_cells * -filter "ref_name =~ SDFH*"]
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
+  set free_pins [lmap pin [get_pins -of_objects [get_cells * -filter "ref_name =~ ICG*"] -filter "name == SE"] { get_full_name $pin }]
+  lappend free_pins scan_en
+}
+
 # an endpoint that check_setup lists still counts as constrained when a set_max_delay reaches it
 utl::redirectStringBegin
-check_setup -verbose -unconstrained_endpoints
+check_setup -verbose -unconstrained_endpoints -no_input_delay
 set listed [utl::redirectStringEnd]
 set unconstrained {}
 foreach line [split $listed "\n"] {
   set name [string trim $line]
-  if {$name eq "" || [string match Warning* $name]} continue
-  set pin [get_pins -quiet $name]
-  if {$pin eq "" || ![llength [find_timing_paths -to $pin -path_delay max]]} {
+  if {$name eq "" || [string match Warning* $name] || $name in $free_pins} continue
+  set port [get_ports -quiet $name]
+  if {$port ne ""} {
+    set bounded [llength [find_timing_paths -from $port -path_delay max]]
+  } else {
+    set bounded [llength [find_timing_paths -to [get_pins -quiet $name] -path_delay max]]
+  }
+  if {!$bounded} {
     lappend unconstrained $name
   }
 }
-verdict [expr {![llength $unconstrained]}] "$mode: [llength $unconstrained] unconstrained endpoints [lrange $unconstrained 0 3]"
+verdict [expr {![llength $unconstrained]}] "$mode: [llength $unconstrained] unconstrained inputs and endpoints [lrange $unconstrained 0 3]"
 
 # macros inside the die, on the grid and apart
 set die [$block getDieArea]

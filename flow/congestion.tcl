@@ -3,7 +3,7 @@ read_db $::env(LMX_INPUT)
 source $platform/setRC.tcl
 
 set die [[ord::get_db_block] getDieArea]
-set resolution [expr {[ord::dbu_to_microns [$die dx]] / 1200.0}]
+set resolution [expr {[ord::dbu_to_microns [$die dx]] / 800.0}]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }]
 
 # the placed layout, cells and macros without wires

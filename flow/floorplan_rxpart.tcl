@@ -19,9 +19,9 @@ foreach inst [$block getInsts] {
 set core_area [expr {$cell_area / $::env(LMX_UTILIZATION)}]
 
 # shape
-# Four partitions and the channels span the top's width, and the strip, a partition, the band
+# four partitions and the channels span the top's width, and the strip, a partition, the band
 # and the SRAM row its height, which is half the width: 4 w + across = 2 (h + up) for the
-# partition's die, and its core w' h' = area with w = w' + 2 margin.
+# partition's die, and its core w' h' = area with w = w' + 2 margin
 set margin_um 1.08
 set linear [expr {$across_um / 2.0 - $up_um + 2 * $margin_um}]
 set core_width [expr {(-$linear + sqrt($linear * $linear + 8.0 * $core_area)) / 4.0}]
@@ -40,8 +40,8 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 
 # pins, on M5 tracks
-# The fclk side faces the PHY: lanes 0 to 33 from left to right, with the valid, the clock and
-# its reset in the middle. Everything else leaves at the top, the output bus in lane order.
+# the fclk side faces the PHY: lanes 0 to 33 from left to right, with the valid, the clock and
+# its reset in the middle; everything else leaves at the top, the output bus in lane order
 proc lane_pins {first last} {
   set names {}
   for {set bit [expr {8 * $first}]} {$bit < 8 * ($last + 1)} {incr bit} {

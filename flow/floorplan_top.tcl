@@ -61,9 +61,9 @@ set sram_width [um [$sram getWidth]]
 set sram_height [um [$sram getHeight]]
 
 # band from its centre cut
-# All four output buses cross the line between partitions 1 and 2, with the control and test
+# all four output buses cross the line between partitions 1 and 2, with the control and test
 # pins of the two partitions on the far side of it, the write bus of the shadow map and the
-# read-back of the half of the map beyond the cut. They may take 70% of the M4 and M6 tracks.
+# read-back of the half of the map beyond the cut; they may take 70% of the M4 and M6 tracks
 set bus_bits 0
 set control_pins 0
 foreach mterm [$partition getMTerms] {
@@ -121,8 +121,8 @@ set mouth [expr {[dict get $partition_x 3] - $channel / 2}]
 puts [format "floorplan: partitions at %.3f, channels %.3f um" $left $channel]
 
 # sram pairs along the top, pair j under serdes lanes 2j and 2j+1
-# Pairs left of the pass-through gap take their share of the width; each pair is mirrored so
-# that both SRAMs' pins face the 20 um channel between them.
+# pairs left of the pass-through gap take their share of the width; each pair is mirrored so
+# that both SRAMs' pins face the 20 um channel between them
 set pair_channel 20.0
 set pair_width [expr {2 * $sram_width + $pair_channel}]
 set gap 30.0
@@ -200,14 +200,14 @@ place_row [lsort -dictionary $ahb] left $split $band_high M4
 place_row [concat scan_en test_mode [bus scan_in 0 43] [bus scan_out 0 43]] right $band_low $band_high M4
 
 # keep-outs
-# Rows stop 2 um beside and 1 um above and below each macro. What is left in the channels and
-# between pairs is too short for a tap, so it goes as well: those gaps carry wires only.
+# rows stop 2 um beside and 1 um above and below each macro; what is left in the channels and
+# between pairs is too short for a tap, so it goes as well: those gaps carry wires only
 cut_rows -halo_width_x 2.0 -halo_width_y 1.08 -row_min_width 14.0
 
 # placement regions
-# Pass-through stage one sits in the gap by its input pins and stage two just above the mouth of
-# the channel; the register file sits at the left edge by the AHB pins. The placer keeps every
-# other cell out of a region, so each leaves a strip along the die edge for the port buffers.
+# pass-through stage one sits in the gap by its input pins and stage two just above the mouth of
+# the channel; the register file sits at the left edge by the AHB pins; the placer keeps every
+# other cell out of a region, so each leaves a strip along the die edge for the port buffers
 proc region {name box cells} {
   set region [odb::dbRegion_create $::block $name]
   odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $::dbu)} }]

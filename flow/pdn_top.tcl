@@ -9,7 +9,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails on M1 and M2, straps on M5 and M6 between the partitions, M7 across everything
 # pdngen's default via arrays between M6 and M7 break the V6 spacing rule, so those cuts take an
-# explicit pitch, in the macro grid too.
+# explicit pitch, in the macro grid too
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -4,13 +4,13 @@ source $platform/setRC.tcl
 read_sdc $::env(LMX_SDC)
 
 # test controls
-# The flow leaves scan_en and test_mode free, so that the scan paths are repaired together with
-# the functional ones; both are static in each mode, so nothing is timed from them here.
+# the flow leaves scan_en and test_mode free, so that the scan paths are repaired together with
+# the functional ones; both are static in each mode, so nothing is timed from them here
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 set_false_path -from [get_ports {scan_en test_mode}]
 
-set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use $::env(LMX_PLACE_DONT_USE)
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $::env(LMX_SIGNAL_LAYERS) -clock $::env(LMX_CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(LMX_SIGNAL_LAYERS) 0.25
@@ -19,10 +19,15 @@ set_global_routing_layer_adjustment $::env(LMX_SIGNAL_LAYERS) 0.25
 buffer_ports -inputs -outputs
 
 # global placement
-# At the top, the timing-driven passes stop with RSZ-2008 while rebuffering a port buffer's long
-# net, so the top is placed for wire length and routing, and repaired afterwards.
+# at the top the timing-driven passes stop with RSZ-2008 while rebuffering a port buffer's long
+# net, so the top is placed for wire length and routing and repaired afterwards
 set drivers [expr {$::env(LMX_TIMING_DRIVEN) ? "-timing_driven" : ""}]
 global_placement {*}$drivers -routability_driven -density $::env(LMX_PLACE_DENSITY)
+
+# tie cells beside their loads; synthesis leaves one of each for the whole level
+foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
+  repair_tie_fanout -separation 0.5 -max_fanout 64 $tie
+}
 
 # electrical repair
 estimate_parasitics -placement

@@ -41,8 +41,8 @@ proc clock_root {iterm} {
 }
 
 # scan flops
-# Every plain flop becomes its SDFH twin except the first stages of the synchronizers, which
-# stay out of the chains. The reset synchronizers have an asynchronous reset and no twin.
+# every plain flop becomes its SDFH twin except the first stages of the synchronizers, which
+# stay out of the chains; the reset synchronizers have an asynchronous reset and no twin
 set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -85,9 +85,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 global_placement -skip_io -density $::env(LMX_PLACE_DENSITY)
 
 # chains by domain
-# Each domain's flops are cut into as many columns as it has chains. A chain runs down the
+# each domain's flops are cut into as many columns as it has chains; a chain runs down the
 # left half of its column and back up the right half, so that both ends sit near the top edge,
-# where its ports are.
+# where its ports are
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue

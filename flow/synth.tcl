@@ -3,8 +3,8 @@ read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
 # replicated registers
-# Copies that the RTL places beside each SRAM pair have equal inputs, and opt_merge
-# would fold them into one flop that drives the whole row.
+# copies that the RTL places beside each SRAM pair have equal inputs, and opt_merge
+# would fold them into one flop that drives the whole row
 if {[env_var_exists_and_non_empty SYNTH_REPLICATED]} {
   foreach pattern $::env(SYNTH_REPLICATED) {
     setattr -set keep 1 {*}$pattern
@@ -29,8 +29,8 @@ renames -wire
 opt -purge
 
 # clock gates
-# Each group of flops that share a clock and an enable gets one ICG. The test enable is
-# tied low here and joined to scan_en when the chains are stitched.
+# each group of flops that share a clock and an enable gets one ICG; the test enable is
+# tied low here and joined to scan_en when the chains are stitched
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(SYNTH_CLOCKGATE_MIN)
 
 # flops and logic
