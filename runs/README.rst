@@ -26,7 +26,7 @@ Each row is one flow run at the specification's clock, at SS with scan flops, cl
      - not run
      - 5,124 (59%)
      - 30,962
-   * - ``lmx_top/place@trial-c4``
+   * - ``lmx_top/place@847111f``
      - placement, global route
      - +26.0
      - serdes_tx_clk +31.3, hclk +0.6, fclk0..3 +203.7
@@ -36,15 +36,35 @@ Each row is one flow run at the specification's clock, at SS with scan flops, cl
      - not run
      - 44,034 (58%, with macros)
      - 24,940
+   * - ``lmx_rxpart/place@d308695``
+     - placement
+     - -0.7
+     - fclk +61.3
+     - -0.7
+     - +23.9
+     - not run
+     - not run
+     - 5,162 (59%)
+     - 31,586
+   * - ``lmx_top/place@d308695``
+     - placement
+     - +118.6
+     - serdes_tx_clk +26.3, hclk +0.9, fclk0..3 +168.5
+     - 0
+     - +11.8
+     - not run
+     - not run
+     - 44,163 (58%, with macros)
+     - 25,661
 
-The top row is a trial placement at ``CANDIDATES`` = 4 made from the working tree that the commit after ``1c3902d`` holds. Its global route reported no overflow on any layer. No run has reached clock tree synthesis or detailed routing, so no DRC figure exists yet.
+The first top row is the trial placement at ``CANDIDATES`` = 4 whose congestion map is shown below; its global route reported no overflow on any layer. The rows at ``d308695`` were made from the flow files of that commit, with the RTL in which configuration loads wait for the in-reset level. No run has reached clock tree synthesis or detailed routing, so no DRC figure exists yet.
 
 Partition placement
 -------------------
 
-The partition's core was sized from its synthesized cell area (5,037 um2 with scan flops) at 58%, giving a die of 90.7 by 100.4 um, taller than wide as the plan expects. Synthesis gave 30,550 cells and placement 30,962, against the estimate of 23,000. The excess comes from the 16-entry FIFO (4,112 flops for 16 words of 257 bits) and its two 257-bit 16:1 head selects, which let ``pop`` arrive late. Nothing was cut to reach the estimate.
+The partition's core was sized from its synthesized cell area (5,037 um2 with scan flops) at 58%, giving a die of 90.7 by 100.4 um, taller than wide as the plan expects. Synthesis gave 30,550 cells and placement 30,962 (30,998 and 31,586 at ``d308695``), against the estimate of 23,000. The excess comes from the 16-entry FIFO (4,112 flops for 16 words of 257 bits) and its two 257-bit 16:1 head selects, which let ``pop`` arrive late. Nothing was cut to reach the estimate.
 
-The worst setup paths end at ``out_data`` pins, from the FIFO head registers through the output buffers, and fall 13 ps short. Every ``fclk`` path meets with 83 ps to spare, and hold is met at placement.
+The worst setup paths end at ``out_data`` pins, from the FIFO head registers through the output buffers, and fell 13 ps short at the first run and 0.7 ps short at ``d308695``, within the 47 ps that the trial allows. Every ``fclk`` path meets with 83 ps to spare, and hold is met at placement.
 
 Scan stitching made eight ``fclk`` chains of 978 or 979 flops and one ``core_clk`` chain of 317 flops, none mixing domains, with the synchronizer and reset synchronizer flops left out.
 
