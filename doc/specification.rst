@@ -225,3 +225,15 @@ The band between the partitions and the SRAM row is sized by its centre cut. The
 The SRAMs form a row along the top edge, in eight mirrored pairs (MY, then R0), so that each pair's pins face a shared channel of about 20 um. The channel holds both lanes' write registers, the SRAM input hold buffers, the read registers and the output registers. Each pair's selects, maps and idle muxes sit in the band just under it. Pair j sits under the output pins of SerDes lanes 2j and 2j+1. A gap in the row above the channel between partitions 2 and 3 carries the pass-through. Its input pins are on the top edge above the gap, stage one is placed next to them, and stage two sits just above the channel mouth. The register file sits at the left edge beside the AHB pins.
 
 Routing is M1 to M6 in the partition and M1 to M7 at the top. Each partition's supply pins are its M6 straps, which the top joins from M7. The SRAMs' supply pins are M4 stripes, crossed by M5 straps. Static IR drop is shared as 1.0% for the partition and 1.5% for the top, counting 3 mW per SRAM.
+
+The synthesized partition has 5,049 um2 of cells, counting each flop as its scan twin. At 58% utilization that gives a core of 88.668 x 98.280 um and, with 1.08 um margins, a partition of 90.828 x 100.440 um. The centre cut needs 1,440 nets (1,024 bus bits, 288 control and test pins, 128 map bits), which gives a band of 59.9 um with the strip, the SRAM row and the edges. Four partitions, three 10 um channels and the edges then set the outline at 397.440 x 198.720 um, a die area of 78,979 um2.
+
+Clock trees
+-----------
+
+Each level's trees are built by the clock tree builder on M5 wires with LVT buffers, after which the constraints are read again so that the port budgets count from the built tree. In the partition, the UCIe capture registers are taken off ``fclk`` before the tree is built and get a trunk of their own: a root buffer at the ``fclk`` pin, delay stages beside it, and one leaf buffer at each lane's eight registers (35 leaves with the valid bit). The delay stages bring the capture row's late arrival at SS to about 190 ps, so that the rest of the domain, which the builder balances with the clock gates' branches, lies within about 80 ps of it. At the top, the SRAM clock pins are taken off before the tree is built, and each is hung afterwards on the nearest ungated leaf of the registers' tree of its clock (``core_clk`` for writes, ``serdes_tx_clk`` for reads). The ``fclk0`` to ``fclk3`` ports reach only their partition and get one buffer at the pin.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit cde6978, the last change to ``rtl/``. The outline above is derived from that RTL. From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message.

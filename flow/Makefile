@@ -4,6 +4,7 @@ export FLOW_HOME
 THREADS ?= 6
 BUILD := build/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
 
 # the platform sets its own list, so this one goes on each command line
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -22,6 +23,12 @@ export LMX_BAND_UM := 60
 export LMX_PLACE_DENSITY := 0.65
 PART_PLACE := LMX_SIGNAL_LAYERS=M2-M6 LMX_CLOCK_LAYERS=M4-M6 LMX_TIMING_DRIVEN=1
 TOP_PLACE := LMX_SIGNAL_LAYERS=M2-M7 LMX_CLOCK_LAYERS=M4-M7 LMX_TIMING_DRIVEN=0
+
+# clock tree and routing settings
+# hold is repaired with margin in the partition, since flat timing reads it a few ps worse; the
+# SRAM inputs at the top get their own margin in the top's constraints
+PART_ROUTE := $(PART_PLACE) LMX_HOLD_MARGIN=5 LMX_CORNERS='SS FF' LMX_CAPTURE_TRUNK=1 LMX_CAPTURE_LATENCY=190
+TOP_ROUTE := $(TOP_PLACE) LMX_HOLD_MARGIN=10 LMX_CORNERS='SS FF'
 PART_CHAINS := fclk {0 1 2 3 4 5 6 7} core_clk {8}
 TOP_CHAINS := core_clk {36 37 38 39} serdes_tx_clk {40 41} hclk {42 43}
 
@@ -33,8 +40,8 @@ CORNERS := SS TT FF
 .DELETE_ON_ERROR:
 
 .PHONY: all synth-rxpart floorplan-rxpart place-rxpart views-rxpart synth-top floorplan-top place-top \
-  check-rxpart check-top early-rxpart early-top ci FORCE
-all: place-rxpart views-rxpart place-top check-rxpart check-top
+  check-rxpart check-top early-rxpart early-top ci gds-rxpart gds-top FORCE
+all: gds-rxpart views-rxpart place-top gds-top check-rxpart check-top
 
 # A stage reruns when the content of its inputs or settings changes: each stage depends on a
 # stamp that holds their hashes and is rewritten only when they differ.
@@ -90,23 +97,66 @@ $(PART)/5_place.odb: $(PART)/place.inputs
 place-rxpart: $(PART)/5_place.odb
 
 # partition views for the top, one corner a session
-$(PART)/views.inputs: FORCE $(PART)/5_place.odb flow/abstract.tcl constraints/lmx_rxpart.sdc
+$(PART)/views.inputs: FORCE $(PART)/6_final.odb $(PART)/6_final.spef flow/abstract.tcl constraints/lmx_rxpart.sdc
 	$(stamp)
 $(PART)/lmx_rxpart.lef $(foreach corner,$(CORNERS),$(PART)/lmx_rxpart_$(corner).lib) &: $(PART)/views.inputs
-	LMX_CORNER=SS LMX_MODE=func LMX_SDC=constraints/lmx_rxpart.sdc LMX_INPUT=$(PART)/5_place.odb \
+	LMX_CORNER=SS LMX_MODE=func LMX_SDC=constraints/lmx_rxpart.sdc LMX_INPUT=$(PART)/6_final.odb LMX_SPEF=$(PART)/6_final.spef \
 	  LMX_OUTPUT_LIB=$(PART)/lmx_rxpart_SS.lib LMX_OUTPUT_LEF=$(PART)/lmx_rxpart.lef \
 	  $(OPENROAD) flow/abstract.tcl > $(PART)/views_SS.log 2>&1
 	for corner in TT FF; do \
-	  LMX_CORNER=$$corner LMX_MODE=func LMX_SDC=constraints/lmx_rxpart.sdc LMX_INPUT=$(PART)/5_place.odb \
+	  LMX_CORNER=$$corner LMX_MODE=func LMX_SDC=constraints/lmx_rxpart.sdc LMX_INPUT=$(PART)/6_final.odb LMX_SPEF=$(PART)/6_final.spef \
 	    LMX_OUTPUT_LIB=$(PART)/lmx_rxpart_$$corner.lib $(OPENROAD) flow/abstract.tcl > $(PART)/views_$$corner.log 2>&1 || exit 1; \
 	done
 views-rxpart: $(PART)/lmx_rxpart.lef
 
+# clock tree, global route, detailed route, final files and GDS of a level
+# $(1) level, $(2) its folder, $(3) settings, $(4) macro views, $(5) the placed database
+define route_stages
+$(2)/cts.inputs: FORCE $(5) flow/cts.tcl flow/constraints.tcl flow/libraries.tcl flow/timing_report.tcl constraints/$(1).sdc
+	$$(call stamp,$(3) $(LMX_PLACE_DONT_USE))
+$(2)/6_1_cts.odb: $(2)/cts.inputs
+	$(4) $(3) LMX_MODE=func LMX_SDC=constraints/$(1).sdc LMX_INPUT=$(5) LMX_OUTPUT=$$@ \
+	  LMX_TIMING_REPORT=$(2)/cts_timing.txt LMX_PATH_REPORT=$(2)/cts_paths.txt \
+	  $$(OPENROAD) flow/cts.tcl > $(2)/6_1_cts.log 2>&1
+
+$(2)/groute.inputs: FORCE $(2)/6_1_cts.odb flow/groute.tcl
+	$$(call stamp,$(3) $(LMX_PLACE_DONT_USE))
+$(2)/6_2_groute.odb: $(2)/groute.inputs
+	$(4) $(3) LMX_MODE=func LMX_SDC=constraints/$(1).sdc LMX_INPUT=$(2)/6_1_cts.odb LMX_OUTPUT=$$@ \
+	  LMX_CONGESTION_REPORT=$(2)/congestion.rpt LMX_TIMING_REPORT=$(2)/groute_timing.txt LMX_PATH_REPORT=$(2)/groute_paths.txt \
+	  $$(OPENROAD) flow/groute.tcl > $(2)/6_2_groute.log 2>&1
+
+$(2)/droute.inputs: FORCE $(2)/6_2_groute.odb flow/droute.tcl
+	$$(call stamp,$(3))
+$(2)/6_3_route.odb: $(2)/droute.inputs
+	$(4) $(3) LMX_INPUT=$(2)/6_2_groute.odb LMX_OUTPUT=$$@ LMX_DRC_REPORT=$(2)/route_drc.rpt \
+	  $$(OPENROAD) flow/droute.tcl > $(2)/6_3_route.log 2>&1
+
+$(2)/final.inputs: FORCE $(2)/6_3_route.odb flow/final.tcl
+	$$(call stamp,$(3))
+$(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef &: $(2)/final.inputs
+	$(4) $(3) LMX_MODE=func LMX_SDC=constraints/$(1).sdc LMX_INPUT=$(2)/6_3_route.odb LMX_OUTPUT_PREFIX=$(2)/6_final \
+	  LMX_TIMING_REPORT=$(2)/final_timing.txt LMX_PATH_REPORT=$(2)/final_paths.txt \
+	  $$(OPENROAD) flow/final.tcl > $(2)/6_final.log 2>&1
+endef
+$(eval $(call route_stages,lmx_rxpart,$(PART),$(PART_ROUTE),,$(PART)/5_place.odb))
+
+# GDS, streamed from the DEF beside a layer technology generated for its folder
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(PART)/6_final.gds: $(PART)/6_final.def
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $(PART)/klayout.lyt \
+	  --lef-files $(CELL_LEFS) --reference-dir $(PART)
+	klayout -zz -rd design_name=lmx_rxpart -rd in_def=$< -rd in_files='$(CELL_GDS)' -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(PART)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(PART)/6_gds.log 2>&1
+gds-rxpart: $(PART)/6_final.gds
+
 # top, with the partition's views and the SRAM
 TOP_MACROS = LMX_MACRO_LEFS='$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PART)/lmx_rxpart.lef' \
-  LMX_MACRO_LIBS='$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PART)/lmx_rxpart_SS.lib'
+  LMX_MACRO_LIBS='$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PART)/lmx_rxpart_%CORNER%.lib'
 
-$(TOP)/floorplan.inputs: FORCE $(TOP)/1_synth.v $(PART)/lmx_rxpart.lef $(PART)/lmx_rxpart_SS.lib flow/floorplan_top.tcl flow/outline.tcl flow/libraries.tcl
+$(TOP)/floorplan.inputs: FORCE $(TOP)/1_synth.v $(PART)/lmx_rxpart.lef $(foreach corner,$(CORNERS),$(PART)/lmx_rxpart_$(corner).lib) flow/floorplan_top.tcl flow/outline.tcl flow/libraries.tcl
 	$(call stamp,$(LMX_BAND_UM))
 $(TOP)/2_floorplan.odb: $(TOP)/floorplan.inputs
 	$(TOP_MACROS) LMX_NETLIST=$(TOP)/1_synth.v LMX_OUTPUT=$@ $(OPENROAD) flow/floorplan_top.tcl > $(TOP)/2_floorplan.log 2>&1
@@ -155,3 +205,20 @@ ci: $(PART)/5_place.odb
 	for mode in func shift; do \
 	  LMX_MODE=$$mode LMX_INPUT=$< LMX_SDC=constraints/lmx_rxpart.sdc $(OPENROAD) flow/ci_check.tcl || exit 1; \
 	done
+
+# buffers at the clock ports that reach only partitions
+$(TOP)/ports.inputs: FORCE $(TOP)/5_place.odb flow/clock_ports.tcl
+	$(stamp)
+$(TOP)/5_1_ports.odb: $(TOP)/ports.inputs
+	$(TOP_MACROS) LMX_MODE=func LMX_SDC=constraints/lmx_top.sdc LMX_INPUT=$(TOP)/5_place.odb LMX_OUTPUT=$@ \
+	  $(OPENROAD) flow/clock_ports.tcl > $(TOP)/5_1_ports.log 2>&1
+
+$(eval $(call route_stages,lmx_top,$(TOP),$(TOP_ROUTE),$(TOP_MACROS),$(TOP)/5_1_ports.odb))
+
+# the top's GDS takes in the partition's; the SRAM has no layout and stays an empty cell
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(PART)/6_final.gds
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $(TOP)/klayout.lyt \
+	  --lef-files $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PART)/lmx_rxpart.lef --reference-dir $(TOP)
+	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=lmx_top -rd in_def=$< -rd in_files='$(CELL_GDS) $(PART)/6_final.gds' \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(TOP)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/6_gds.log 2>&1
+gds-top: $(TOP)/6_final.gds
