@@ -5,7 +5,7 @@ FLOW := $(MAKE) --no-print-directory -f flow/Makefile THREADS=$(THREADS)
 SIGNOFF := signoff run -j $(THREADS)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: help lint bench bench-rxpart bench-top synth place views early check ci ci-flow ci-early-rxpart ci-early-top ci-check
+.PHONY: help lint xcheck scan-rxpart scan-top bench bench-rxpart bench-top synth place views early check ci ci-flow ci-early-rxpart ci-early-top ci-check
 
 help:
 	@echo "lint          verilator lint of the RTL"
@@ -48,3 +48,19 @@ ci-early-top:
 ci-check:
 	$(FLOW) check-rxpart
 ci: lint bench-rxpart bench-top ci-flow ci-early-rxpart ci-early-top ci-check
+
+# four-state simulation of the RTL: no control output unknown after the minimum resets
+xcheck:
+	mkdir -p build/sim
+	iverilog -g2012 -o build/sim/xcheck.vvp -s lmx_top_xcheck_tb sim/lmx_top_xcheck_tb.sv models/fakeregfile_64x64.v $(RTL)
+	timeout 600 vvp -n build/sim/xcheck.vvp > build/sim/xcheck.log 2>&1; status=$$?; cat build/sim/xcheck.log; \
+	  test $$status -eq 0 && grep -q '^PASS:' build/sim/xcheck.log
+
+# scan shift through every chain of the final netlists
+scan-rxpart:
+	python3 scripts/scan_shift.py --partition-netlist build/flow/lmx_rxpart/6_final.v \
+	  --partition-chains build/flow/lmx_rxpart/scan_chains.txt --work build/sim/scan_rxpart
+scan-top:
+	python3 scripts/scan_shift.py --partition-netlist build/flow/lmx_rxpart/6_final.v \
+	  --partition-chains build/flow/lmx_rxpart/scan_chains.txt --top-netlist build/flow/lmx_top/6_final.v \
+	  --top-chains build/flow/lmx_top/scan_chains.txt --work build/sim/scan_top

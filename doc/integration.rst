@@ -16,7 +16,7 @@ The seven clocks are asynchronous to each other and enter on the edges that the 
 Resets
 ------
 
-Each domain has its own active-low reset. The three 1 GHz domain resets assert asynchronously and must be held for at least four edges of their own clock. ``hresetn`` is synchronous to ``hclk``, as AHB requires. ``pt_in_valid`` must be at a known level during the last two ``core_clk`` edges of ``core_rst_n``, because the pass-through flops have no reset.
+Each domain has its own active-low reset. The three 1 GHz domain resets assert asynchronously and must be held for at least four edges of their own clock. ``hresetn`` is synchronous to ``hclk``, as AHB requires, and must be held for at least four ``hclk`` edges. ``pt_in_valid`` must be at a known level during the last two ``core_clk`` edges of ``core_rst_n``, because the pass-through flops have no reset.
 
 Test
 ----

@@ -188,7 +188,7 @@ Reset                Effect
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-``core_rst_n``, ``fclkm_rst_n`` and ``serdes_tx_rst_n`` must each be held low for at least 4 rising edges of their own clock. The synchronous resets act on the first edge after the synchronizer asserts. Two more edges, with ``pt_in_valid`` at a known level, flush the two pass-through valid flops, and the FIFO clear handshakes then complete by themselves after release, however short the reset was. The in-reset level reported to ``hclk`` is stretched in the domain, so the register file needs no longer reset. ``hresetn`` must be held low for at least one rising edge of ``hclk``, as AHB requires. A reset may start from any state, at any point of a transfer between clocks.
+``core_rst_n``, ``fclkm_rst_n`` and ``serdes_tx_rst_n`` must each be held low for at least 4 rising edges of their own clock. The synchronous resets act on the first edge after the synchronizer asserts. Two more edges, with ``pt_in_valid`` at a known level, flush the two pass-through valid flops, and the FIFO clear handshakes then complete by themselves after release, however short the reset was. The in-reset level reported to ``hclk`` is stretched in the domain, so the register file needs no longer reset. ``hresetn`` must be held low for at least 4 rising edges of ``hclk``. The event flags' synchronizers and edge detectors have no reset, so the four edges are needed to flush them from any start state before the flags record events again. A reset may start from any state, at any point of a transfer between clocks.
 
 Sizes and budgets
 -----------------

@@ -5,9 +5,7 @@ read_guides $::env(LMX_INPUT).guides
 set_routing_layers -signal $::env(LMX_SIGNAL_LAYERS) -clock $::env(LMX_CLOCK_LAYERS)
 
 # detailed route
-set layers [split $::env(LMX_SIGNAL_LAYERS) -]
-detailed_route -bottom_routing_layer [lindex $layers 0] -top_routing_layer [lindex $layers 1] \
-  -output_drc $::env(LMX_DRC_REPORT) -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $::env(LMX_DRC_REPORT) -droute_end_iter 64 -verbose 1
 
 # fill every gap in the rows
 set fill_cells {}

@@ -119,8 +119,25 @@ dict for {clock chains} $::env(LMX_SCAN_CHAINS) {
       set previous [[$inst findITerm QN] getNet]
     }
     set scan_out [$block findBTerm "scan_out\[$port\]"]
+    set tied [$scan_out getNet]
     $scan_out disconnect
     $scan_out connect $previous
+
+    # the output's tied-low driver is left without loads: remove it, back to the tie cell
+    while {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 &&
+           [llength [lmap iterm [$tied getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]] == 0} {
+      set upstream "NULL"
+      foreach iterm [$tied getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+          set input [$driver findITerm A]
+          set upstream [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+          odb::dbInst_destroy $driver
+        }
+      }
+      odb::dbNet_destroy $tied
+      set tied $upstream
+    }
     puts $report [format "chain %d %s %d flops" $port $clock [llength $order]]
     foreach flop $order {
       puts $report "  [[lindex $flop 2] getName]"
