@@ -5,7 +5,7 @@ FLOW := $(MAKE) --no-print-directory -f flow/Makefile THREADS=$(THREADS)
 SIGNOFF := signoff run -j $(THREADS)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: help lint xcheck scan-rxpart scan-top bench bench-rxpart bench-top synth place views early check ci ci-flow ci-early-rxpart ci-early-top ci-check
+.PHONY: help lint xcheck scan-rxpart scan-top layout signoff signoff-rxpart signoff-top bench bench-rxpart bench-top synth place views early check ci ci-flow ci-early-rxpart ci-early-top ci-check
 
 help:
 	@echo "lint          verilator lint of the RTL"
@@ -14,6 +14,8 @@ help:
 	@echo "early         sign-off --early at both levels"
 	@echo "check         floorplan and scan targets of the placed levels"
 	@echo "ci            what continuous integration runs"
+	@echo "layout        both levels to GDS, with the partition's views"
+	@echo "signoff       layout, the sign-off command at both levels and the project's own checks"
 
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-DECLFILENAME --top-module lmx_top \
@@ -64,3 +66,17 @@ scan-top:
 	python3 scripts/scan_shift.py --partition-netlist build/flow/lmx_rxpart/6_final.v \
 	  --partition-chains build/flow/lmx_rxpart/scan_chains.txt --top-netlist build/flow/lmx_top/6_final.v \
 	  --top-chains build/flow/lmx_top/scan_chains.txt --work build/sim/scan_top
+
+# both levels to GDS, the partition first
+layout:
+	$(FLOW) gds-rxpart views-rxpart gds-top
+
+# full sign-off, partition first, since the top's run reads the partition's
+signoff-rxpart:
+	$(SIGNOFF) signoff/lmx_rxpart.toml
+signoff-top:
+	$(SIGNOFF) signoff/lmx_top.toml
+OWN_CHECKS := xcheck scan-rxpart scan-top
+signoff:
+	$(MAKE) layout
+	$(MAKE) -k signoff-rxpart signoff-top $(OWN_CHECKS)

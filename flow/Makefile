@@ -97,14 +97,14 @@ $(PART)/5_place.odb: $(PART)/place.inputs
 place-rxpart: $(PART)/5_place.odb
 
 # partition views for the top, one corner a session
-$(PART)/views.inputs: FORCE $(PART)/6_final.odb $(PART)/6_final.spef flow/abstract.tcl constraints/lmx_rxpart.sdc
+$(PART)/views.inputs: FORCE $(PART)/6_2_groute.odb flow/abstract.tcl constraints/lmx_rxpart.sdc
 	$(stamp)
 $(PART)/lmx_rxpart.lef $(foreach corner,$(CORNERS),$(PART)/lmx_rxpart_$(corner).lib) &: $(PART)/views.inputs
-	LMX_CORNER=SS LMX_MODE=func LMX_SDC=constraints/lmx_rxpart.sdc LMX_INPUT=$(PART)/6_final.odb LMX_SPEF=$(PART)/6_final.spef \
+	LMX_CORNER=SS LMX_MODE=func LMX_SDC=constraints/lmx_rxpart.sdc LMX_INPUT=$(PART)/6_2_groute.odb \
 	  LMX_OUTPUT_LIB=$(PART)/lmx_rxpart_SS.lib LMX_OUTPUT_LEF=$(PART)/lmx_rxpart.lef \
 	  $(OPENROAD) flow/abstract.tcl > $(PART)/views_SS.log 2>&1
 	for corner in TT FF; do \
-	  LMX_CORNER=$$corner LMX_MODE=func LMX_SDC=constraints/lmx_rxpart.sdc LMX_INPUT=$(PART)/6_final.odb LMX_SPEF=$(PART)/6_final.spef \
+	  LMX_CORNER=$$corner LMX_MODE=func LMX_SDC=constraints/lmx_rxpart.sdc LMX_INPUT=$(PART)/6_2_groute.odb \
 	    LMX_OUTPUT_LIB=$(PART)/lmx_rxpart_$$corner.lib $(OPENROAD) flow/abstract.tcl > $(PART)/views_$$corner.log 2>&1 || exit 1; \
 	done
 views-rxpart: $(PART)/lmx_rxpart.lef
@@ -132,10 +132,18 @@ $(2)/6_3_route.odb: $(2)/droute.inputs
 	$(4) $(3) LMX_INPUT=$(2)/6_2_groute.odb LMX_OUTPUT=$$@ LMX_DRC_REPORT=$(2)/route_drc.rpt \
 	  $$(OPENROAD) flow/droute.tcl > $(2)/6_3_route.log 2>&1
 
-$(2)/final.inputs: FORCE $(2)/6_3_route.odb flow/final.tcl
+$(2)/eco.inputs: FORCE $(2)/6_3_route.odb flow/extract.tcl flow/eco.tcl constraints/$(1).sdc
+	$$(call stamp,$(3) $(LMX_PLACE_DONT_USE))
+$(2)/6_4_eco.odb: $(2)/eco.inputs
+	$(4) $(3) LMX_INPUT=$(2)/6_3_route.odb LMX_OUTPUT=$(2)/6_3_route.spef $$(OPENROAD) flow/extract.tcl > $(2)/6_4_extract.log 2>&1
+	$(4) $(3) LMX_MODE=func LMX_SDC=constraints/$(1).sdc LMX_INPUT=$(2)/6_3_route.odb LMX_SPEF=$(2)/6_3_route.spef LMX_OUTPUT=$$@ \
+	  LMX_TIMING_REPORT=$(2)/eco_timing.txt LMX_PATH_REPORT=$(2)/eco_paths.txt \
+	  $$(OPENROAD) flow/eco.tcl > $(2)/6_4_eco.log 2>&1
+
+$(2)/final.inputs: FORCE $(2)/6_4_eco.odb flow/final.tcl
 	$$(call stamp,$(3))
 $(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef &: $(2)/final.inputs
-	$(4) $(3) LMX_MODE=func LMX_SDC=constraints/$(1).sdc LMX_INPUT=$(2)/6_3_route.odb LMX_OUTPUT_PREFIX=$(2)/6_final \
+	$(4) $(3) LMX_MODE=func LMX_SDC=constraints/$(1).sdc LMX_INPUT=$(2)/6_4_eco.odb LMX_OUTPUT_PREFIX=$(2)/6_final \
 	  LMX_TIMING_REPORT=$(2)/final_timing.txt LMX_PATH_REPORT=$(2)/final_paths.txt \
 	  $$(OPENROAD) flow/final.tcl > $(2)/6_final.log 2>&1
 endef

@@ -65,7 +65,23 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers -sink_clustering_enable \
   -sink_clustering_size 16 -sink_clustering_max_diameter 30 -balance_levels
 
-# each SRAM clock pin on the nearest leaf net that clocks registers of the same clock
+# new clock buffers and nets
+proc new_buffer {master name x y input output} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+proc new_clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+# each SRAM clock pin on the nearest net of the same clock that clocks registers or clock gates;
+# the gates' input nets are as early as the gated registers that write the SRAMs, and a later
+# ungated leaf would need hundreds of hold buffers at the SRAM inputs
 proc clock_leaves {root} {
   set leaves {}
   set nets [list $root]
@@ -94,6 +110,7 @@ proc clock_leaves {root} {
   }
   return $leaves
 }
+set sram_clocks 0
 foreach {iterm root_name} $hung {
   set leaves [clock_leaves [$block findNet $root_name]]
   set pin_xy [$iterm getAvgXY]
@@ -112,26 +129,21 @@ foreach {iterm root_name} $hung {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "clock pin %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
+
+  # a buffer of its own at the pin, fed from the leaf's parent net, keeps the leaf's latency
+  # without a long wire on the leaf
+  set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+  incr sram_clocks
+  set pin_net [new_clock_net sram_clock_$sram_clocks]
+  new_buffer BUFx8_ASAP7_75t_L sram_clock_buffer_$sram_clocks [expr {int([lindex $pin_xy 1])}] \
+    [expr {int([lindex $pin_xy 2])}] $parent $pin_net
+  $iterm connect $pin_net
+  puts [format "clock pin %s/%s beside %s, %.1f um from its driver" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
 }
 
 # capture trunk: a root buffer at the fclk pin, delay stages beside it, and one leaf buffer at
 # each lane's eight registers; the latency is the late arrival at the slow corner
-proc new_buffer {master name x y input output} {
-  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $output
-  return $inst
-}
-proc new_clock_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
-  $net setSigType CLOCK
-  return $net
-}
 proc capture_latency {lanes} {
   set total 0.0
   set count 0

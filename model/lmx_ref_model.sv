@@ -138,6 +138,25 @@ package lmx_ref_model;
     return logical;
   endfunction
 
+  // the marker code on every logical lane but the odd-th active one, which carries value
+  function automatic logic [255:0] near_marker_word(rx_config_t cfg, int odd, logic [7:0] value);
+    logic [255:0] logical;
+    logic [31:0] active;
+    int seen;
+    logical = {LOGICAL_LANES{MARKER_CODE}};
+    active = active_lanes(cfg);
+    seen = 0;
+    for (int j = 0; j < LOGICAL_LANES; j++) begin
+      if (active[j]) begin
+        if (seen == odd) begin
+          logical[8 * j +: 8] = value;
+        end
+        seen++;
+      end
+    end
+    return logical;
+  endfunction
+
   // an idle cycle carries at least one active lane that is not the marker code
   function automatic logic [255:0] idle_word(rx_config_t cfg, logic [255:0] filler);
     logic [255:0] logical;

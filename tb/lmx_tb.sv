@@ -146,6 +146,7 @@ module lmx_tb;
   real serdes_period = 1.0;
   bit  fclk_running [4] = '{1, 1, 1, 1};
   bit  serdes_running = 1;
+  bit  core_running = 1;
 
   initial begin : core_clock
     real edge_ns;
@@ -153,6 +154,12 @@ module lmx_tb;
     #(0.3);
     edge_ns = $realtime;
     forever begin
+      if (!core_running && !core_clk) begin
+        while (!core_running) begin
+          #(0.25);
+        end
+        edge_ns = $realtime;
+      end
       edge_ns += core_period / 2.0;
       #(edge_ns - $realtime);
       core_clk = ~core_clk;
@@ -564,8 +571,8 @@ module lmx_tb;
     serdes_tx_rst_n = 1;
   endtask
 
-  // hresetn for one hclk edge, released 1 ns after it
-  task automatic fabric_reset(int edges = 1);
+  // hresetn for its minimum of four hclk edges, released 1 ns after the last
+  task automatic fabric_reset(int edges = 4);
     @(posedge hclk);
     #(1.0);
     hresetn = 0;
@@ -647,6 +654,7 @@ module lmx_tb;
       traffic.far_cfg[m] = '0;
       traffic.queued_cfg[m] = '0;
       traffic.second_pending[m] = 0;
+      traffic.second_gap[m] = 0;
       traffic.prbs_mode[m] = 0;
       traffic.flip_mask[m] = '0;
       traffic.stuck_low[m] = '0;
@@ -1044,6 +1052,9 @@ module lmx_tb;
     for (int m = 0; m < 4; m++) begin
       next_cfgs[m] = traffic.phase_config(0, m);
     end
+
+    // idle cycles that miss the marker code on one active lane only must not frame as markers
+    traffic.near_idle = 1;
     for (int phase = 0; phase < 14; phase++) begin
       cfgs = next_cfgs;
       for (int m = 0; m < 4; m++) begin
@@ -1052,7 +1063,9 @@ module lmx_tb;
       apply_phase(cfgs, phase % 4, next_cfgs[phase % 4]);
       traffic.queue_periods(3, words);
       wait_delivered(3000.0, $sformatf("repair phase %0d", phase));
+      traffic.split_halves = phase[0];
     end
+    $display("repair: %0d idle cycles with one active lane off the marker code", traffic.near_sent);
     expect_true(traffic.sb.jumps.size() == 1, "repair: words lost between phases");
     check_errors(8'h00, 8'h00, "repair phases");
   endtask
@@ -1163,9 +1176,16 @@ module lmx_tb;
       traffic.prbs_mode[m] = 1;
     end
     #(40.0);
+
+    // the same load moves every lane's deskew, so each stream breaks in exactly the four bytes that the fill leaves uncounted
     for (int m = 0; m < 4; m++) begin
-      cfgs[m].prbs_en = 1;
-      reg_write(reg_rx_ctrl(m), rx_ctrl_value(cfgs[m]));
+      rx_config_t moved;
+      moved = cfgs[m];
+      moved.prbs_en = 1;
+      for (int l = 0; l < PHYSICAL_LANES; l++) begin
+        moved.deskew[2 * l +: 2] = cfgs[m].deskew[2 * l +: 2] + 2'($urandom_range(1, 3));
+      end
+      program_rx(m, moved);
     end
     update(6'b00_1111);
     wait_applied(6'b00_1111, "PRBS enable");
@@ -1336,6 +1356,17 @@ module lmx_tb;
                               count, model_count));
       end
     end
+
+    // a snapshot without CLEAR leaves its counter
+    for (int m = 0; m < 4; m++) begin
+      for (int l = 0; l < PHYSICAL_LANES; l++) begin
+        int count;
+        prbs_snapshot(m, l, 0, count);
+        expect_true(count == traffic.model[m].checkers[l].snapshot(0),
+                    $sformatf("partition %0d lane %0d reads %0d after a snapshot without CLEAR, expected %0d", m, l, count,
+                              traffic.model[m].checkers[l].snapshot(0)));
+      end
+    end
     check_errors(8'h00, 8'h00, "PRBS run");
   endtask
 
@@ -1368,6 +1399,8 @@ module lmx_tb;
     int words;
     int underruns;
     int single_underrun;
+    int flag_cycle;
+    ahb_result_t result;
     watchdog_ns = 90000.0;
     start_up();
     begin_traffic(0);
@@ -1424,6 +1457,47 @@ module lmx_tb;
       wait_delivered(3000.0, "partition FIFO overflow");
       expect_no_jump("partition FIFO overflow");
       check_errors(8'(1 << m), 8'h00, $sformatf("FIFO overflow of partition %0d", m));
+    end
+
+    // a second overflow during the toggle's hold flips it again when the hold ends, and sets a flag cleared in between;
+    // a first burst with one overflow finds the hclk cycle in which the flag shows, and the second burst starts at the same phase
+    flag_cycle = -1;
+    for (int trial = 0; trial < 2; trial++) begin
+      mark_jumps();
+      void'(traffic.queue_period(100));
+      wait_delivered(3000.0, "before an overflow burst");
+      #(100.0);
+      check_errors(8'h00, 8'h00, "before an overflow burst");
+      @(posedge hclk);
+      #(1.0);
+      traffic.queue_extra_words(1, 17 + trial);
+      if (trial == 0) begin
+        for (int i = 0; i < 24; i++) begin
+          ahb_push(0, REG_ERROR, 32'h0);
+        end
+        ahb_run(1);
+        for (int i = 0; i < 24; i++) begin
+          result = result_pop(0, "ERROR after an overflow");
+          if (flag_cycle < 0 && result.rdata[1]) begin
+            flag_cycle = i;
+          end
+        end
+        expect_true(flag_cycle >= 0, "RX_OVERFLOW of partition 1 not seen within 24 hclk cycles of the burst");
+      end else begin
+        for (int i = 0; i <= flag_cycle; i++) begin
+          ahb_push(0, REG_ID, 32'h0);
+        end
+        ahb_push(1, REG_ERROR, 32'h2);
+        ahb_run(1);
+        for (int i = 0; i <= flag_cycle + 1; i++) begin
+          void'(result_pop(0, "accesses during an overflow burst"));
+        end
+      end
+      traffic.queue_gap(40);
+      traffic.queue_periods(1, 100);
+      wait_delivered(3000.0, "overflow burst");
+      expect_no_jump("overflow burst");
+      check_errors(8'h02, 8'h00, (trial == 0) ? "one overflow" : "a second overflow while the toggle was held");
     end
 
     // sixteen words on one module alone fit; its next marker then finds the FIFO full and costs a period
@@ -1692,6 +1766,56 @@ module lmx_tb;
                 "fclk0 stopped in reset: words did not resume at the first period after it");
     check_errors(8'h00, 8'h7F, "fclk0 reset with its clock stopped");
 
+    // a long core reset spans markers, and the partitions drop what arrives in it without an overflow event
+    wait_index_fed(40, 80, words);
+    period = traffic.current_period[0];
+    mark_jumps();
+    traffic.sb.rule = JUMP_TO_PERIOD;
+    traffic.sb.strict_after_jump = 1;
+    core_reset(200);
+    wait_out_of_reset();
+    traffic.feed(words);
+    wait_words(traffic.sb.delivered + 10);
+    expect_resume_by(period + 3, "long core reset");
+    check_errors(8'h00, 8'h70, "long core reset");
+
+    // core_clk stopped while every partition resets, each read pointer at 16: the write sides drop words until it runs again
+    wait_sent();
+    #(200.0);
+    core_reset();
+    wait_out_of_reset();
+    mark_jumps();
+    traffic.sb.rule = JUMP_TO_PERIOD;
+    traffic.sb.strict_after_jump = 1;
+    period = traffic.queue_period(15);
+    wait_delivered(3000.0, "one marker and fifteen words");
+    expect_no_jump("one marker and fifteen words");
+    check_errors(8'h00, 8'h00, "one marker and fifteen words");
+    core_running = 0;
+    #(3.0);
+    fork
+      fclk_reset(0);
+      fclk_reset(1);
+      fclk_reset(2);
+      fclk_reset(3);
+    join
+    for (int i = 0; i < 80; i++) begin
+      for (int m = 0; m < 4; m++) begin
+        traffic.queue_word(m, traffic.random256(), -2);
+      end
+    end
+    wait_sent();
+    #(40.0);
+    core_running = 1;
+    wait_out_of_reset();
+    check_errors(8'h00, 8'h70, "partition resets with core_clk stopped");
+    mark_jumps();
+    traffic.sb.rule = JUMP_NONE;
+    traffic.queue_gap(8);
+    traffic.queue_periods(2, words);
+    wait_words(traffic.sb.delivered + 10);
+    expect_no_jump("partition resets with core_clk stopped");
+
     // test_mode holds every internal reset inactive
     wait_index_fed(40, 80, words);
     mark_jumps();
@@ -1902,7 +2026,7 @@ module lmx_tb;
       end
       fork
         begin
-          @(posedge hclk);
+          repeat (4) @(posedge hclk);
           #(1.0);
           hresetn = 1;
         end
@@ -2157,6 +2281,21 @@ module lmx_tb;
       result = result_pop(0, "STATUS");
       expect_true(result.rdata[8 + bit_index], $sformatf("STATUS %08h: UPDATE bit %0d not pending", result.rdata, bit_index));
       wait_status(32'h0000_1F1F, (32'h2 << bit_index) - 32'h1, 600.0, $sformatf("UPDATE bit %0d applied", bit_index));
+
+      // STATUS right behind an UPDATE shows it pending before any acknowledge can return, and so does the next UPDATE
+      ahb_push(1, REG_UPDATE, 32'h1 << bit_index);
+      ahb_push(0, REG_STATUS, 32'h0);
+      ahb_push(1, REG_UPDATE, 32'h1 << bit_index);
+      ahb_push(0, REG_STATUS, 32'h0);
+      ahb_run();
+      void'(result_pop(0, $sformatf("UPDATE bit %0d again", bit_index)));
+      result = result_pop(0, "STATUS right after UPDATE");
+      expect_true(result.rdata[8 + bit_index] && !result.rdata[bit_index],
+                  $sformatf("STATUS %08h in the cycle after UPDATE bit %0d", result.rdata, bit_index));
+      void'(result_pop(1, $sformatf("UPDATE bit %0d two transfers after the first", bit_index)));
+      result = result_pop(0, "STATUS");
+      expect_true(result.rdata[8 + bit_index], $sformatf("STATUS %08h: UPDATE bit %0d not pending", result.rdata, bit_index));
+      wait_status(32'h0000_1F1F, (32'h2 << bit_index) - 32'h1, 600.0, $sformatf("UPDATE bit %0d applied again", bit_index));
     end
 
     // the pending swap is taken at the first marker

@@ -3,7 +3,7 @@
 package lmx_tb_traffic;
   import lmx_ref_model::*;
 
-  typedef enum int {ITEM_IDLE, ITEM_DATA, ITEM_HALF, ITEM_MARKER, ITEM_CONFIG} item_kind_t;
+  typedef enum int {ITEM_IDLE, ITEM_NEAR, ITEM_DATA, ITEM_HALF, ITEM_MARKER, ITEM_CONFIG} item_kind_t;
 
   typedef struct {
     item_kind_t   kind;
@@ -49,6 +49,7 @@ package lmx_tb_traffic;
     rx_config_t   queued_cfg [4];
     aligned_t     ring [4][4];
     bit           second_pending [4];
+    int           second_gap [4];
     logic [255:0] second_word [4];
     int           second_tag [4];
     bit           prbs_mode [4];
@@ -61,6 +62,11 @@ package lmx_tb_traffic;
     longint       valid_cycles [4];
     bit           count_valid = 0;
     bit           drivers_on = 0;
+
+    // queued idle cycles as near markers, and one between the halves of each x16 word
+    bit           near_idle = 0;
+    bit           split_halves = 0;
+    int           near_sent = 0;
 
     rx_partition  model [4];
     tx_scoreboard sb;
@@ -77,6 +83,7 @@ package lmx_tb_traffic;
         items[m][i].cfg = '0;
       end
       second_pending[m] = 0;
+      second_gap[m] = 0;
       for (int j = 0; j < 4; j++) begin
         ring[m][j] = aligned_idle('0);
       end
@@ -94,6 +101,24 @@ package lmx_tb_traffic;
       return entry;
     endfunction
 
+    // every lane, spares included, carries the marker code except one active lane
+    function aligned_t near_marker(rx_config_t cfg);
+      aligned_t entry;
+      logic [7:0] value;
+      value = 8'($urandom);
+      if (value == MARKER_CODE) begin
+        value = ~value;
+      end
+      near_sent++;
+      entry.valid = 0;
+      entry.physical = encode(cfg, near_marker_word(cfg, $urandom_range(cfg.x16 ? 15 : 31), value), {PHYSICAL_LANES{MARKER_CODE}});
+      entry.tag = -1;
+      entry.word = '0;
+      entry.word_end = 0;
+      entry.cfg = cfg;
+      return entry;
+    endfunction
+
     function aligned_t next_aligned(int m);
       aligned_t entry;
       item_t item;
@@ -101,6 +126,10 @@ package lmx_tb_traffic;
       entry.word_end = 0;
       entry.word = '0;
       entry.tag = -1;
+      if (second_pending[m] && second_gap[m] > 0) begin
+        second_gap[m]--;
+        return near_marker(far_cfg[m]);
+      end
       if (second_pending[m]) begin
         cfg = far_cfg[m];
         entry.valid = 1;
@@ -138,6 +167,7 @@ package lmx_tb_traffic;
           if (cfg.x16) begin
             entry.physical = encode(cfg, x16_half(cfg, item.word, 0, random256()), random272());
             second_pending[m] = 1;
+            second_gap[m] = split_halves ? 1 : 0;
             second_word[m] = item.word;
             second_tag[m] = item.tag;
           end else begin
@@ -150,6 +180,9 @@ package lmx_tb_traffic;
         ITEM_HALF: begin
           entry.valid = 1;
           entry.physical = encode(cfg, x16_half(cfg, item.word, 0, random256()), random272());
+        end
+        ITEM_NEAR: begin
+          entry = near_marker(cfg);
         end
         ITEM_MARKER: begin
           entry.valid = 0;
@@ -204,7 +237,10 @@ package lmx_tb_traffic;
 
     // traffic sequencer
     function int cycles_per_word(rx_config_t cfg);
-      return cfg.x16 ? 2 : 1;
+      if (!cfg.x16) begin
+        return 1;
+      end
+      return split_halves ? 3 : 2;
     endfunction
 
     function int widest_word();
@@ -229,7 +265,7 @@ package lmx_tb_traffic;
 
     function void queue_idle(int m, int cycles);
       for (int i = 0; i < cycles; i++) begin
-        push_item(m, ITEM_IDLE, '0, -1);
+        push_item(m, near_idle ? ITEM_NEAR : ITEM_IDLE, '0, -1);
       end
     endfunction
 
