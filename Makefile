@@ -5,7 +5,7 @@ FLOW := $(MAKE) --no-print-directory -f flow/Makefile THREADS=$(THREADS)
 SIGNOFF := signoff run -j $(THREADS)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: help lint xcheck scan-rxpart scan-top layout signoff signoff-rxpart signoff-top bench bench-rxpart bench-top synth place views early check ci ci-flow ci-early-rxpart ci-early-top ci-check
+.PHONY: help lint xcheck scan-rxpart scan-top own-checks layout signoff signoff-rxpart signoff-top bench bench-rxpart bench-top synth place views early check ci ci-flow ci-early-rxpart ci-early-top ci-check
 
 help:
 	@echo "lint          verilator lint of the RTL"
@@ -23,9 +23,9 @@ lint:
 
 # function checks, each level in its own folder
 bench-rxpart:
-	$(SIGNOFF) signoff/lmx_rxpart.toml --only lock,design,bench,mutants --out build/signoff/lmx_rxpart.bench
+	$(SIGNOFF) signoff/lmx_rxpart.toml --only lock,design,bench,mutants,coverage --out build/signoff/lmx_rxpart.bench
 bench-top:
-	$(SIGNOFF) signoff/lmx_top.toml --only lock,design,bench,mutants --out build/signoff/lmx_top.bench
+	$(SIGNOFF) signoff/lmx_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/lmx_top.bench
 bench: bench-rxpart bench-top
 
 # flow
@@ -76,7 +76,10 @@ signoff-rxpart:
 	$(SIGNOFF) signoff/lmx_rxpart.toml
 signoff-top:
 	$(SIGNOFF) signoff/lmx_top.toml
-OWN_CHECKS := xcheck scan-rxpart scan-top
+own-checks:
+	$(FLOW) -k own-checks
+
+OWN_CHECKS := xcheck scan-rxpart scan-top own-checks
 signoff:
 	$(MAKE) layout
 	$(MAKE) -k signoff-rxpart signoff-top $(OWN_CHECKS)

@@ -40,7 +40,7 @@ CORNERS := SS TT FF
 .DELETE_ON_ERROR:
 
 .PHONY: all synth-rxpart floorplan-rxpart place-rxpart views-rxpart synth-top floorplan-top place-top \
-  check-rxpart check-top early-rxpart early-top ci gds-rxpart gds-top FORCE
+  check-rxpart check-top early-rxpart early-top ci gds-rxpart gds-top pictures FORCE
 all: gds-rxpart views-rxpart place-top gds-top check-rxpart check-top
 
 # A stage reruns when the content of its inputs or settings changes: each stage depends on a
@@ -230,3 +230,67 @@ $(TOP)/6_final.gds: $(TOP)/6_final.def $(PART)/6_final.gds
 	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=lmx_top -rd in_def=$< -rd in_files='$(CELL_GDS) $(PART)/6_final.gds' \
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(TOP)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/6_gds.log 2>&1
 gds-top: $(TOP)/6_final.gds
+
+# pictures of the routed levels, and the top's congestion after global route
+pictures: $(PART)/6_final.odb $(TOP)/6_final.odb $(TOP)/6_2_groute.odb
+	QT_QPA_PLATFORM=offscreen LMX_INPUT=$(PART)/6_final.odb LMX_IMAGE=$(BUILD)/lmx_rxpart_layout.png LMX_IMAGE_WIDTH=400 \
+	  TMPDIR=/tmp openroad -no_init -gui -threads $(THREADS) flow/picture.tcl > $(PART)/picture.log 2>&1
+	$(TOP_MACROS) QT_QPA_PLATFORM=offscreen LMX_INPUT=$(TOP)/6_final.odb LMX_IMAGE=$(BUILD)/lmx_top_routed.png LMX_IMAGE_WIDTH=800 \
+	  TMPDIR=/tmp openroad -no_init -gui -threads $(THREADS) flow/picture.tcl > $(TOP)/picture.log 2>&1
+	$(TOP_MACROS) $(TOP_PLACE) LMX_INPUT=$(TOP)/6_2_groute.odb LMX_IMAGES=$(BUILD) QT_QPA_PLATFORM=offscreen \
+	  TMPDIR=/tmp openroad -no_init -gui -threads $(THREADS) flow/congestion.tcl > $(TOP)/congestion_routed.log 2>&1
+
+# project's own checks of the routed levels, one corner and mode a session
+# every session runs, so that one failure does not hide another; one SPEF serves both corners,
+# since ASAP7 has a single extraction rule set
+CHECKS := build/checks
+STA = TMPDIR=/tmp sta -no_init -threads $(THREADS) -exit
+FLAT_INPUTS = LMX_TOP_NETLIST=$(TOP)/6_final.v LMX_PARTITION_NETLIST=$(PART)/6_final.v \
+  LMX_TOP_SPEF=$(TOP)/6_final.spef LMX_PARTITION_SPEF=$(PART)/6_final.spef
+
+.PHONY: flat-timing clock-trees capture-lanes slvt-share utilization-rxpart own-checks
+
+flat-timing: $(TOP)/6_final.odb $(PART)/6_final.odb
+	@mkdir -p $(CHECKS)
+	@status=0; for corner in SS FF; do for mode in func shift; do \
+	  report=$(CHECKS)/flat_timing_$${corner}_$$mode; rm -f $$report.txt; \
+	  $(FLAT_INPUTS) LMX_CORNER=$$corner LMX_MODE=$$mode LMX_REPORT=$$report.txt \
+	    $(STA) scripts/flat_timing.tcl > $$report.log 2>&1 || status=1; \
+	  grep '^PASS\|^FAIL\|^INFO\|^CHECK' $$report.txt 2>/dev/null || tail -3 $$report.log; \
+	done; done; exit $$status
+
+clock-trees: $(TOP)/6_final.odb $(PART)/6_final.odb
+	@mkdir -p $(CHECKS)
+	@status=0; for corner in SS FF; do \
+	  report=$(CHECKS)/clock_trees_$$corner; rm -f $$report.txt; \
+	  $(FLAT_INPUTS) LMX_CORNER=$$corner LMX_MODE=func LMX_REPORT=$$report.txt \
+	    $(STA) scripts/clock_trees.tcl > $$report.log 2>&1 || status=1; \
+	  grep '^PASS\|^FAIL\|^INFO\|^CHECK' $$report.txt 2>/dev/null || tail -3 $$report.log; \
+	done; exit $$status
+
+# the per-lane capture tables of the hand-off
+capture-lanes: $(TOP)/6_final.odb $(PART)/6_final.odb
+	@mkdir -p $(CHECKS)
+	@status=0; for corner in SS FF; do \
+	  report=$(CHECKS)/capture_lanes_$$corner; rm -f $$report.txt; \
+	  $(FLAT_INPUTS) LMX_CORNER=$$corner LMX_MODE=func LMX_REPORT=$$report.txt \
+	    $(STA) scripts/capture_lanes.tcl > $$report.log 2>&1 || status=1; \
+	  grep '^PASS\|^FAIL\|^INFO\|^CHECK' $$report.txt 2>/dev/null || tail -3 $$report.log; \
+	done; exit $$status
+
+slvt-share: $(TOP)/6_final.odb $(PART)/6_final.odb
+	@mkdir -p $(CHECKS)
+	@status=0; for level in partition:$(PART) top:$(TOP); do \
+	  report=$(CHECKS)/slvt_$${level%%:*}; rm -f $$report.txt; \
+	  LMX_LEVEL=$${level%%:*} LMX_INPUT=$${level#*:}/6_final.odb LMX_REPORT=$$report.txt \
+	    $(OPENROAD) scripts/slvt_share.tcl > $$report.log 2>&1 || status=1; \
+	  grep '^PASS\|^FAIL\|^CHECK' $$report.txt 2>/dev/null || tail -3 $$report.log; \
+	done; exit $$status
+
+utilization-rxpart: $(PART)/6_final.odb
+	@mkdir -p $(CHECKS)
+	@report=$(CHECKS)/utilization_rxpart; rm -f $$report.txt; \
+	  LMX_INPUT=$< LMX_REPORT=$$report.txt $(OPENROAD) scripts/partition_utilization.tcl > $$report.log 2>&1; status=$$?; \
+	  grep '^PASS\|^FAIL\|^CHECK' $$report.txt 2>/dev/null || tail -3 $$report.log; exit $$status
+
+own-checks: flat-timing clock-trees capture-lanes slvt-share utilization-rxpart

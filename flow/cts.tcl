@@ -130,9 +130,17 @@ foreach {iterm root_name} $hung {
     }
   }
 
-  # a buffer of its own at the pin, fed from the leaf's parent net, keeps the leaf's latency
-  # without a long wire on the leaf
-  set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+  # a buffer of its own at the pin, fed from two levels above the leaf, clocks the SRAM about
+  # one buffer earlier than the registers around it; the 50 ps hold of its inputs then needs
+  # few hold buffers, and the short write and read paths keep their setup margin
+  set parent $best
+  for {set level 0} {$level < 2} {incr level} {
+    set driver [$parent getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+      break
+    }
+    set parent [[[$driver getInst] findITerm A] getNet]
+  }
   incr sram_clocks
   set pin_net [new_clock_net sram_clock_$sram_clocks]
   new_buffer BUFx8_ASAP7_75t_L sram_clock_buffer_$sram_clocks [expr {int([lindex $pin_xy 1])}] \

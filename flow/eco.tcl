@@ -1,10 +1,12 @@
 source flow/libraries.tcl
 read_db $::env(LMX_INPUT)
 source $platform/setRC.tcl
+read_spef $::env(LMX_SPEF)
+
+# constraints after the parasitics, so that the port budgets count from the extracted tree
 set ::clock_tree_built 1
 source flow/constraints.tcl
 set_propagated_clock [all_clocks]
-read_spef $::env(LMX_SPEF)
 
 # threshold swaps only, since the cells of one footprint share their layout and the routing stays
 set_dont_use $::env(LMX_PLACE_DONT_USE)
@@ -23,8 +25,64 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $swapped clock gates in SLVT"
 
-# remaining setup misses by threshold swaps
-repair_timing -setup -sequence "vt_swap" -skip_last_gasp
+# remaining setup misses: the cells of each failing path in SLVT, a few rounds
+# repair_timing stops with a segmentation fault in the global router's callbacks on a routed
+# database read without its route, so the swaps are made here
+for {set round 1} {$round <= 4} {incr round} {
+  set names {}
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 500 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin_name [get_full_name [get_property $point pin]]
+      set separator [string last / $pin_name]
+      if {$separator > 0} {
+        dict set names [string range $pin_name 0 [expr {$separator - 1}]] 1
+      }
+    }
+  }
+  set swaps 0
+  foreach name [dict keys $names] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![regexp {^(.*_ASAP7_75t_)(L|R)$} [[$inst getMaster] getName] -> stem]} {
+      continue
+    }
+    set faster [[ord::get_db] findMaster ${stem}SL]
+    if {$faster ne "NULL"} {
+      $inst swapMaster $faster
+      incr swaps
+    }
+  }
+  puts "eco: round $round, [dict size $names] cells on failing paths, $swaps in SLVT"
+  if {$swaps == 0} {
+    break
+  }
+}
+
+# remaining hold misses: the last gate ahead of each failing endpoint in RVT
+set names {}
+foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 500 -endpoint_path_count 1] {
+  set gate ""
+  foreach point [lrange [get_property $path points] 1 end-1] {
+    set pin_name [get_full_name [get_property $point pin]]
+    set separator [string last / $pin_name]
+    if {$separator > 0} {
+      set gate [string range $pin_name 0 [expr {$separator - 1}]]
+    }
+  }
+  if {$gate ne ""} {
+    dict set names $gate 1
+  }
+}
+set swaps 0
+foreach name [dict keys $names] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [$inst findITerm CLK] ne "NULL" ||
+      ![regexp {^(.*_ASAP7_75t_)(L|SL)$} [[$inst getMaster] getName] -> stem]} {
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster ${stem}R]
+  incr swaps
+}
+puts "eco: [dict size $names] gates ahead of hold misses, $swaps in RVT"
 
 # reports
 report_design_area

@@ -12,6 +12,9 @@ write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $prefix.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $prefix.spef
 
+# the SPEF read back serves every loaded corner, where the extraction gave only the first
+read_spef $prefix.spef
+
 # timing with extracted parasitics
 set ::clock_tree_built 1
 source flow/constraints.tcl
