@@ -9,7 +9,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 
 help:
 	@echo "lint          verilator lint of the RTL"
-	@echo "bench         sign-off's lock, design, bench and mutants checks at both levels"
+	@echo "bench         sign-off's lock, design, bench, mutants and coverage checks at both levels"
 	@echo "synth place   the flow through placement at both levels"
 	@echo "early         sign-off --early at both levels"
 	@echo "check         floorplan and scan targets of the placed levels"

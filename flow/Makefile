@@ -29,6 +29,7 @@ TOP_PLACE := LMX_SIGNAL_LAYERS=M2-M7 LMX_CLOCK_LAYERS=M4-M7 LMX_TIMING_DRIVEN=0
 # SRAM inputs at the top get their own margin in the top's constraints
 PART_ROUTE := $(PART_PLACE) LMX_HOLD_MARGIN=5 LMX_CORNERS='SS FF' LMX_CAPTURE_TRUNK=1 LMX_CAPTURE_LATENCY=190
 TOP_ROUTE := $(TOP_PLACE) LMX_HOLD_MARGIN=10 LMX_CORNERS='SS FF'
+TOP_GROUTE := LMX_CONGESTION_ITERATIONS=15 LMX_SKIP_ROUTE_HOLD=1
 PART_CHAINS := fclk {0 1 2 3 4 5 6 7} core_clk {8}
 TOP_CHAINS := core_clk {36 37 38 39} serdes_tx_clk {40 41} hclk {42 43}
 
@@ -110,7 +111,8 @@ $(PART)/lmx_rxpart.lef $(foreach corner,$(CORNERS),$(PART)/lmx_rxpart_$(corner).
 views-rxpart: $(PART)/lmx_rxpart.lef
 
 # clock tree, global route, detailed route, final files and GDS of a level
-# $(1) level, $(2) its folder, $(3) settings, $(4) macro views, $(5) the placed database
+# $(1) level, $(2) its folder, $(3) settings, $(4) macro views, $(5) the placed database,
+# $(6) global route settings
 define route_stages
 $(2)/cts.inputs: FORCE $(5) flow/cts.tcl flow/constraints.tcl flow/libraries.tcl flow/timing_report.tcl constraints/$(1).sdc
 	$$(call stamp,$(3) $(LMX_PLACE_DONT_USE))
@@ -120,9 +122,9 @@ $(2)/6_1_cts.odb: $(2)/cts.inputs
 	  $$(OPENROAD) flow/cts.tcl > $(2)/6_1_cts.log 2>&1
 
 $(2)/groute.inputs: FORCE $(2)/6_1_cts.odb flow/groute.tcl
-	$$(call stamp,$(3) $(LMX_PLACE_DONT_USE))
+	$$(call stamp,$(3) $(LMX_PLACE_DONT_USE) $(6))
 $(2)/6_2_groute.odb: $(2)/groute.inputs
-	$(4) $(3) LMX_MODE=func LMX_SDC=constraints/$(1).sdc LMX_INPUT=$(2)/6_1_cts.odb LMX_OUTPUT=$$@ \
+	$(4) $(3) $(6) LMX_MODE=func LMX_SDC=constraints/$(1).sdc LMX_INPUT=$(2)/6_1_cts.odb LMX_OUTPUT=$$@ \
 	  LMX_CONGESTION_REPORT=$(2)/congestion.rpt LMX_TIMING_REPORT=$(2)/groute_timing.txt LMX_PATH_REPORT=$(2)/groute_paths.txt \
 	  $$(OPENROAD) flow/groute.tcl > $(2)/6_2_groute.log 2>&1
 
@@ -221,7 +223,7 @@ $(TOP)/5_1_ports.odb: $(TOP)/ports.inputs
 	$(TOP_MACROS) LMX_MODE=func LMX_SDC=constraints/lmx_top.sdc LMX_INPUT=$(TOP)/5_place.odb LMX_OUTPUT=$@ \
 	  $(OPENROAD) flow/clock_ports.tcl > $(TOP)/5_1_ports.log 2>&1
 
-$(eval $(call route_stages,lmx_top,$(TOP),$(TOP_ROUTE),$(TOP_MACROS),$(TOP)/5_1_ports.odb))
+$(eval $(call route_stages,lmx_top,$(TOP),$(TOP_ROUTE),$(TOP_MACROS),$(TOP)/5_1_ports.odb,$(TOP_GROUTE)))
 
 # the top's GDS takes in the partition's; the SRAM has no layout and stays an empty cell
 $(TOP)/6_final.gds: $(TOP)/6_final.def $(PART)/6_final.gds

@@ -11,16 +11,24 @@ set_global_routing_layer_adjustment $::env(LMX_SIGNAL_LAYERS) 0.25
 
 # global route
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $::env(LMX_CONGESTION_REPORT) -verbose
+# at the top, a few hundred overflowing edges at the register file, the crossbar and the
+# pass-through mouth are left to the detailed router, which the congestion passes only delay
+set congestion [expr {[info exists ::env(LMX_CONGESTION_ITERATIONS)] ? \
+  [list -congestion_iterations $::env(LMX_CONGESTION_ITERATIONS) -allow_congestion] : [list -congestion_iterations 50]}]
+global_route {*}$congestion -congestion_report_file $::env(LMX_CONGESTION_REPORT) -verbose
 
 # repair with global-route parasitics, at the slow and the fast corner
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $::env(LMX_HOLD_MARGIN) -allow_setup_violations
+# at the top, hold repair with global-route parasitics ran for over 15 minutes without one
+# pass, so it is left to the routed database there
+if {![info exists ::env(LMX_SKIP_ROUTE_HOLD)]} {
+  repair_timing -hold -hold_margin $::env(LMX_HOLD_MARGIN) -allow_setup_violations
+}
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(LMX_CONGESTION_REPORT).repair
+global_route -end_incremental {*}[lrange $congestion 2 end] -congestion_report_file $::env(LMX_CONGESTION_REPORT).repair
 check_placement -verbose
 global_connect
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one flow run at the specification's clock, at SS with scan flops, clock gates, 5% OCV and uncertainty in. A run is named by its level, its stage and the commit of the flow that made it. WNS and TNS are in ps, area in um2. Hold is the worst hold slack at placement, with ideal clocks.
+Each row is one flow run at the specification's clock, at SS with scan flops, clock gates, 5% OCV and uncertainty in. A run is named by its level, its stage and the commit of the flow that made it. WNS and TNS are in ps, area in um2. Hold is the worst hold slack, with ideal clocks at placement, at FF after the clock tree, and from the sign-off command where a full run was made.
 
 .. list-table::
    :header-rows: 1
@@ -56,6 +56,26 @@ Each row is one flow run at the specification's clock, at SS with scan flops, cl
      - not run
      - 44,163 (58%, with macros)
      - 25,661
+   * - ``lmx_rxpart/route@f58183b``
+     - GDS, full sign-off (SIGNOFF FAIL, items listed as pending)
+     - -6.9 (5 output endpoints)
+     - fclk +55.2
+     - -14.7
+     - -0.16
+     - 0
+     - 0 router markers, drc passed
+     - 5,828 (66.9%)
+     - 38,865
+   * - ``lmx_top/groute@f58183b``
+     - global route, then detailed route
+     - met after repair
+     - met after repair
+     - 0
+     - -54.4 (global-route parasitics, not repaired)
+     - 407
+     - see below
+     - 44,xxx
+     - see below
 
 The first top row is the trial placement at ``CANDIDATES`` = 4 whose congestion map is shown below; its global route reported no overflow on any layer. The rows at ``d308695`` were made from the flow files of that commit, with the RTL in which configuration loads wait for the in-reset level. No run has reached clock tree synthesis or detailed routing, so no DRC figure exists yet.
 
@@ -91,3 +111,40 @@ What was not run
 ----------------
 
 Clock trees, detailed routing, GDS and full sign-off runs have not been made at either level. Hold at placement uses ideal clocks and says nothing yet about the UCIe capture hold (design review R10).
+
+Partition clock tree and capture trunk
+--------------------------------------
+
+The stock tree put the UCIe capture registers at 268 ps of late arrival at SS, behind three delay buffers that the builder adds at the root to balance the clock gates' branches, where the specification asks for about 200 ps (review finding R10). The capture registers are now taken off ``fclk`` before the tree is built and get a trunk of their own: a root buffer at the pin, delay stages and one leaf buffer per lane. The first trunk measured 140.1 ps before its two delay stages and 183.1 ps after them, against a target of 190 ps.
+
+The price showed at sign-off. The command holds the registers on port paths within 50 ps of the clock's mean arrival, and the capture row sits 64 to 90 ps before the mean of the rest of the domain (``port_skew/func/SS/fclk``: lane_data[137] at 142.6 ps, mean 232.2 ps). The leaves along the single distribution net also spread by about 35 ps, which gives the own capture check a band of 52.8 ps across a module, over its 50 ps rule. The next trunk targets the tree's mean arrival, which still keeps the 250 ps minimum input delay clear of hold, and splits the distribution net into balanced halves.
+
+Hold repair after the tree inserted 6,273 buffers (from 4,532 without the trunk), most of them on scan shift paths, where a flop's QN drives the next SI directly, and on the capture-to-deskew paths that the earlier capture clock opened. Utilization rose from 59% to 67%.
+
+============================ ============ ============ =============
+Partition, SS                placement    clock tree   routed (ECO)
+============================ ============ ============ =============
+core_clk WNS (ps)            -0.7         -6.8         -6.9 (ports)
+fclk WNS (ps)                +61.3        +61.2        +55.2
+cells                        31,586       38,5xx       38,865
+utilization                  59%          67%          66.9%
+============================ ============ ============ =============
+
+Partition routing, ECO and sign-off
+-----------------------------------
+
+Global routing had no overflow (M2 53%, M3 51%), and detailed routing ended with no marker after 61 minutes on 10 threads, from 12,230 markers after the first pass. The worst setup path after global routing ended at the enable of a clock gate, fed from the ``pop`` input, whose 550 ps budget leaves about 155 ps of logic before the RVT gate's 60 ps enable setup. The ECO stage swaps every clock gate to SLVT (about 35 ps of setup) and then the cells of each failing path to SLVT, without touching the routing. ``repair_timing -sequence vt_swap`` stopped there with a segmentation fault in the global router's callbacks, so the swaps are made by the stage's own loop.
+
+The full sign-off run at ``f58183b`` passed lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, grid, routing, power (19.5 mW), ir, drc, lvs, corners, parasitics, electrical, sdc, constrained and exceptions. It failed slack (five ``out_data`` outputs 6.9 ps short of their 150 ps output budget, every cell on them already SLVT, and two hold endpoints 0.16 ps short) and clocks (the capture row's port skew above). These stand in ``signoff/pending``. The scan shift simulation passed on the routed netlist (9 chains, 8,147 flops).
+
+Scan outputs with two drivers
+-----------------------------
+
+The scan shift simulation failed on the first netlists written from the flow: ``net scan_out[0] has 2 drivers``. The stitcher moved each ``scan_out`` port to the end of its chain but left the tied-low buffer that synthesis had put on the port's old net, and ``write_verilog`` gave that net the port's name. The stitcher now removes the old driver back to the tie cell, and the simulation passes.
+
+Top clock tree and global route
+-------------------------------
+
+The first top tree hung SRAM 0's write clock pin on a register leaf 112 um away, which gave that leaf 134 fF, a 511 ps slew and 227 ps of wire delay, and hold repair stopped at its buffer limit (RSZ-0060) with the SRAM inputs 220 ps short. Each SRAM clock pin now has a buffer of its own at the pin, fed from two levels above the nearest register leaf, so that the SRAM is clocked slightly before the registers that write it and its 50 ps input hold needs few buffers. Hold buffers fell from 6,429 (repair incomplete) to 4,590 (repair complete), and every clock met setup and hold after the tree.
+
+Global routing then overflowed at the register file at the left edge, at the crossbar cluster in the band and at the pass-through's mouth (603 overflowing edges after 3 passes, 407 after 15). The top's global route now stops after 15 passes and leaves the rest to the detailed router. Its hold repair with global-route parasitics ran for over 15 minutes without finishing a pass and was taken out at the top, so hold there is left to the routed database.
