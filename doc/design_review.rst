@@ -59,22 +59,22 @@ First review
      - Pre-selects at the partitions put about 2,600 nets across the centre of a 41 um band with about 1,500 tracks.
      - serious
      - Raw 256-bit buses along the band, the whole select under each SRAM pair, shadow maps at the pairs, and a band of about 55 um for 70% of the M4 and M6 tracks.
-     - congestion map of the top's trial placement and its global route (0 overflow), under ``runs/``
+     - congestion map of the top's trial placement and its global route (0 overflow, ``lmx_top/place@847111f``); after the clock tree and hold buffers the top's global route left 407 overflowing edges at the register file, the crossbar cluster and the pass-through mouth (``lmx_top/groute@f58183b``), so this row is open
    * - R10
      - With 350 ps of ``fclk`` insertion, every UCIe capture flop misses hold at SS by about 100 ps.
      - serious
      - Capture flops see ``fclk`` within about 200 ps of the pin, and the rest of the domain stays within 80 ps of them.
-     - partition timing at SS and FF after the clock tree and the per-lane capture table, not run yet
+     - ``lmx_rxpart/route@f58183b``: capture registers at 160 to 195 ps of late arrival at SS, input hold met at every capture register at SS and FF, but the row sits up to 90 ps before the domain's mean, over sign-off's 50 ps port-skew bar, so this row is open
    * - R11
      - A 10 um SRAM pair channel needs 76% of its area for registers, selects, maps and hold buffers before any growth.
      - serious
      - A channel of about 20 um with registers and hold buffers only. Selects, maps and idle muxes sit in the band under each pair.
-     - top trial placement, utilization and congestion around the pairs, under ``runs/``
+     - top trial placement, utilization and congestion around the pairs, under ``runs/``; the congestion map after the clock tree shows no overflow hot spot at the pair channels (global route of ``lmx_top/cts@f58183b`` with 3 passes)
    * - R12
      - Choosing ``CANDIDATES`` from the synthesized cell count picks 16, and the port, hold and repeater buffers then put the top far above its estimate.
      - moderate
      - ``CANDIDATES`` is set from the cell count of a trial placement with those buffers in.
-     - cell counts of each value tried, under ``runs/``
+     - cell counts of each value tried, under ``runs/`` (``lmx_top/place@d308695`` and the synthesis counts at C = 4 and 8)
 
 Second review
 -------------

@@ -241,6 +241,9 @@ pictures: $(PART)/6_final.odb $(TOP)/6_final.odb $(TOP)/6_2_groute.odb
 	  TMPDIR=/tmp openroad -no_init -gui -threads $(THREADS) flow/picture.tcl > $(TOP)/picture.log 2>&1
 	$(TOP_MACROS) $(TOP_PLACE) LMX_INPUT=$(TOP)/6_2_groute.odb LMX_IMAGES=$(BUILD) QT_QPA_PLATFORM=offscreen \
 	  TMPDIR=/tmp openroad -no_init -gui -threads $(THREADS) flow/congestion.tcl > $(TOP)/congestion_routed.log 2>&1
+	for picture in lmx_rxpart_layout lmx_top_routed lmx_top_congestion; do \
+	  convert $(BUILD)/$$picture.png -resize 600x -colors 64 runs/$$picture.png || exit 1; \
+	done
 
 # project's own checks of the routed levels, one corner and mode a session
 # every session runs, so that one failure does not hide another; one SPEF serves both corners,

@@ -67,14 +67,14 @@ Each row is one flow run at the specification's clock, at SS with scan flops, cl
      - 5,828 (66.9%)
      - 38,865
    * - ``lmx_top/groute@f58183b``
-     - global route, then detailed route
-     - met after repair
-     - met after repair
+     - global route, detailed route started
+     - +15.1
+     - serdes_tx_clk +31.3, hclk -0.0, fclk0..3 +0.5
      - 0
-     - -54.4 (global-route parasitics, not repaired)
+     - -54.7 (hclk, 444 endpoints, not repaired)
      - 407
-     - see below
-     - 44,xxx
+     - not run
+     - 44,711 (59%, with macros)
      - see below
 
 The first top row is the trial placement at ``CANDIDATES`` = 4 whose congestion map is shown below; its global route reported no overflow on any layer. The rows at ``d308695`` were made from the flow files of that commit, with the RTL in which configuration loads wait for the in-reset level. No run has reached clock tree synthesis or detailed routing, so no DRC figure exists yet.
@@ -147,4 +147,6 @@ Top clock tree and global route
 
 The first top tree hung SRAM 0's write clock pin on a register leaf 112 um away, which gave that leaf 134 fF, a 511 ps slew and 227 ps of wire delay, and hold repair stopped at its buffer limit (RSZ-0060) with the SRAM inputs 220 ps short. Each SRAM clock pin now has a buffer of its own at the pin, fed from two levels above the nearest register leaf, so that the SRAM is clocked slightly before the registers that write it and its 50 ps input hold needs few buffers. Hold buffers fell from 6,429 (repair incomplete) to 4,590 (repair complete), and every clock met setup and hold after the tree.
 
-Global routing then overflowed at the register file at the left edge, at the crossbar cluster in the band and at the pass-through's mouth (603 overflowing edges after 3 passes, 407 after 15). The top's global route now stops after 15 passes and leaves the rest to the detailed router. Its hold repair with global-route parasitics ran for over 15 minutes without finishing a pass and was taken out at the top, so hold there is left to the routed database.
+Global routing then overflowed at the register file at the left edge, at the crossbar cluster in the band and at the pass-through's mouth (603 overflowing edges after 3 passes, 407 after 15). The top's global route now stops after 15 passes and leaves the rest to the detailed router. Its hold repair with global-route parasitics ran for over 15 minutes without finishing a pass and was taken out at the top, so hold there is left to the routed database. With global-route parasitics the top then met setup on every clock (core_clk +15.1 ps, hclk -0.0 ps) and missed hold at 444 ``hclk`` endpoints by up to 54.7 ps (8.6 ns in all), which the clock tree stage had repaired with placement parasitics (+9.9 ps); two ``fclk`` endpoints miss by 22 and 26 ps. These need hold buffers in an ECO on the routed top.
+
+The pictures in this folder are written by ``make -f flow/Makefile pictures`` (OpenROAD's GUI off screen, then ImageMagick to 600 pixels and 64 colours). ``lmx_rxpart_layout.png`` is the routed partition of ``lmx_rxpart/route@f58183b`` and ``lmx_top_cts_congestion.png`` the top's global-route congestion after its clock tree (3 passes, ``lmx_top/cts@f58183b``), made by the same scripts by hand.

@@ -42,6 +42,7 @@ Every figure names the run that made it; the runs are described in [runs/README.
 - The top is not detail routed yet, so its GDS, its full sign-off run, flat timing, the clock checks across both levels, the capture tables and the top's scan shift simulation have not run.
 - The locked limits set `cells` to 46,000 for the partition and 38,000 for the top, twice the specification's estimates; both are listed in `signoff/pending`.
 - One mutant at the top and two control mutants at the partition survive; none of them is reachable from the ports (see `signoff/pending`).
+- Two weaknesses were seen while writing the flat checks and are not settled: in OpenSTA the scan flops' SI paths appear unconstrained with `scan_en` held at 1 and stay timed with it at 0, the reverse of what the cells' Liberty conditions suggest, so shift-mode hold on SI paths may not be timed by the shift mode's case analysis; and `find_timing_paths -slack_max 0` returned no path where a failing one existed, so the failing-endpoint counts in the flow's own timing reports (`flow/timing_report.tcl`) may be low. The flat timing script reads the worst endpoints in growing batches instead.
 
 ## Tools
 
