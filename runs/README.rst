@@ -67,7 +67,7 @@ Each row is one flow run at the specification's clock, at SS with scan flops, cl
      - 5,828 (66.9%)
      - 38,865
    * - ``lmx_top/groute@f58183b``
-     - global route, detailed route started
+     - global route; detailed route stopped (DRT-0255)
      - +15.1
      - serdes_tx_clk +31.3, hclk -0.0, fclk0..3 +0.5
      - 0
@@ -150,3 +150,10 @@ The first top tree hung SRAM 0's write clock pin on a register leaf 112 um away,
 Global routing then overflowed at the register file at the left edge, at the crossbar cluster in the band and at the pass-through's mouth (603 overflowing edges after 3 passes, 407 after 15). The top's global route now stops after 15 passes and leaves the rest to the detailed router. Its hold repair with global-route parasitics ran for over 15 minutes without finishing a pass and was taken out at the top, so hold there is left to the routed database. With global-route parasitics the top then met setup on every clock (core_clk +15.1 ps, hclk -0.0 ps) and missed hold at 444 ``hclk`` endpoints by up to 54.7 ps (8.6 ns in all), which the clock tree stage had repaired with placement parasitics (+9.9 ps); two ``fclk`` endpoints miss by 22 and 26 ps. These need hold buffers in an ECO on the routed top.
 
 The pictures in this folder are written by ``make -f flow/Makefile pictures`` (OpenROAD's GUI off screen, then ImageMagick to 600 pixels and 64 colours). ``lmx_rxpart_layout.png`` is the routed partition of ``lmx_rxpart/route@f58183b`` and ``lmx_top_cts_congestion.png`` the top's global-route congestion after its clock tree (3 passes, ``lmx_top/cts@f58183b``), made by the same scripts by hand.
+
+Top detailed route stopped
+--------------------------
+
+The top's detailed route stopped in its first pass, 3.5 minutes in, with ``[ERROR DRT-0255] Maze Route cannot find path of net pt_out_data[65]`` and the same for ``pt_out_data[253]``. Both are pass-through output pins at the bottom edge in the mouth of the channel between partitions 2 and 3, where the floorplan spreads 257 pins over the channel's width on M5 and M7 alternately. The two pins that fail sit at x = 296.796 and 305.820 um, where their access points lie under the M7 supply straps (10.8 um pitch), which leaves them no way out. The next floorplan keeps the channel's pins off the M7 straps, or on M3 and M5 only, and the top's GDS and its full sign-off run follow from it. No GDS of the top exists yet.
+
+``signoff.csv`` is written by ``signoff run signoff/lmx_rxpart.toml --record`` and holds the partition's main figures of ``lmx_rxpart/route@f58183b``, against which the check ``record`` compares later runs.

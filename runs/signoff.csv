@@ -1,0 +1,15 @@
+name,figure,value
+lmx_rxpart,bench_delivered_bits_per_cycle,1024
+lmx_rxpart,cell_area_um2,5827.79
+lmx_rxpart,core_area_um2,8714.29
+lmx_rxpart,die_area_um2,9122.76
+lmx_rxpart,excepted_endpoints,3696
+lmx_rxpart,exceptions,10
+lmx_rxpart,hold_slack_ns,-0.00016
+lmx_rxpart,max_delays_ns,2.8938
+lmx_rxpart,period_ns,0.941
+lmx_rxpart,power_mw,19.4751
+lmx_rxpart,setup_slack_ns,-0.006883
+lmx_rxpart,synth_cells,30998
+lmx_rxpart,timed_endpoints,33254
+lmx_rxpart,wire_length_um,212719

@@ -8,7 +8,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-The design is not signed off. The RTL is frozen (see the specification's RTL freeze section). The bench passes at both levels with 100% line and branch coverage. The partition has been taken to GDS and through a full sign-off run, which failed only on slack and clocks (below). The top has been taken through its clock tree and global route, and its detailed route, GDS and full sign-off run are the next step. Open items are listed in `signoff/pending`, with their figures.
+The design is not signed off. The RTL is frozen at commit cde6978, the last change to `rtl/`; from then on an RTL change needs a reason from a report, a review finding or a failing test (specification, RTL freeze). The bench passes at both levels with 100% line and branch coverage. The partition has been taken to GDS and through a full sign-off run, which failed only on slack and clocks (below). The top has been taken through its clock tree and global route. Its detailed route stopped on two pass-through output pins under the M7 supply straps, so the top has no GDS and no full sign-off run yet. Open items are listed in `signoff/pending`, with their figures.
 
 ## Targets and results
 
@@ -39,7 +39,7 @@ Every figure names the run that made it; the runs are described in [runs/README.
 - The partition's five `out_data` outputs miss their output budget by up to 6.9 ps, and two hold endpoints by 0.16 ps. Threshold swaps are exhausted on those paths; sizing before routing and a hold step in the ECO are next.
 - The UCIe capture row's own trunk puts its registers up to 90 ps before the mean fclk arrival, against sign-off's 50 ps port-skew bar, and spreads them by about 35 ps. The next trunk targets the tree's mean with a balanced distribution.
 - The partition grew to 66.9% utilization through 6,273 hold buffers, mostly on scan shift paths.
-- The top is not detail routed yet, so its GDS, its full sign-off run, flat timing, the clock checks across both levels, the capture tables and the top's scan shift simulation have not run.
+- The top's detailed route stopped (DRT-0255) on two pass-through output pins at the channel mouth whose access lies under the M7 supply straps. Its GDS, its full sign-off run, flat timing, the clock checks across both levels, the capture tables and the top's scan shift simulation therefore have not run. The routed top will also need hold buffers at 444 `hclk` endpoints (up to 54.7 ps at global route).
 - The locked limits set `cells` to 46,000 for the partition and 38,000 for the top, twice the specification's estimates; both are listed in `signoff/pending`.
 - One mutant at the top and two control mutants at the partition survive; none of them is reachable from the ports (see `signoff/pending`).
 - Two weaknesses were seen while writing the flat checks and are not settled: in OpenSTA the scan flops' SI paths appear unconstrained with `scan_en` held at 1 and stay timed with it at 0, the reverse of what the cells' Liberty conditions suggest, so shift-mode hold on SI paths may not be timed by the shift mode's case analysis; and `find_timing_paths -slack_max 0` returned no path where a failing one existed, so the failing-endpoint counts in the flow's own timing reports (`flow/timing_report.tcl`) may be low. The flat timing script reads the worst endpoints in growing batches instead.
