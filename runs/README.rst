@@ -135,7 +135,7 @@ Partition routing, ECO and sign-off
 
 Global routing had no overflow (M2 53%, M3 51%), and detailed routing ended with no marker after 61 minutes on 10 threads, from 12,230 markers after the first pass. The worst setup path after global routing ended at the enable of a clock gate, fed from the ``pop`` input, whose 550 ps budget leaves about 155 ps of logic before the RVT gate's 60 ps enable setup. The ECO stage swaps every clock gate to SLVT (about 35 ps of setup) and then the cells of each failing path to SLVT, without touching the routing. ``repair_timing -sequence vt_swap`` stopped there with a segmentation fault in the global router's callbacks, so the swaps are made by the stage's own loop.
 
-The full sign-off run at ``f58183b`` passed lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, grid, routing, power (19.5 mW), ir, drc, lvs, corners, parasitics, electrical, sdc, constrained and exceptions. It failed slack (five ``out_data`` outputs 6.9 ps short of their 150 ps output budget, every cell on them already SLVT, and two hold endpoints 0.16 ps short) and clocks (the capture row's port skew above). These stand in ``signoff/pending``. The scan shift simulation passed on the routed netlist (9 chains, 8,147 flops).
+The full sign-off run at ``f58183b`` passed lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, grid, routing, power (19.5 mW), ir, drc, lvs, corners, parasitics, electrical, sdc, constrained and exceptions. It failed slack (five ``out_data`` outputs 6.9 ps short of their 150 ps output budget, every cell on them already SLVT, and two hold endpoints 0.16 ps short) and clocks (the capture row's port skew above). These stand in ``signoff/pending``. The full run read that list as it stood at the run's start, before these rows, and ended SIGNOFF FAIL; ``signoff run --only slack,clocks`` on the same files with the rows in reports both checks OPEN. The scan shift simulation passed on the routed netlist (9 chains, 8,147 flops).
 
 Scan outputs with two drivers
 -----------------------------
