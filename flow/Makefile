@@ -27,8 +27,8 @@ TOP_PLACE := LMX_SIGNAL_LAYERS=M2-M7 LMX_CLOCK_LAYERS=M4-M7 LMX_TIMING_DRIVEN=0
 # clock tree and routing settings
 # hold is repaired with margin in the partition, since flat timing reads it a few ps worse; the
 # SRAM inputs at the top get their own margin in the top's constraints
-PART_ROUTE := $(PART_PLACE) LMX_HOLD_MARGIN=5 LMX_CORNERS='SS FF' LMX_CAPTURE_TRUNK=1 LMX_CAPTURE_LATENCY=190
-TOP_ROUTE := $(TOP_PLACE) LMX_HOLD_MARGIN=10 LMX_CORNERS='SS FF'
+PART_ROUTE := $(PART_PLACE) LMX_HOLD_MARGIN=8 LMX_SETUP_MARGIN=15 LMX_CORNERS='SS FF' LMX_CAPTURE_TRUNK=1 LMX_CAPTURE_BEFORE_MEAN=20
+TOP_ROUTE := $(TOP_PLACE) LMX_HOLD_MARGIN=10 LMX_CORNERS='SS FF' LMX_BALANCE_GATED=hclk
 TOP_GROUTE := LMX_CONGESTION_ITERATIONS=15 LMX_SKIP_ROUTE_HOLD=1
 PART_CHAINS := fclk {0 1 2 3 4 5 6 7} core_clk {8}
 TOP_CHAINS := core_clk {36 37 38 39} serdes_tx_clk {40 41} hclk {42 43}
@@ -98,23 +98,23 @@ $(PART)/5_place.odb: $(PART)/place.inputs
 place-rxpart: $(PART)/5_place.odb
 
 # partition views for the top, one corner a session
-$(PART)/views.inputs: FORCE $(PART)/6_2_groute.odb flow/abstract.tcl constraints/lmx_rxpart.sdc
+$(PART)/views.inputs: FORCE $(PART)/6_final.odb $(PART)/6_final.spef flow/abstract.tcl constraints/lmx_rxpart.sdc
 	$(stamp)
 $(PART)/lmx_rxpart.lef $(foreach corner,$(CORNERS),$(PART)/lmx_rxpart_$(corner).lib) &: $(PART)/views.inputs
-	LMX_CORNER=SS LMX_MODE=func LMX_SDC=constraints/lmx_rxpart.sdc LMX_INPUT=$(PART)/6_2_groute.odb \
+	LMX_CORNER=SS LMX_MODE=func LMX_SDC=constraints/lmx_rxpart.sdc LMX_INPUT=$(PART)/6_final.odb LMX_SPEF=$(PART)/6_final.spef \
 	  LMX_OUTPUT_LIB=$(PART)/lmx_rxpart_SS.lib LMX_OUTPUT_LEF=$(PART)/lmx_rxpart.lef \
 	  $(OPENROAD) flow/abstract.tcl > $(PART)/views_SS.log 2>&1
 	for corner in TT FF; do \
-	  LMX_CORNER=$$corner LMX_MODE=func LMX_SDC=constraints/lmx_rxpart.sdc LMX_INPUT=$(PART)/6_2_groute.odb \
+	  LMX_CORNER=$$corner LMX_MODE=func LMX_SDC=constraints/lmx_rxpart.sdc LMX_INPUT=$(PART)/6_final.odb LMX_SPEF=$(PART)/6_final.spef \
 	    LMX_OUTPUT_LIB=$(PART)/lmx_rxpart_$$corner.lib $(OPENROAD) flow/abstract.tcl > $(PART)/views_$$corner.log 2>&1 || exit 1; \
 	done
 views-rxpart: $(PART)/lmx_rxpart.lef
 
 # clock tree, global route, detailed route, final files and GDS of a level
 # $(1) level, $(2) its folder, $(3) settings, $(4) macro views, $(5) the placed database,
-# $(6) global route settings
+# $(6) global route settings, $(7) timing views that the clock tree and later stages read
 define route_stages
-$(2)/cts.inputs: FORCE $(5) flow/cts.tcl flow/constraints.tcl flow/libraries.tcl flow/timing_report.tcl constraints/$(1).sdc
+$(2)/cts.inputs: FORCE $(5) $(7) flow/cts.tcl flow/constraints.tcl flow/libraries.tcl flow/timing_report.tcl constraints/$(1).sdc
 	$$(call stamp,$(3) $(LMX_PLACE_DONT_USE))
 $(2)/6_1_cts.odb: $(2)/cts.inputs
 	$(4) $(3) LMX_MODE=func LMX_SDC=constraints/$(1).sdc LMX_INPUT=$(5) LMX_OUTPUT=$$@ \
@@ -166,7 +166,7 @@ gds-rxpart: $(PART)/6_final.gds
 TOP_MACROS = LMX_MACRO_LEFS='$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PART)/lmx_rxpart.lef' \
   LMX_MACRO_LIBS='$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PART)/lmx_rxpart_%CORNER%.lib'
 
-$(TOP)/floorplan.inputs: FORCE $(TOP)/1_synth.v $(PART)/lmx_rxpart.lef $(foreach corner,$(CORNERS),$(PART)/lmx_rxpart_$(corner).lib) flow/floorplan_top.tcl flow/outline.tcl flow/libraries.tcl
+$(TOP)/floorplan.inputs: FORCE $(TOP)/1_synth.v $(PART)/lmx_rxpart.lef flow/floorplan_top.tcl flow/outline.tcl flow/libraries.tcl
 	$(call stamp,$(LMX_BAND_UM))
 $(TOP)/2_floorplan.odb: $(TOP)/floorplan.inputs
 	$(TOP_MACROS) LMX_NETLIST=$(TOP)/1_synth.v LMX_OUTPUT=$@ $(OPENROAD) flow/floorplan_top.tcl > $(TOP)/2_floorplan.log 2>&1
@@ -223,7 +223,7 @@ $(TOP)/5_1_ports.odb: $(TOP)/ports.inputs
 	$(TOP_MACROS) LMX_MODE=func LMX_SDC=constraints/lmx_top.sdc LMX_INPUT=$(TOP)/5_place.odb LMX_OUTPUT=$@ \
 	  $(OPENROAD) flow/clock_ports.tcl > $(TOP)/5_1_ports.log 2>&1
 
-$(eval $(call route_stages,lmx_top,$(TOP),$(TOP_ROUTE),$(TOP_MACROS),$(TOP)/5_1_ports.odb,$(TOP_GROUTE)))
+$(eval $(call route_stages,lmx_top,$(TOP),$(TOP_ROUTE),$(TOP_MACROS),$(TOP)/5_1_ports.odb,$(TOP_GROUTE),$(foreach corner,$(CORNERS),$(PART)/lmx_rxpart_$(corner).lib)))
 
 # the top's GDS takes in the partition's; the SRAM has no layout and stays an empty cell
 $(TOP)/6_final.gds: $(TOP)/6_final.def $(PART)/6_final.gds

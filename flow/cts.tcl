@@ -150,25 +150,74 @@ foreach {iterm root_name} $hung {
     [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
 }
 
-# capture trunk: a root buffer at the fclk pin, delay stages beside it, and one leaf buffer at
-# each lane's eight registers; the latency is the late arrival at the slow corner
-proc capture_latency {lanes} {
-  set total 0.0
-  set count 0
-  foreach register [concat {*}[dict values $lanes]] {
-    set pin [get_pins [$register getName]/CLK]
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    incr count
+# registers below a clock net, through clock buffers and, if asked, clock gates
+proc tree_registers {root through_gates} {
+  set registers {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match CLKBUF* $master] || ($through_gates && [string match ICG* $master])} {
+        set output [expr {[string match ICG* $master] ? [$inst findITerm GCLK] : [$inst findITerm Y]}]
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      } elseif {[$inst findITerm CLK] eq $iterm && ![string match ICG* $master] && ![[$inst getMaster] isBlock]} {
+        lappend registers $inst
+      }
+    }
   }
-  return [expr {$total / $count}]
+  return $registers
 }
+proc mean_arrival {registers} {
+  set total 0.0
+  foreach register $registers {
+    set total [expr {$total + [get_property [get_pins [$register getName]/CLK] arrival_max_rise]}]
+  }
+  return [expr {$total / max(1, [llength $registers])}]
+}
+# a chain of delay stages ahead of an input pin; returns the chain's first net
+proc delay_chain {iterm count prefix x y} {
+  set net [$iterm getNet]
+  $iterm disconnect
+  set output [new_clock_net ${prefix}_0]
+  $iterm connect $output
+  for {set stage 1} {$stage <= $count} {incr stage} {
+    if {$stage == $count} {
+      set input $net
+    } else {
+      set input [new_clock_net ${prefix}_$stage]
+    }
+    new_buffer BUFx12f_ASAP7_75t_L ${prefix}_buffer_$stage $x $y $input $output
+    set output $input
+  }
+}
+
+# capture trunk: a root buffer at the fclk pin with delay stages beside it, one group buffer
+# for each quarter of the row, and one leaf buffer at each lane's eight registers
+# the row aims at the mean arrival of the other fclk registers, less LMX_CAPTURE_BEFORE_MEAN,
+# since port budgets count from that mean (late arrival at the slow corner)
 if {[dict size $capture_lanes]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set tree_mean [mean_arrival [tree_registers [$block findNet fclk] 1]]
+  set target [expr {$tree_mean - $::env(LMX_CAPTURE_BEFORE_MEAN)}]
+
   set fclk_pin [lindex [[$block findBTerm fclk] getBPins] 0]
   set pin_box [$fclk_pin getBBox]
   set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set root_y [[$block getCoreArea] yMin]
-  set trunk [new_clock_net capture_trunk]
-  new_buffer BUFx16f_ASAP7_75t_L capture_root $root_x $root_y [$block findNet fclk] $trunk
+  set spine [new_clock_net capture_spine]
+  new_buffer BUFx16f_ASAP7_75t_L capture_root $root_x $root_y [$block findNet fclk] $spine
+
+  # lanes in order along the row, each with its registers' centre
+  set lanes {}
   foreach lane [dict keys $capture_lanes] {
     set registers [dict get $capture_lanes $lane]
     set x 0
@@ -177,30 +226,105 @@ if {[dict size $capture_lanes]} {
       set x [expr {$x + [lindex [$register getLocation] 0]}]
       set y [expr {$y + [lindex [$register getLocation] 1]}]
     }
-    set leaf_net [new_clock_net capture_lane_$lane]
-    new_buffer BUFx6f_ASAP7_75t_L capture_leaf_$lane [expr {$x / [llength $registers]}] [expr {$y / [llength $registers]}] $trunk $leaf_net
-    foreach register $registers {
-      [$register findITerm CLK] connect $leaf_net
+    lappend lanes [list $lane [expr {$x / [llength $registers]}] [expr {$y / [llength $registers]}]]
+  }
+  set lanes [lsort -integer -index 1 $lanes]
+  set groups 4
+  set per_group [expr {int(ceil(double([llength $lanes]) / $groups))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $lanes [expr {$group * $per_group}] [expr {($group + 1) * $per_group - 1}]]
+    if {![llength $members]} {
+      continue
+    }
+    set gx 0
+    set gy 0
+    foreach member $members {
+      set gx [expr {$gx + [lindex $member 1]}]
+      set gy [expr {$gy + [lindex $member 2]}]
+    }
+    set group_net [new_clock_net capture_group_$group]
+    new_buffer BUFx12f_ASAP7_75t_L capture_group_buffer_$group [expr {$gx / [llength $members]}] \
+      [expr {$gy / [llength $members]}] $spine $group_net
+    foreach member $members {
+      lassign $member lane x y
+      set leaf_net [new_clock_net capture_lane_$lane]
+      new_buffer BUFx6f_ASAP7_75t_L capture_leaf_$lane $x $y $group_net $leaf_net
+      foreach register [dict get $capture_lanes $lane] {
+        [$register findITerm CLK] connect $leaf_net
+      }
     }
   }
 
-  # delay stages between the root and the leaves bring the lanes near their target latency
+  # delay stages between the root and the spine bring the row to its target, one stage at a time
+  estimate_parasitics -placement
+  set latency [mean_arrival [concat {*}[dict values $capture_lanes]]]
+  set before $latency
+  set stages 0
+  set root_input [[$block findInst capture_root] findITerm A]
+  while {$latency < $target - 11.0 && $stages < 12} {
+    incr stages
+    delay_chain $root_input 1 capture_delay_$stages $root_x $root_y
+    estimate_parasitics -placement
+    set latency [mean_arrival [concat {*}[dict values $capture_lanes]]]
+  }
+  puts [format "capture trunk: fclk tree mean %.1f ps, target %.1f ps, row %.1f ps before %d delay stages and %.1f ps after" \
+    $tree_mean $target $before $stages $latency]
+}
+
+# branches of a clock from its pin (LMX_BALANCE_GATED names the clocks)
+# the tree builder gives the clock gates a tree of their own and balances the free registers'
+# tree against the gates' pins, not against the registers behind them; at the top, hclk's root
+# buffer for the gates also sat at the end of a long unbuffered wire from the port, whose delay
+# does not scale with the cells', so that the gated registers came about 80 ps after the free
+# ones at the fast corner and needed hold buffers at 444 endpoints after global routing
+# here a buffer at the pin drives every branch, and each branch gets delay stages at its top
+# until its registers' mean arrival, through the gates, is near the latest branch's
+foreach clock [expr {[info exists ::env(LMX_BALANCE_GATED)] ? $::env(LMX_BALANCE_GATED) : {}}] {
+  set root [$block findNet $clock]
+  set pin_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - 1000)}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - 270)}]
+  set branch_net [new_clock_net ${clock}_branches]
+  foreach iterm [$root getITerms] {
+    $iterm disconnect
+    $iterm connect $branch_net
+  }
+  new_buffer BUFx16f_ASAP7_75t_L ${clock}_pin_buffer $x $y $root $branch_net
+
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
-  set latency [capture_latency $capture_lanes]
-  set stages [expr {max(0, int(round(($::env(LMX_CAPTURE_LATENCY) - $latency) / 22.0)))}]
-  set root [$block findInst capture_root]
-  set input $trunk
-  [$root findITerm Y] disconnect
-  for {set stage $stages} {$stage > 0} {incr stage -1} {
-    set output $input
-    set input [new_clock_net capture_trunk_$stage]
-    new_buffer BUFx12f_ASAP7_75t_L capture_delay_$stage $root_x $root_y $input $output
+  set branches {}
+  foreach iterm [$branch_net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst findITerm A] ne $iterm} {
+      continue
+    }
+    set registers [tree_registers [[$inst findITerm Y] getNet] 1]
+    if {[llength $registers]} {
+      lappend branches [list $inst [mean_arrival $registers] [llength $registers]]
+    }
   }
-  [$root findITerm Y] connect $input
+  set latest [tcl::mathfunc::max {*}[lmap branch $branches { lindex $branch 1 }]]
+  set inserted 0
+  foreach branch $branches {
+    lassign $branch inst mean count
+    set stages [expr {int(round(($latest - $mean) / 22.0))}]
+    puts [format "%s: branch %s, %d registers at %.1f ps, latest branch %.1f ps, %d delay stages" \
+      $clock [$inst getName] $count $mean $latest $stages]
+    if {$stages < 1} {
+      continue
+    }
+    lassign [$inst getLocation] bx by
+    delay_chain [$inst findITerm A] $stages ${clock}_balance_[$inst getName] $bx $by
+    incr inserted $stages
+  }
   estimate_parasitics -placement
-  puts [format "capture trunk: %d delay stages, mean latency %.1f ps before them and %.1f ps after" \
-    $stages $latency [capture_latency $capture_lanes]]
+  foreach branch $branches {
+    set inst [lindex $branch 0]
+    set registers [tree_registers [[$inst findITerm Y] getNet] 1]
+    puts [format "%s: branch %s at %.1f ps after %d stages in all" $clock [$inst getName] [mean_arrival $registers] $inserted]
+  }
 }
 
 set_propagated_clock [all_clocks]
@@ -216,7 +340,10 @@ set_propagated_clock [all_clocks]
 # repair at the slow and the fast corner
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -repair_tns 100
+# LMX_SETUP_MARGIN keeps setup slack in hand for what routing takes (the partition's out_data
+# outputs lost about 20 ps from global to detailed route)
+set setup_margin [expr {[info exists ::env(LMX_SETUP_MARGIN)] ? $::env(LMX_SETUP_MARGIN) : 0}]
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $::env(LMX_HOLD_MARGIN) -allow_setup_violations
 detailed_placement
 check_placement -verbose

@@ -57,6 +57,54 @@ for {set round 1} {$round <= 4} {incr round} {
   }
 }
 
+# remaining setup misses at output ports: the launching registers' clock buffers in SLVT, up to
+# the clock gate or the root, so that the registers launch earlier; each swap is kept only if
+# the worst setup and hold slack of the design stay as they were or better
+# (the partition's out_data outputs leave 150 ps from the edge, and every data cell on them was
+# already SLVT after the rounds above)
+proc worst_slacks {} {
+  return [list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]]
+}
+set clock_buffers {}
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 500 -endpoint_path_count 1] {
+  if {![get_property [get_property $path endpoint] is_port]} {
+    continue
+  }
+  set start [get_full_name [get_property $path startpoint]]
+  set inst [$block findInst [string range $start 0 [expr {[string last / $start] - 1}]]]
+  if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set buffer [$driver getInst]
+    if {![regexp {^BUF.*_ASAP7_75t_L$} [[$buffer getMaster] getName]]} {
+      break
+    }
+    dict set clock_buffers [$buffer getName] 1
+    set net [[$buffer findITerm A] getNet]
+  }
+}
+set kept 0
+foreach name [dict keys $clock_buffers] {
+  set inst [$block findInst $name]
+  set old [$inst getMaster]
+  lassign [worst_slacks] setup_before hold_before
+  regexp {^(.*_ASAP7_75t_)L$} [$old getName] -> stem
+  $inst swapMaster [[ord::get_db] findMaster ${stem}SL]
+  lassign [worst_slacks] setup_after hold_after
+  if {$setup_after < $setup_before || ($hold_after < $hold_before && $hold_after < 0.0)} {
+    $inst swapMaster $old
+  } else {
+    incr kept
+  }
+}
+puts "eco: [dict size $clock_buffers] clock buffers ahead of failing outputs, $kept in SLVT"
+
 # remaining hold misses: the last gate ahead of each failing endpoint in RVT
 set names {}
 foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 500 -endpoint_path_count 1] {

@@ -20,7 +20,10 @@ global_route {*}$congestion -congestion_report_file $::env(LMX_CONGESTION_REPORT
 # repair with global-route parasitics, at the slow and the fast corner
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -repair_tns 100
+# LMX_SETUP_MARGIN keeps setup slack in hand for what routing takes (the partition's out_data
+# outputs lost about 20 ps from global to detailed route)
+set setup_margin [expr {[info exists ::env(LMX_SETUP_MARGIN)] ? $::env(LMX_SETUP_MARGIN) : 0}]
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 # at the top, hold repair with global-route parasitics ran for over 15 minutes without one
 # pass, so it is left to the routed database there
 if {![info exists ::env(LMX_SKIP_ROUTE_HOLD)]} {

@@ -34,4 +34,62 @@ add_pdn_connect -grid srams -layers {M4 M5}
 
 pdngen
 
+# pass-through output pins at the channel's mouth, on free tracks of M3 and M5
+# the floorplan spread them over M5 and M7 at the M5 pitch; a pin under a supply strap of its
+# own layer had no way out (the detailed router stopped on two such M7 pins), so they move here,
+# once the straps exist, to tracks that keep clear of every strap on the pin's layer
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set left_box [[$block findInst u_rxpart2] getBBox]
+set right_box [[$block findInst u_rxpart3] getBBox]
+set from [expr {double([$left_box xMax]) / $dbu + 1.0}]
+set to [expr {double([$right_box xMin]) / $dbu - 1.0}]
+set straps {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        continue
+      }
+      dict lappend straps [[$wire getTechLayer] getName] \
+        [list [expr {double([$wire xMin]) / $dbu}] [expr {double([$wire xMax]) / $dbu}]]
+    }
+  }
+}
+set candidates {}
+# layer, track offset, pitch, pin width, clearance to a strap
+foreach {layer offset pitch width clearance} {M3 0.009 0.036 0.018 0.054 M5 0.012 0.048 0.024 0.072} {
+  set intervals [expr {[dict exists $straps $layer] ? [dict get $straps $layer] : {}}]
+  for {set track [expr {int(ceil(($from - $offset) / $pitch))}]} {$offset + $track * $pitch <= $to} {incr track} {
+    set x [expr {$offset + $track * $pitch}]
+    set free 1
+    foreach interval $intervals {
+      if {$x + $width / 2 + $clearance > [lindex $interval 0] && $x - $width / 2 - $clearance < [lindex $interval 1]} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      lappend candidates [list $x $layer $width]
+    }
+  }
+}
+set candidates [lsort -real -index 0 $candidates]
+set names {}
+for {set bit 0} {$bit < 256} {incr bit} {
+  lappend names "pt_out_data\[$bit\]"
+}
+lappend names pt_out_valid
+if {[llength $candidates] < [llength $names]} {
+  error "only [llength $candidates] free tracks at the channel's mouth for [llength $names] pins"
+}
+set step [expr {double([llength $candidates]) / [llength $names]}]
+set index 0
+foreach name $names {
+  lassign [lindex $candidates [expr {int($index * $step)}]] x layer width
+  place_pin -pin_name $name -layer $layer -location [list $x 0.12] -pin_size [list $width 0.24] -placed_status
+  incr index
+}
+puts [format "pass-through pins: %d on %d free tracks from %.3f to %.3f um" [llength $names] [llength $candidates] $from $to]
+
 write_db $::env(LMX_OUTPUT)
