@@ -231,7 +231,9 @@ The synthesized partition has 5,049 um2 of cells, counting each flop as its scan
 Clock trees
 -----------
 
-Each level's trees are built by the clock tree builder on M5 wires with LVT buffers, after which the constraints are read again so that the port budgets count from the built tree. In the partition, the UCIe capture registers are taken off ``fclk`` before the tree is built and get a trunk of their own: a root buffer at the ``fclk`` pin, delay stages beside it, and one leaf buffer at each lane's eight registers (35 leaves with the valid bit). The delay stages bring the capture row's late arrival at SS to about 190 ps, so that the rest of the domain, which the builder balances with the clock gates' branches, lies within about 80 ps of it. At the top, the SRAM clock pins are taken off before the tree is built, and each is hung afterwards on the nearest ungated leaf of the registers' tree of its clock (``core_clk`` for writes, ``serdes_tx_clk`` for reads). The ``fclk0`` to ``fclk3`` ports reach only their partition and get one buffer at the pin.
+Each level's trees are built by the clock tree builder on M5 wires with LVT buffers, after which the constraints are read again so that the port budgets count from the built tree. In the partition, the UCIe capture registers are taken off ``fclk`` before the tree is built and get a trunk of their own: a root buffer at the ``fclk`` pin with delay stages beside it, a spine to four group buffers, one for each quarter of the capture row, and one leaf buffer at each lane's eight registers (35 leaves with the valid bit). Delay stages are added one at a time until the row's mean late arrival at SS lies within 11 ps of its target, which is 20 ps before the mean arrival of the other ``fclk`` registers: the sign-off command holds registers on port paths to within 5% of the period of that mean, and the rest of the domain then lies within the 80 ps that the design review's finding R10 allows. The row's absolute latency follows the domain's own insertion (about 230 to 270 ps at SS on this tree) rather than the finding's figure of about 200 ps; the UCIe inputs' hold at SS is met by the flow's hold repair instead.
+
+At the top, the SRAM clock pins are taken off before the tree is built, and each is hung afterwards on a buffer of its own at the pin, fed from two levels above the nearest register leaf of its clock (``core_clk`` for writes, ``serdes_tx_clk`` for reads). ``hclk`` gets a buffer at its pin after the tree is built, and each of its branches (the builder's tree of clock-gate pins and its tree of free registers) gets delay stages at its top until its registers' mean arrival, through the gates, is within 11 ps of the latest branch: the builder balances the free registers against the gates' pins, not against the registers behind them. The ``fclk0`` to ``fclk3`` ports reach only their partition and get one buffer at the pin.
 
 RTL freeze
 ----------

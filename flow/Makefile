@@ -28,7 +28,7 @@ TOP_PLACE := LMX_SIGNAL_LAYERS=M2-M7 LMX_CLOCK_LAYERS=M4-M7 LMX_TIMING_DRIVEN=0
 # hold is repaired with margin in the partition, since flat timing reads it a few ps worse; the
 # SRAM inputs at the top get their own margin in the top's constraints
 PART_ROUTE := $(PART_PLACE) LMX_HOLD_MARGIN=8 LMX_SETUP_MARGIN=15 LMX_CORNERS='SS FF' LMX_CAPTURE_TRUNK=1 LMX_CAPTURE_BEFORE_MEAN=20
-TOP_ROUTE := $(TOP_PLACE) LMX_HOLD_MARGIN=10 LMX_CORNERS='SS FF' LMX_BALANCE_GATED=hclk
+TOP_ROUTE := $(TOP_PLACE) LMX_HOLD_MARGIN=10 LMX_CORNERS='SS FF' LMX_BALANCE_GATED=hclk LMX_HOLD_EXTRA='hclk 30 serdes_tx_clk 10'
 TOP_GROUTE := LMX_CONGESTION_ITERATIONS=15 LMX_SKIP_ROUTE_HOLD=1
 PART_CHAINS := fclk {0 1 2 3 4 5 6 7} core_clk {8}
 TOP_CHAINS := core_clk {36 37 38 39} serdes_tx_clk {40 41} hclk {42 43}

@@ -338,16 +338,30 @@ source flow/constraints.tcl
 set_propagated_clock [all_clocks]
 
 # repair at the slow and the fast corner
+# LMX_HOLD_EXTRA adds hold uncertainty to named clocks for this repair only: at the top, hclk's
+# gated branch reads up to 35 ps later against its free branch with global-route parasitics
+# than with the placement estimate, and hold repair after global routing did not finish one
+# pass in 15 minutes; hclk's paths have nanoseconds of setup slack to give (the constraints set
+# 10 ps of hold uncertainty on every clock)
+foreach {clock extra} [expr {[info exists ::env(LMX_HOLD_EXTRA)] ? $::env(LMX_HOLD_EXTRA) : {}}] {
+  set_clock_uncertainty -hold [expr {10.0 + $extra}] [get_clocks $clock]
+  puts "hold uncertainty of $clock raised by $extra ps for the repair"
+}
 estimate_parasitics -placement
 repair_design
 # LMX_SETUP_MARGIN keeps setup slack in hand for what routing takes (the partition's out_data
 # outputs lost about 20 ps from global to detailed route)
 set setup_margin [expr {[info exists ::env(LMX_SETUP_MARGIN)] ? $::env(LMX_SETUP_MARGIN) : 0}]
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
-repair_timing -hold -hold_margin $::env(LMX_HOLD_MARGIN) -allow_setup_violations
+# the default limit of 20% of the cells in buffers stopped the top's repair at 6,440
+repair_timing -hold -hold_margin $::env(LMX_HOLD_MARGIN) -allow_setup_violations -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 global_connect
+if {[info exists ::env(LMX_HOLD_EXTRA)]} {
+  source flow/constraints.tcl
+  set_propagated_clock [all_clocks]
+}
 
 # reports
 estimate_parasitics -placement
