@@ -347,6 +347,13 @@ foreach {clock extra} [expr {[info exists ::env(LMX_HOLD_EXTRA)] ? $::env(LMX_HO
   set_clock_uncertainty -hold [expr {10.0 + $extra}] [get_clocks $clock]
   puts "hold uncertainty of $clock raised by $extra ps for the repair"
 }
+# the raised margin is meant for register paths: on the AHB's combinational input-to-output
+# paths it put hold buffers on the setup-critical ahb_hwdata to ahb_hresp path, which then
+# missed setup by 104 ps (lmx_top/route@618c92e); those paths keep the constraints' margin,
+# restored with the constraints after the repair
+if {[info exists ::env(LMX_HOLD_EXTRA)]} {
+  set_false_path -hold -from [all_inputs -no_clocks] -to [all_outputs]
+}
 estimate_parasitics -placement
 repair_design
 # LMX_SETUP_MARGIN keeps setup slack in hand for what routing takes (the partition's out_data

@@ -76,6 +76,26 @@ Each row is one flow run at the specification's clock, at SS with scan flops, cl
      - not run
      - 44,711 (59%, with macros)
      - see below
+   * - ``lmx_rxpart/route@52944d5``
+     - GDS, full sign-off (SIGNOFF PASS)
+     - +2.0
+     - fclk +72.8
+     - 0
+     - +2.1
+     - 0
+     - 0 router markers, drc passed
+     - 5,847 (67.1%)
+     - 38,971
+   * - ``lmx_top/route@618c92e``
+     - global route; detailed route running at the session's end
+     - met (core_clk)
+     - hclk -103.7 (2 AHB outputs), others met
+     - -153.0
+     - -30.8 (hclk, 189 endpoints, not repaired after global route)
+     - 873
+     - not run
+     - 44,976 (59%, with macros)
+     - see below
 
 The first top row is the trial placement at ``CANDIDATES`` = 4 whose congestion map is shown below; its global route reported no overflow on any layer. The rows at ``d308695`` were made from the flow files of that commit, with the RTL in which configuration loads wait for the in-reset level. No run has reached clock tree synthesis or detailed routing, so no DRC figure exists yet.
 
@@ -110,7 +130,7 @@ The die is 397.4 by 198.7 um. The band between the partitions and the SRAM row i
 What was not run
 ----------------
 
-Clock trees, detailed routing, GDS and full sign-off runs have not been made at either level. Hold at placement uses ideal clocks and says nothing yet about the UCIe capture hold (design review R10).
+When the placement runs above were made, no clock tree, detailed route, GDS or full sign-off run existed at either level; the sections below record them. Hold at placement uses ideal clocks and says nothing about the UCIe capture hold (design review R10).
 
 Partition clock tree and capture trunk
 --------------------------------------
@@ -157,3 +177,19 @@ Top detailed route stopped
 The top's detailed route stopped in its first pass, 3.5 minutes in, with ``[ERROR DRT-0255] Maze Route cannot find path of net pt_out_data[65]`` and the same for ``pt_out_data[253]``. Both are pass-through output pins at the bottom edge in the mouth of the channel between partitions 2 and 3, where the floorplan spreads 257 pins over the channel's width on M5 and M7 alternately. The two pins that fail sit at x = 296.796 and 305.820 um, where their access points lie under the M7 supply straps (10.8 um pitch), which leaves them no way out. The next floorplan keeps the channel's pins off the M7 straps, or on M3 and M5 only, and the top's GDS and its full sign-off run follow from it. No GDS of the top exists yet.
 
 ``signoff.csv`` is written by ``signoff run signoff/lmx_rxpart.toml --record`` and holds the partition's main figures of ``lmx_rxpart/route@f58183b``, against which the check ``record`` compares later runs.
+
+Partition clock tree at the fclk mean and its sign-off
+------------------------------------------------------
+
+Run ``lmx_rxpart/route@52944d5`` rebuilt the partition from its placement with a new capture trunk: the row aims at the other ``fclk`` registers' mean late arrival at SS less 20 ps, four group buffers along the row replace the single trunk net, and delay stages are added one at a time. The clock tree log gives a tree mean of 268.2 ps, a target of 248.2 ps and the row at 138.5 ps before seven delay stages and 253.4 ps after them (placement estimate). Repair after the tree kept 15 ps of setup margin and 8 ps of hold margin; it inserted 6,220 hold buffers after the tree and 387 after global routing. Global routing had no overflow, and detailed routing ended with no marker after 87 minutes on 6 threads (11,693, 1,475, 1,058 and 25 markers after the first four passes). The ECO stage found nothing left to swap beyond 18 clock gates and two cells. The flow's own extracted timing at SS and FF met every group (core_clk +2.0 ps setup and +4.1 ps hold, fclk +72.8 and +2.8).
+
+The full sign-off run ended SIGNOFF PASS (27 checks passed; frozen, macros, antenna, rebuilt, levels, goals and faults not applicable): setup slack +2.0 ps, hold +2.1 ps, 19.5 mW, port skew within the rule. Its first full run on the same files failed slack and clocks only because the pending rows of the previous run no longer matched a failure ('remove the row'); the rows were removed and the second full run passed. The own checks on this run: scan shift passes (9 chains, 8,147 flops), SLVT 7.4% of cells, utilization 67.1% against 58% (a listed miss). ``lmx_rxpart_layout.png`` now shows this run. ``signoff.csv`` still holds the figures recorded from ``lmx_rxpart/route@f58183b``; the ``record`` check passed against them.
+
+Top pass-through pins, hclk branches and hold margin
+----------------------------------------------------
+
+The pass-through output pins now move, once the supply straps exist, to M3 and M5 tracks clear of every strap on their layer (257 pins on 380 free tracks between 295.7 and 304.0 um). A trial top run on the partition's earlier views (``lmx_top`` trial, flow files of ``52944d5`` with an earlier form of the ``hclk`` step, no pin buffer) ran its detailed route for 82 minutes without the earlier DRT-0255 stop: 13,168, 2,011 and 1,262 markers after its first three passes and 651 part-way through the fourth, when it was stopped to free the folder for the final views. Its global route had 419 overflowing edges, all at the channel's mouth below partition 3, where the pass-through's output buffers and repeaters filled the strip rows and the nets turn back to the pins.
+
+The same trial missed ``hclk`` hold at 394 endpoints by up to 48.2 ps after global routing, after meeting it at the tree. At the fast corner the free registers' branch (six delay buffers the builder put in to balance the gates' pins) reached its registers about 78 ps before the gated branch, whose root buffer sat at the end of a long unbuffered wire from the ``hclk`` port (143 ps of slew at SS). With a buffer at the pin the two branches' mean arrivals at SS were 267.6 and 270.4 ps, and the miss after global routing fell to 25.3 ps at 337 endpoints, while the placement estimate on the same database read +7.8 ps. Hold repair after global routing then found 834 endpoints at a 10 ps margin and did not finish a pass in 8 minutes, so it was stopped.
+
+Run ``lmx_top/route@618c92e`` used the routed partition's views, the pin buffer, and 30 ps (``hclk``) and 10 ps (``serdes_tx_clk``) of extra hold margin for the repair after the tree only. A first attempt with 5 ps on ``core_clk`` as well stopped at the repair's buffer limit (RSZ-0060, 6,440 buffers, 4,660 endpoints); without it and with the limit at 40% the repair inserted 8,081 buffers and met every hold check at its margin. After global routing ``hclk`` still missed hold at 189 endpoints by up to 30.8 ps and ``core_clk`` at 40 by up to 4.0 ps, and the extra margin had put hold buffers on the combinational ``ahb_hwdata`` to ``ahb_hresp`` path, which missed setup by 103.7 ps at two outputs. Overflow rose to 873 edges (M2 453, M4 200, M6 140, M3 72, M5 8). ``flow/cts.tcl`` now keeps input-to-output paths out of the extra margin; that change has not run. The detailed route of this run had 5,086 markers after its second pass when the session ended.
