@@ -192,4 +192,4 @@ The pass-through output pins now move, once the supply straps exist, to M3 and M
 
 The same trial missed ``hclk`` hold at 394 endpoints by up to 48.2 ps after global routing, after meeting it at the tree. At the fast corner the free registers' branch (six delay buffers the builder put in to balance the gates' pins) reached its registers about 78 ps before the gated branch, whose root buffer sat at the end of a long unbuffered wire from the ``hclk`` port (143 ps of slew at SS). With a buffer at the pin the two branches' mean arrivals at SS were 267.6 and 270.4 ps, and the miss after global routing fell to 25.3 ps at 337 endpoints, while the placement estimate on the same database read +7.8 ps. Hold repair after global routing then found 834 endpoints at a 10 ps margin and did not finish a pass in 8 minutes, so it was stopped.
 
-Run ``lmx_top/route@618c92e`` used the routed partition's views, the pin buffer, and 30 ps (``hclk``) and 10 ps (``serdes_tx_clk``) of extra hold margin for the repair after the tree only. A first attempt with 5 ps on ``core_clk`` as well stopped at the repair's buffer limit (RSZ-0060, 6,440 buffers, 4,660 endpoints); without it and with the limit at 40% the repair inserted 8,081 buffers and met every hold check at its margin. After global routing ``hclk`` still missed hold at 189 endpoints by up to 30.8 ps and ``core_clk`` at 40 by up to 4.0 ps, and the extra margin had put hold buffers on the combinational ``ahb_hwdata`` to ``ahb_hresp`` path, which missed setup by 103.7 ps at two outputs. Overflow rose to 873 edges (M2 453, M4 200, M6 140, M3 72, M5 8). ``flow/cts.tcl`` now keeps input-to-output paths out of the extra margin; that change has not run. The detailed route of this run had 5,086 markers after its second pass when the session ended.
+Run ``lmx_top/route@618c92e`` used the routed partition's views, the pin buffer, and 30 ps (``hclk``) and 10 ps (``serdes_tx_clk``) of extra hold margin for the repair after the tree only. A first attempt with 5 ps on ``core_clk`` as well stopped at the repair's buffer limit (RSZ-0060, 6,440 buffers, 4,660 endpoints); without it and with the limit at 40% the repair inserted 8,081 buffers and met every hold check at its margin. After global routing ``hclk`` still missed hold at 189 endpoints by up to 30.8 ps and ``core_clk`` at 40 by up to 4.0 ps, and the extra margin had put hold buffers on the combinational ``ahb_hwdata`` to ``ahb_hresp`` path, which missed setup by 103.7 ps at two outputs. Overflow rose to 873 edges (M2 453, M4 200, M6 140, M3 72, M5 8). ``flow/cts.tcl`` now keeps input-to-output paths out of the extra margin; that change has not run. Its detailed route, on 8 threads from 10:40, left 17,010, 5,086, 4,392, 1,579, 1,095, 945, 747, 514 and 297 markers after its first nine passes and was still converging when the session's stop ended it at about 13:00; no routed database of the top was written.

@@ -37,7 +37,7 @@ Every figure names the run that made it; the runs are described in [runs/README.
 
 ## Open items
 
-- The top's detailed route on `lmx_top/route@618c92e` (873 overflowing global-route edges, 8,081 hold buffers from the clock tree stage) was converging slowly when the session ended (5,086 markers after its second pass); the top's GDS, its full sign-off run, flat timing, the clock checks across both levels, the capture tables and the top's scan shift simulation follow from it. The earlier trial of the same floorplan (`lmx_top/trial@52944d5`) routed past the pass-through pins that had stopped the route before.
+- The top's detailed route on `lmx_top/route@618c92e` (873 overflowing global-route edges, 8,081 hold buffers from the clock tree stage) was still converging when the session's stop ended it (297 markers after its ninth pass, from 17,010 after the first); the top's GDS, its full sign-off run, flat timing, the clock checks across both levels, the capture tables and the top's scan shift simulation follow from it. The earlier trial of the same floorplan (`lmx_top/trial@52944d5`) routed past the pass-through pins that had stopped the route before.
 - At global route the top misses hold at 189 `hclk` endpoints (up to 30.8 ps) and 40 `core_clk` endpoints (up to 4.0 ps), after the clock tree stage repaired `hclk` with 30 ps of extra margin; the ECO stage has no hold buffer step yet. The extra margin also put hold buffers on the AHB's combinational `ahb_hwdata` to `ahb_hresp` path, which then missed setup by 103.7 ps at two outputs; `flow/cts.tcl` now keeps the input-to-output paths out of the extra margin, but no run has used that change yet.
 - Global-route overflow at the top rose from 419 to 873 edges with the added hold buffers (M2 453, M4 200, M6 140), at the register file on the left edge, the crossbar cluster and the pass-through's mouth.
 - The partition's utilization is 67.1% against 58%, through hold buffers, mostly on scan shift paths.
