@@ -28,8 +28,10 @@ TOP_PLACE := LMX_SIGNAL_LAYERS=M2-M7 LMX_CLOCK_LAYERS=M4-M7 LMX_TIMING_DRIVEN=0
 # hold is repaired with margin in the partition, since flat timing reads it a few ps worse; the
 # SRAM inputs at the top get their own margin in the top's constraints
 PART_ROUTE := $(PART_PLACE) LMX_HOLD_MARGIN=8 LMX_SETUP_MARGIN=15 LMX_CORNERS='SS FF' LMX_CAPTURE_TRUNK=1 LMX_CAPTURE_BEFORE_MEAN=20
-TOP_ROUTE := $(TOP_PLACE) LMX_HOLD_MARGIN=10 LMX_CORNERS='SS FF' LMX_BALANCE_GATED=hclk LMX_HOLD_EXTRA='hclk 30 serdes_tx_clk 10'
+TOP_ROUTE := $(TOP_PLACE) LMX_HOLD_MARGIN=10 LMX_CORNERS='SS FF' LMX_BALANCE_GATED=hclk LMX_HOLD_EXTRA='serdes_tx_clk 10'
 TOP_GROUTE := LMX_CONGESTION_ITERATIONS=15 LMX_SKIP_ROUTE_HOLD=1
+# hold ECO on the routed top: delay cell, its hold step and setup cost, and the hold margin (ps)
+TOP_ECO := LMX_ECO_HOLD_CELLS='BUFx2_ASAP7_75t_R 10 25 8'
 PART_CHAINS := fclk {0 1 2 3 4 5 6 7} core_clk {8}
 TOP_CHAINS := core_clk {36 37 38 39} serdes_tx_clk {40 41} hclk {42 43}
 
@@ -112,7 +114,8 @@ views-rxpart: $(PART)/lmx_rxpart.lef
 
 # clock tree, global route, detailed route, final files and GDS of a level
 # $(1) level, $(2) its folder, $(3) settings, $(4) macro views, $(5) the placed database,
-# $(6) global route settings, $(7) timing views that the clock tree and later stages read
+# $(6) global route settings, $(7) timing views that the clock tree and later stages read,
+# $(8) settings of the hold ECO on the routed database
 define route_stages
 $(2)/cts.inputs: FORCE $(5) $(7) flow/cts.tcl flow/constraints.tcl flow/libraries.tcl flow/timing_report.tcl constraints/$(1).sdc
 	$$(call stamp,$(3) $(LMX_PLACE_DONT_USE))
@@ -134,13 +137,15 @@ $(2)/6_3_route.odb: $(2)/droute.inputs
 	$(4) $(3) LMX_INPUT=$(2)/6_2_groute.odb LMX_OUTPUT=$$@ LMX_DRC_REPORT=$(2)/route_drc.rpt \
 	  $$(OPENROAD) flow/droute.tcl > $(2)/6_3_route.log 2>&1
 
-$(2)/eco.inputs: FORCE $(2)/6_3_route.odb flow/extract.tcl flow/eco.tcl constraints/$(1).sdc
-	$$(call stamp,$(3) $(LMX_PLACE_DONT_USE))
+$(2)/eco.inputs: FORCE $(2)/6_3_route.odb flow/extract.tcl flow/eco.tcl flow/eco_hold.tcl flow/hold_cells.tcl constraints/$(1).sdc
+	$$(call stamp,$(3) $(LMX_PLACE_DONT_USE) $(8))
 $(2)/6_4_eco.odb: $(2)/eco.inputs
 	$(4) $(3) LMX_INPUT=$(2)/6_3_route.odb LMX_OUTPUT=$(2)/6_3_route.spef $$(OPENROAD) flow/extract.tcl > $(2)/6_4_extract.log 2>&1
-	$(4) $(3) LMX_MODE=func LMX_SDC=constraints/$(1).sdc LMX_INPUT=$(2)/6_3_route.odb LMX_SPEF=$(2)/6_3_route.spef LMX_OUTPUT=$$@ \
+	$(4) $(3) LMX_MODE=func LMX_SDC=constraints/$(1).sdc LMX_INPUT=$(2)/6_3_route.odb LMX_SPEF=$(2)/6_3_route.spef LMX_OUTPUT=$(2)/6_4_swap.odb \
 	  LMX_TIMING_REPORT=$(2)/eco_timing.txt LMX_PATH_REPORT=$(2)/eco_paths.txt \
 	  $$(OPENROAD) flow/eco.tcl > $(2)/6_4_eco.log 2>&1
+	$(4) $(3) $(8) LMX_MODE=func LMX_SDC=constraints/$(1).sdc LMX_INPUT=$(2)/6_4_swap.odb LMX_SPEF=$(2)/6_3_route.spef LMX_OUTPUT=$$@ \
+	  LMX_DRC_REPORT=$(2)/eco_hold_drc.rpt $$(OPENROAD) flow/eco_hold.tcl > $(2)/6_4_hold.log 2>&1
 
 $(2)/final.inputs: FORCE $(2)/6_4_eco.odb flow/final.tcl
 	$$(call stamp,$(3))
@@ -223,7 +228,7 @@ $(TOP)/5_1_ports.odb: $(TOP)/ports.inputs
 	$(TOP_MACROS) LMX_MODE=func LMX_SDC=constraints/lmx_top.sdc LMX_INPUT=$(TOP)/5_place.odb LMX_OUTPUT=$@ \
 	  $(OPENROAD) flow/clock_ports.tcl > $(TOP)/5_1_ports.log 2>&1
 
-$(eval $(call route_stages,lmx_top,$(TOP),$(TOP_ROUTE),$(TOP_MACROS),$(TOP)/5_1_ports.odb,$(TOP_GROUTE),$(foreach corner,$(CORNERS),$(PART)/lmx_rxpart_$(corner).lib)))
+$(eval $(call route_stages,lmx_top,$(TOP),$(TOP_ROUTE),$(TOP_MACROS),$(TOP)/5_1_ports.odb,$(TOP_GROUTE),$(foreach corner,$(CORNERS),$(PART)/lmx_rxpart_$(corner).lib),$(TOP_ECO)))
 
 # the top's GDS takes in the partition's; the SRAM has no layout and stays an empty cell
 $(TOP)/6_final.gds: $(TOP)/6_final.def $(PART)/6_final.gds
