@@ -144,8 +144,16 @@ $(2)/6_4_eco.odb: $(2)/eco.inputs
 	$(4) $(3) LMX_MODE=func LMX_SDC=constraints/$(1).sdc LMX_INPUT=$(2)/6_3_route.odb LMX_SPEF=$(2)/6_3_route.spef LMX_OUTPUT=$(2)/6_4_swap.odb \
 	  LMX_TIMING_REPORT=$(2)/eco_timing.txt LMX_PATH_REPORT=$(2)/eco_paths.txt \
 	  $$(OPENROAD) flow/eco.tcl > $(2)/6_4_eco.log 2>&1
-	$(4) $(3) $(8) LMX_MODE=func LMX_SDC=constraints/$(1).sdc LMX_INPUT=$(2)/6_4_swap.odb LMX_SPEF=$(2)/6_3_route.spef LMX_OUTPUT=$$@ \
-	  LMX_DRC_REPORT=$(2)/eco_hold_drc.rpt $$(OPENROAD) flow/eco_hold.tcl > $(2)/6_4_hold.log 2>&1
+	# the hold ECO again, up to twice, with the pins that its router found without access (DRT-1231)
+	pins=''; for attempt in 1 2 3; do \
+	  LMX_ECO_REROUTE_PINS="$$$$pins" $(4) $(3) $(8) LMX_MODE=func LMX_SDC=constraints/$(1).sdc LMX_INPUT=$(2)/6_4_swap.odb \
+	    LMX_SPEF=$(2)/6_3_route.spef LMX_OUTPUT=$$@ LMX_DRC_REPORT=$(2)/eco_hold_drc.rpt \
+	    $$(OPENROAD) flow/eco_hold.tcl > $(2)/6_4_hold.log 2>&1 && break; \
+	  cp $(2)/6_4_hold.log $(2)/6_4_hold_$$$$attempt.log; \
+	  found=$$$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(2)/6_4_hold.log); \
+	  if [ -z "$$$$found" ] || [ $$$$attempt -eq 3 ]; then exit 1; fi; \
+	  pins="$$$$pins $$$$found"; \
+	done
 
 $(2)/final.inputs: FORCE $(2)/6_4_eco.odb flow/final.tcl
 	$$(call stamp,$(3))

@@ -32,12 +32,12 @@ if {[info exists ::env(LMX_ECO_HOLD_CELLS)]} {
     $inst setPlacementStatus PLACED
   }
 
-  # the nets at the new cells lose their wires and are routed again
-  set nets {}
-  foreach inst [$block getInsts] {
-    if {![string match hold_eco_* [$inst getName]]} {
-      continue
-    }
+  # the nets at the new cells lose their wires and are routed again, and so do the nets of the
+  # cells beside them in their row: a first run stopped with DRT-1231 (no access point) at the
+  # scan enable of a flop beside a new cell, whose net had kept its old wire
+  # LMX_ECO_REROUTE_PINS names further pins (instance/pin) whose nets are routed again
+  proc add_nets {inst} {
+    upvar nets nets
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -45,6 +45,42 @@ if {[info exists ::env(LMX_ECO_HOLD_CELLS)]} {
       }
     }
   }
+  set nets {}
+  set rows {}
+  set new_cells {}
+  foreach inst [$block getInsts] {
+    if {[string match hold_eco_* [$inst getName]]} {
+      lappend new_cells $inst
+      add_nets $inst
+    } elseif {![[$inst getMaster] isBlock] && ![string match FILLER* [[$inst getMaster] getName]]} {
+      set box [$inst getBBox]
+      dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+  }
+  set reach [expr {[[ord::get_db_tech] getDbUnitsPerMicron] / 2}]
+  set neighbours 0
+  foreach inst $new_cells {
+    set box [$inst getBBox]
+    if {![dict exists $rows [$box yMin]]} {
+      continue
+    }
+    foreach entry [dict get $rows [$box yMin]] {
+      lassign $entry x0 x1 other
+      if {$x1 >= [$box xMin] - $reach && $x0 <= [$box xMax] + $reach} {
+        add_nets $other
+        incr neighbours
+      }
+    }
+  }
+  foreach name [regexp -all -inline {\S+} [expr {[info exists ::env(LMX_ECO_REROUTE_PINS)] ? $::env(LMX_ECO_REROUTE_PINS) : {}}]] {
+    set iterm [$block findITerm $name]
+    if {$iterm ne "NULL"} {
+      add_nets [$iterm getInst]
+    } else {
+      puts "eco hold: pin $name not found"
+    }
+  }
+  puts "eco hold: $neighbours cells beside the new cells"
   foreach net [dict values $nets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
