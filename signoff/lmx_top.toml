@@ -148,3 +148,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and the clock gates' test enables are added by the flow after synthesis"
+
+# AHB-Lite inputs that the register file does not read: burst type and protection are not used
+# (interface, AHB-Lite port), and a transfer is active on htrans[1] alone (NONSEQ or SEQ), BUSY
+# and IDLE both being no transfer
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst*", "ahb_hprot*", "ahb_htrans[0]"]
+reason = "AHB-Lite inputs that the interface leaves unused; a transfer is active on htrans[1] alone"
