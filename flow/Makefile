@@ -30,8 +30,11 @@ TOP_PLACE := LMX_SIGNAL_LAYERS=M2-M7 LMX_CLOCK_LAYERS=M4-M7 LMX_TIMING_DRIVEN=0
 PART_ROUTE := $(PART_PLACE) LMX_HOLD_MARGIN=8 LMX_SETUP_MARGIN=15 LMX_CORNERS='SS FF' LMX_CAPTURE_TRUNK=1 LMX_CAPTURE_BEFORE_MEAN=20
 TOP_ROUTE := $(TOP_PLACE) LMX_HOLD_MARGIN=10 LMX_CORNERS='SS FF' LMX_BALANCE_GATED=hclk LMX_HOLD_EXTRA='serdes_tx_clk 10'
 TOP_GROUTE := LMX_CONGESTION_ITERATIONS=15 LMX_SKIP_ROUTE_HOLD=1
-# hold ECO on the routed top: delay cell, its hold step and setup cost, and the hold margin (ps)
-TOP_ECO := LMX_ECO_HOLD_CELLS='BUFx2_ASAP7_75t_R 10 25 8'
+# hold ECO on the routed top: delay cell, its hold step and setup cost, and the hold margin (ps),
+# as in LMX_ECO_HOLD_CELLS='BUFx2_ASAP7_75t_R 10 25 8'; off, since its route stopped with
+# DRT-1231 on lmx_top/route@d26f4ec, so the stage passes the database through and the top's
+# signed-off files rebuild as they were made
+TOP_ECO :=
 PART_CHAINS := fclk {0 1 2 3 4 5 6 7} core_clk {8}
 TOP_CHAINS := core_clk {36 37 38 39} serdes_tx_clk {40 41} hclk {42 43}
 

@@ -96,6 +96,17 @@ Each row is one flow run at the specification's clock, at SS with scan flops, cl
      - not run
      - 44,976 (59%, with macros)
      - see below
+   * - ``lmx_top/route@d26f4ec``
+     - GDS, full sign-off (SIGNOFF OPEN, items in ``signoff/pending``)
+     - +31.7
+     - hclk +22.8, serdes_tx_clk +38.0, fclk0 +32.4
+     - 0
+     - -24.2 (FF, 308 endpoints, hold ECO not applied)
+     - 414
+     - 0 router markers, drc passed
+     - 4,405 (top cells)
+     - 33,413
+
 
 The first top row is the trial placement at ``CANDIDATES`` = 4 whose congestion map is shown below; its global route reported no overflow on any layer. The rows at ``d308695`` were made from the flow files of that commit, with the RTL in which configuration loads wait for the in-reset level. No run has reached clock tree synthesis or detailed routing, so no DRC figure exists yet.
 
@@ -193,3 +204,14 @@ The pass-through output pins now move, once the supply straps exist, to M3 and M
 The same trial missed ``hclk`` hold at 394 endpoints by up to 48.2 ps after global routing, after meeting it at the tree. At the fast corner the free registers' branch (six delay buffers the builder put in to balance the gates' pins) reached its registers about 78 ps before the gated branch, whose root buffer sat at the end of a long unbuffered wire from the ``hclk`` port (143 ps of slew at SS). With a buffer at the pin the two branches' mean arrivals at SS were 267.6 and 270.4 ps, and the miss after global routing fell to 25.3 ps at 337 endpoints, while the placement estimate on the same database read +7.8 ps. Hold repair after global routing then found 834 endpoints at a 10 ps margin and did not finish a pass in 8 minutes, so it was stopped.
 
 Run ``lmx_top/route@618c92e`` used the routed partition's views, the pin buffer, and 30 ps (``hclk``) and 10 ps (``serdes_tx_clk``) of extra hold margin for the repair after the tree only. A first attempt with 5 ps on ``core_clk`` as well stopped at the repair's buffer limit (RSZ-0060, 6,440 buffers, 4,660 endpoints); without it and with the limit at 40% the repair inserted 8,081 buffers and met every hold check at its margin. After global routing ``hclk`` still missed hold at 189 endpoints by up to 30.8 ps and ``core_clk`` at 40 by up to 4.0 ps, and the extra margin had put hold buffers on the combinational ``ahb_hwdata`` to ``ahb_hresp`` path, which missed setup by 103.7 ps at two outputs. Overflow rose to 873 edges (M2 453, M4 200, M6 140, M3 72, M5 8). ``flow/cts.tcl`` now keeps input-to-output paths out of the extra margin; that change has not run. Its detailed route, on 8 threads from 10:40, left 17,010, 5,086, 4,392, 1,579, 1,095, 945, 747, 514 and 297 markers after its first nine passes and was still converging when the session's stop ended it at about 13:00; no routed database of the top was written.
+
+Top routed, signed off in full
+------------------------------
+
+Run ``lmx_top/route@d26f4ec`` is the first top routed to GDS. Its clock tree stage dropped the extra ``hclk`` hold margin of the previous run and kept 10 ps on ``serdes_tx_clk``: the repair after the tree inserted 5,340 hold buffers (8,081 with the margin) and met every group with placement parasitics. Global routing left 414 overflowing edges after 15 passes (M2 177, M4 132, M3 63, M6 37, M5 4, M7 1; 873 before), and setup was met on every group with global-route parasitics, while hold missed at 344 ``hclk`` endpoints (up to 29.2 ps) and 50 ``core_clk`` endpoints (up to 4.4 ps). Detailed routing on 12 threads took 86 minutes and 28 passes to 0 markers (11,573, 2,020, 1,214, 143 and 36 after the first five). The clock tree, global and detailed route stages ran with the flow files of ``69d4b37``, whose files for those stages ``d26f4ec`` keeps unchanged.
+
+With extracted parasitics the flow's own timing (``eco_timing.txt``) met setup on every group (core_clk +31.7 ps, hclk +22.8, serdes_tx_clk +38.0, fclk0 +32.4) and missed hold at 317 ``hclk`` endpoints (-24.0 ps), 8 ``core_clk`` (-7.8), 1 ``fclk2`` (-8.1) and 1 ``serdes_tx_clk`` (-3.9). The new hold ECO (``flow/eco_hold.tcl``) holds every placed cell, puts BUFx2 delay cells at each pin that misses 8 ps of hold margin (868 cells at 505 endpoints, none bounded by setup slack), and routes the new cells' nets and those of the cells beside them again (2,975 nets). Its first attempt's route stopped in its first pass with DRT-1231 (no access point) at ``u_passthru.out_data[237]$_DFF_P_/SE``, on the same pin as an earlier attempt that routed only the new cells' nets again; the second, with that flop's nets routed again as well, stopped in its third pass at ``u_tx_out.tx_data[877]$_DFF_P_/SI`` (6,169 and 567 markers after the first two); the third was stopped for time after its first pass. The sign-off run therefore read the routed database before the ECO: ``6_4_swap.odb`` (threshold swaps only), finished by ``flow/final.tcl`` and streamed with the Makefile's GDS commands.
+
+The first full sign-off run on these files ended SIGNOFF FAIL with 24 checks passed (drc on 160 of the 800 windows, lvs, routing, equiv, gatesim, bench, coverage, crossings, power at 243.0 mW, and setup at every corner, +22.8 ps); it failed hold (308 endpoints at FF, -24.2 ps), data slew (148 pins at SS, up to 429 ps), clock slew (8 pins at TT, 68.5 ps against 60), static drop (2.97% against 1.5%), structure (8 AHB inputs that the interface leaves unused, since listed under ``[[allow]]``) and record (no row yet). A second full run with ``--record`` on the same layout and configuration with the ``[[allow]]`` entry, with the remaining items in ``signoff/pending``, ended SIGNOFF OPEN: 25 checks passed (structure now among them, drc after 1,907 s), ir, slack, clocks and electrical open with the figures above, and its 14 figures written to ``runs/signoff.csv``. ``runs/lmx_top_signoff.txt`` holds the run's item lines and the own checks' verdict lines.
+
+The project's own checks on the same files: flat timing fails (SS core_clk setup -24.8 ps at 215 endpoints on partition-to-top-to-partition paths, PRBS lane selects -61.2 ps against their 941 ps bound with 1,070 ps of slew at partition 3's pin; FF hold -24.2 ps at 302 ``hclk`` endpoints), the clock-tree bounds pass at SS and FF (core_clk 400.7 ps insertion and 68.0 ps skew at SS), the capture tables pass (2.0 ps spread, 35.9 ps band at SS; capture flops 212 to 223 ps after the fclk pin), the top's scan shift passes (44 chains, 36,911 flops), and SLVT is 8.1% of the top's cells.

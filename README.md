@@ -4,11 +4,13 @@ Rhodonite-LMX is the die-to-SerDes lane-mapping crossbar of a retimer chiplet, b
 
 ![Routed partition](runs/lmx_rxpart_layout.png)
 
+![Routed top](runs/lmx_top_routed.png)
+
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), and the review findings with the runs that cover them are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The partition `lmx_rxpart` is signed off: `signoff run signoff/lmx_rxpart.toml` in full on run `lmx_rxpart/route@52944d5` reported SIGNOFF PASS (27 checks passed, the rest not applicable). The top `lmx_top` is not signed off: it has been taken through its clock tree and global route with the routed partition's views (`lmx_top/route@618c92e`), and its detailed route was still running when this was written, so the top has no GDS and no full sign-off run. The RTL is frozen at commit cde6978, the last change to `rtl/`; from then on an RTL change needs a reason from a report, a review finding or a failing test (specification, RTL freeze). The bench passes at both levels with 100% line and branch coverage. Open items are listed in `signoff/pending`, with their figures.
+The partition `lmx_rxpart` is signed off: `signoff run signoff/lmx_rxpart.toml` in full on run `lmx_rxpart/route@52944d5` reported SIGNOFF PASS (27 checks passed, the rest not applicable). The top `lmx_top` is routed to GDS (`lmx_top/route@d26f4ec`, 0 router markers) and not signed off: its second full sign-off run ended SIGNOFF OPEN (25 checks passed, among them drc, lvs, routing, equiv, gatesim, bench, crossings, power and setup at every corner; open: hold (308 endpoints at FF, up to 24.2 ps), data and clock slew and static drop, each listed in `signoff/pending`); the hold ECO stage that is meant to mend the hold misses stopped in its route and its result was not used. The RTL is frozen at commit cde6978, the last change to `rtl/`; from then on an RTL change needs a reason from a report, a review finding or a failing test (specification, RTL freeze). The bench passes at both levels with 100% line and branch coverage. Open items are listed in `signoff/pending`, with their figures.
 
 ## Targets and results
 
@@ -29,22 +31,32 @@ The partition `lmx_rxpart` is signed off: `signoff run signoff/lmx_rxpart.toml` 
 | Partition cells | about 23,000 | 38,971 routed (31,586 placed) | `lmx_rxpart/route@52944d5` |
 | Scan shift through every chain | passes | partition passes (9 chains, 8,147 flops); top not run | `make scan-rxpart` on `lmx_rxpart/route@52944d5` |
 | No unknown control output after reset (four-state) | passes | passes | `make xcheck` at `ed79a29` |
-| Top global route overflow | none | 873 edges after 15 passes | `lmx_top/route@618c92e` |
-| Top timing at global route | met | setup met except 2 AHB outputs (-103.7 ps); hold -30.8 ps at 189 hclk endpoints, -4.0 ps at 40 core_clk endpoints | `lmx_top/route@618c92e` |
-| Flat timing, clock trees, capture tables across both levels | met | not run: top not routed | |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 passed; hold, slew and static drop open (`signoff/pending`) | `lmx_top/route@d26f4ec`, full sign-off |
+| Top setup, SS / hold, routed | met | +22.8 ps / -24.2 ps (308 endpoints at FF, hold ECO not applied) | `lmx_top/route@d26f4ec`, full sign-off |
+| Top DRC, LVS, routing | clean | clean (drc on 160 of 800 windows) | `lmx_top/route@d26f4ec`, full sign-off |
+| Top power (workload, TT) | reported | 243.0 mW | `lmx_top/route@d26f4ec`, full sign-off |
+| Top static IR drop | 1.5% | 2.97% (VDD and VSS, at the SRAMs of lanes 1 and 4) | `lmx_top/route@d26f4ec`, full sign-off |
+| Top global route overflow | none | 414 edges after 15 passes, left to the detailed router (0 markers after 28 passes) | `lmx_top/route@d26f4ec` |
+| Flat timing across both levels | met | fails: SS core_clk setup -24.8 ps (215 endpoints), PRBS lane selects -61.2 ps against their bound; FF hold -24.2 ps (hclk) | `scripts/flat_timing.tcl` on `lmx_top/route@d26f4ec` |
+| Clock trees across both levels | within the specification's bounds | pass: core_clk 400.7 ps insertion, 68.0 ps skew at SS; serdes_tx_clk 266.0 / 75.5 ps; fclk 241.6 / 33.2 ps | `scripts/clock_trees.tcl` on `lmx_top/route@d26f4ec` |
+| Capture tables (per lane) | spread 15 ps, band 50 ps | pass: spread 2.0 ps, band 35.9 ps at SS; capture flops 212 to 223 ps after the fclk pin | `scripts/capture_lanes.tcl` on `lmx_top/route@d26f4ec` |
+| Top scan shift | passes | passes (44 chains, 36,911 flops) | `make scan-top` on `lmx_top/route@d26f4ec` |
+| Top SLVT share | at most 32% | 8.1% of the top's cells | `scripts/slvt_share.tcl` on `lmx_top/route@d26f4ec` |
 
 Every figure names the run that made it; the runs are described in [runs/README.rst](runs/README.rst). Figures that involve the SRAM rest on its typical-only view.
 
 ## Open items
 
-- The top's detailed route on `lmx_top/route@618c92e` (873 overflowing global-route edges, 8,081 hold buffers from the clock tree stage) was still converging when the session's stop ended it (297 markers after its ninth pass, from 17,010 after the first); the top's GDS, its full sign-off run, flat timing, the clock checks across both levels, the capture tables and the top's scan shift simulation follow from it. The earlier trial of the same floorplan (`lmx_top/trial@52944d5`) routed past the pass-through pins that had stopped the route before.
-- At global route the top misses hold at 189 `hclk` endpoints (up to 30.8 ps) and 40 `core_clk` endpoints (up to 4.0 ps), after the clock tree stage repaired `hclk` with 30 ps of extra margin; the ECO stage has no hold buffer step yet. The extra margin also put hold buffers on the AHB's combinational `ahb_hwdata` to `ahb_hresp` path, which then missed setup by 103.7 ps at two outputs; `flow/cts.tcl` now keeps the input-to-output paths out of the extra margin, but no run has used that change yet.
-- Global-route overflow at the top rose from 419 to 873 edges with the added hold buffers (M2 453, M4 200, M6 140), at the register file on the left edge, the crossbar cluster and the pass-through's mouth.
+- Top hold: after routing, with extracted parasitics, the top misses hold at 317 `hclk` endpoints (up to 24.0 ps), 8 `core_clk`, 1 `fclk2` and 1 `serdes_tx_clk` endpoint (run `lmx_top/route@d26f4ec`, flow's own timing); sign-off reads 308 endpoints at FF. The hold ECO stage (`flow/eco_hold.tcl`) put 868 delay cells at 505 endpoints without moving any other cell, but its detailed route stopped twice with DRT-1231 at pins without an access point, and its third attempt was stopped for time; the sign-off run is of the routed database before the ECO (`6_4_swap.odb`, finished by `flow/final.tcl` and streamed by the Makefile's commands into the level's folder). The Makefile now leaves the ECO off (`TOP_ECO` empty), so that `make layout` rebuilds these files as they were signed; setting `TOP_ECO` turns it on.
+- Data slew at SS over 320 ps on 148 top pins (worst 429 ps) and clock slew at TT over 60 ps at 8 pins (68.5 ps): the routed top has had no repair with extracted parasitics yet.
+- Static drop 2.97% against 1.5% at the SRAMs, which the top's grid reaches through M5 straps onto their M4 pins.
+- Flat timing finds what the partition's Liberty views hide from sign-off: core_clk paths from one partition's FIFO through the top's bond logic back into the partitions miss setup by up to 24.8 ps at SS, and the PRBS lane selects reach partition 3 over a 74 fF net with 1,070 ps of slew at its pin, 61.2 ps over their 941 ps bound. The views carry no input slew limit, so the top's repair does not see that net.
+- The capture flops see fclk 212 to 223 ps after the pin at SS (routed, flat), near the specification's about 200 ps; the domain's mean sets it through the port-skew rule.
 - The partition's utilization is 67.1% against 58%, through hold buffers, mostly on scan shift paths.
 - The UCIe capture row sits at the fclk tree's mean less 20 ps, which the sign-off command's port-skew rule needs; its absolute latency (about 250 ps estimated at SS) is above the specification's about 200 ps, since the domain's own insertion is that large. The partition's input hold is met by repair.
 - The locked limits set `cells` to 46,000 for the partition and 38,000 for the top, twice the specification's estimates; both are listed in `signoff/pending`.
 - One mutant at the top and two control mutants at the partition survive; none of them is reachable from the ports (see `signoff/pending`).
-- In OpenSTA the scan flops' SI paths appeared unconstrained with `scan_en` held at 1. The sign-off command's notes ('signoff help closing', asap7) give a likely cause: an ICG cell whose enable or test enable is held at 1 passes no rising edge in OpenSTA, so the registers behind the clock gates are left untimed by the shift mode's case analysis in the project's own sessions; the sign-off command times them. The flow itself leaves `scan_en` free, so its repair sees those paths. The project's flat timing in the shift mode will report such endpoints as unconstrained; it has not run yet.
+- In OpenSTA the scan flops' SI paths appeared unconstrained with `scan_en` held at 1. The sign-off command's notes ('signoff help closing', asap7) give a likely cause: an ICG cell whose enable or test enable is held at 1 passes no rising edge in OpenSTA, so the registers behind the clock gates are left untimed by the shift mode's case analysis in the project's own sessions; the sign-off command times them. The flow itself leaves `scan_en` free, so its repair sees those paths. The project's flat timing in the shift mode reports 18,654 such endpoints as unconstrained (run `lmx_top/route@d26f4ec`).
 - `find_timing_paths -slack_max 0` returned no path where a failing one existed in one session, so the failing-endpoint counts in the flow's own timing reports (`flow/timing_report.tcl`) may be low. The flat timing script reads the worst endpoints in growing batches instead. Not settled.
 
 ## Tools
