@@ -28,8 +28,14 @@ TOP_PLACE := LMX_SIGNAL_LAYERS=M2-M7 LMX_CLOCK_LAYERS=M4-M7 LMX_TIMING_DRIVEN=0
 # hold is repaired with margin in the partition, since flat timing reads it a few ps worse; the
 # SRAM inputs at the top get their own margin in the top's constraints
 PART_ROUTE := $(PART_PLACE) LMX_HOLD_MARGIN=8 LMX_SETUP_MARGIN=15 LMX_CORNERS='SS FF' LMX_CAPTURE_TRUNK=1 LMX_CAPTURE_BEFORE_MEAN=20
-TOP_ROUTE := $(TOP_PLACE) LMX_HOLD_MARGIN=10 LMX_CORNERS='SS FF' LMX_BALANCE_GATED=hclk LMX_HOLD_EXTRA='serdes_tx_clk 10'
-TOP_GROUTE := LMX_CONGESTION_ITERATIONS=15 LMX_SKIP_ROUTE_HOLD=1
+# smaller clock leaves and a slew margin for the clock and data slew that routing added
+# (lmx_top/route@d26f4ec), and a setup margin for the partitions' inner paths that flat timing
+# reads worse than their views
+TOP_ROUTE := $(TOP_PLACE) LMX_HOLD_MARGIN=10 LMX_SETUP_MARGIN=10 LMX_SLEW_MARGIN=20 LMX_CORNERS='SS FF' LMX_BALANCE_GATED=hclk \
+  LMX_HOLD_EXTRA='serdes_tx_clk 10' LMX_CTS_CLUSTER='12 20'
+# hold at the top: delay cells at the pins that miss with global-route parasitics (cell, its hold
+# step and setup cost, margin in ps), since repair_timing -hold there did not finish a pass
+TOP_GROUTE := LMX_CONGESTION_ITERATIONS=15 LMX_SKIP_ROUTE_HOLD=1 LMX_ROUTE_HOLD_CELLS='BUFx2_ASAP7_75t_R 10 25 8'
 # hold ECO on the routed top: delay cell, its hold step and setup cost, and the hold margin (ps),
 # as in LMX_ECO_HOLD_CELLS='BUFx2_ASAP7_75t_R 10 25 8'; off, since its route stopped with
 # DRT-1231 on lmx_top/route@d26f4ec, so the stage passes the database through and the top's
@@ -127,7 +133,7 @@ $(2)/6_1_cts.odb: $(2)/cts.inputs
 	  LMX_TIMING_REPORT=$(2)/cts_timing.txt LMX_PATH_REPORT=$(2)/cts_paths.txt \
 	  $$(OPENROAD) flow/cts.tcl > $(2)/6_1_cts.log 2>&1
 
-$(2)/groute.inputs: FORCE $(2)/6_1_cts.odb flow/groute.tcl
+$(2)/groute.inputs: FORCE $(2)/6_1_cts.odb flow/groute.tcl flow/hold_cells.tcl
 	$$(call stamp,$(3) $(LMX_PLACE_DONT_USE) $(6))
 $(2)/6_2_groute.odb: $(2)/groute.inputs
 	$(4) $(3) $(6) LMX_MODE=func LMX_SDC=constraints/$(1).sdc LMX_INPUT=$(2)/6_1_cts.odb LMX_OUTPUT=$$@ \

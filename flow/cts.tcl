@@ -62,8 +62,12 @@ if {[info exists ::env(LMX_CAPTURE_TRUNK)]} {
 # clock trees
 # LVT buffers on M5, where the clock's wires have a third of the default resistance
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# LMX_CTS_CLUSTER (sinks and diameter in um of a leaf cluster) sets smaller leaves: at the top, 8
+# register clock pins of serdes_tx_clk saw 68.5 ps of slew at TT after routing with 16 and 30 um
+# (lmx_top/route@d26f4ec, against sign-off's 60 ps)
+lassign [expr {[info exists ::env(LMX_CTS_CLUSTER)] ? $::env(LMX_CTS_CLUSTER) : {16 30}}] cluster_size cluster_diameter
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers -sink_clustering_enable \
-  -sink_clustering_size 16 -sink_clustering_max_diameter 30 -balance_levels
+  -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter -balance_levels
 
 # new clock buffers and nets
 proc new_buffer {master name x y input output} {
@@ -355,7 +359,9 @@ if {[info exists ::env(LMX_HOLD_EXTRA)]} {
   set_false_path -hold -from [all_inputs -no_clocks] -to [all_outputs]
 }
 estimate_parasitics -placement
-repair_design
+# LMX_SLEW_MARGIN (percent) repairs slew below the limit, for what routing adds: the routed top
+# had 148 pins over 320 ps at SS after repair to the limit itself (lmx_top/route@d26f4ec)
+repair_design -slew_margin [expr {[info exists ::env(LMX_SLEW_MARGIN)] ? $::env(LMX_SLEW_MARGIN) : 0}]
 # LMX_SETUP_MARGIN keeps setup slack in hand for what routing takes (the partition's out_data
 # outputs lost about 20 ps from global to detailed route)
 set setup_margin [expr {[info exists ::env(LMX_SETUP_MARGIN)] ? $::env(LMX_SETUP_MARGIN) : 0}]

@@ -19,7 +19,7 @@ global_route {*}$congestion -congestion_report_file $::env(LMX_CONGESTION_REPORT
 
 # repair with global-route parasitics, at the slow and the fast corner
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin [expr {[info exists ::env(LMX_SLEW_MARGIN)] ? $::env(LMX_SLEW_MARGIN) : 0}]
 # LMX_SETUP_MARGIN keeps setup slack in hand for what routing takes (the partition's out_data
 # outputs lost about 20 ps from global to detailed route)
 set setup_margin [expr {[info exists ::env(LMX_SETUP_MARGIN)] ? $::env(LMX_SETUP_MARGIN) : 0}]
@@ -31,6 +31,17 @@ if {![info exists ::env(LMX_SKIP_ROUTE_HOLD)]} {
 }
 global_route -start_incremental
 detailed_placement
+# LMX_ROUTE_HOLD_CELLS (cell, its hold step and setup cost in ps, hold margin in ps): delay cells at
+# the pins that miss hold with global-route parasitics (flow/hold_cells.tcl), so that the
+# detailed router routes them with the rest; the top's hold ECO on the routed database stopped
+# twice on DRT-1231 (lmx_top/route@d26f4ec), and global-route parasitics read its hclk misses
+# within 5 ps of the extracted ones there (29.2 against 24.0 ps)
+if {[info exists ::env(LMX_ROUTE_HOLD_CELLS)]} {
+  source flow/hold_cells.tcl
+  lassign $::env(LMX_ROUTE_HOLD_CELLS) cell step setup_cost margin
+  lmx_hold_cells $margin $cell $step $setup_cost 20.0 6 hold_route
+  detailed_placement
+}
 global_route -end_incremental {*}[lrange $congestion 2 end] -congestion_report_file $::env(LMX_CONGESTION_REPORT).repair
 check_placement -verbose
 global_connect

@@ -28,9 +28,16 @@ set partitions [lmap inst [[ord::get_db_block] getInsts] {
 define_pdn_grid -macro -name partitions -instances $partitions -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.08 0.08}
 
-# SRAMs: the core grid's M5 straps cross their M4 supply pins
+# SRAMs: straps of their own on M5 and M6 cross their M4 supply pins
+# the core grid's 5.4 um M5 pitch left one strap of each supply across an 8.4 um wide SRAM, and
+# sign-off read 2.97% of static drop there (lmx_top/route@d26f4ec, against 1.5%); the SRAM grid
+# puts a pair on M5 every 1.08 um and on M6 every 2.7 um, joined up to M7
 define_pdn_grid -macro -name srams -cells fakeregfile_64x64 -voltage_domains CORE -halo {2 2 2 2}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.6
+add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 pdngen
 
