@@ -36,11 +36,12 @@ TOP_ROUTE := $(TOP_PLACE) LMX_HOLD_MARGIN=10 LMX_SETUP_MARGIN=10 LMX_SLEW_MARGIN
 # hold at the top: delay cells at the pins that miss with global-route parasitics (cell, its hold
 # step and setup cost, margin in ps), since repair_timing -hold there did not finish a pass
 TOP_GROUTE := LMX_CONGESTION_ITERATIONS=15 LMX_SKIP_ROUTE_HOLD=1 LMX_ROUTE_HOLD_CELLS='BUFx2_ASAP7_75t_R 10 25 8'
-# hold ECO on the routed top: delay cell, its hold step and setup cost, and the hold margin (ps),
-# as in LMX_ECO_HOLD_CELLS='BUFx2_ASAP7_75t_R 10 25 8'; off, since its route stopped with
-# DRT-1231 on lmx_top/route@d26f4ec, so the stage passes the database through and the top's
-# signed-off files rebuild as they were made
-TOP_ECO :=
+# hold ECO on the routed top: delay cell, its hold step and setup cost, and the hold margin (ps);
+# the delay cells placed at global route leave a few endpoints, at SRAM data inputs, whose clock
+# and wires changed after the cells were placed (up to -29.4 ps with global-route
+# parasitics at g_lane[7]'s wdata_in); the ECO retries with the pins that its router
+# reports without access (DRT-1231)
+TOP_ECO := LMX_ECO_HOLD_CELLS='BUFx2_ASAP7_75t_R 10 25 8'
 PART_CHAINS := fclk {0 1 2 3 4 5 6 7} core_clk {8}
 TOP_CHAINS := core_clk {36 37 38 39} serdes_tx_clk {40 41} hclk {42 43}
 

@@ -29,7 +29,9 @@ repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 if {![info exists ::env(LMX_SKIP_ROUTE_HOLD)]} {
   repair_timing -hold -hold_margin $::env(LMX_HOLD_MARGIN) -allow_setup_violations
 }
-global_route -start_incremental
+# the incremental session takes the congestion setting too: the hold cells' timing queries reroute
+# the moved cells' nets, which stopped with GRT-0232 at the top's few overflowing edges
+global_route -start_incremental {*}[lrange $congestion 2 end]
 detailed_placement
 # LMX_ROUTE_HOLD_CELLS (cell, its hold step and setup cost in ps, hold margin in ps): delay cells at
 # the pins that miss hold with global-route parasitics (flow/hold_cells.tcl), so that the
@@ -39,6 +41,7 @@ detailed_placement
 if {[info exists ::env(LMX_ROUTE_HOLD_CELLS)]} {
   source flow/hold_cells.tcl
   lassign $::env(LMX_ROUTE_HOLD_CELLS) cell step setup_cost margin
+  set ::lmx_hold_cells_parasitics -placement
   lmx_hold_cells $margin $cell $step $setup_cost 20.0 6 hold_route
   detailed_placement
 }

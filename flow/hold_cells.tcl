@@ -52,6 +52,12 @@ proc lmx_hold_cells {margin cell step setup_cost setup_reserve max_cells prefix}
   set inserted 0
   # insert_buffer legalizes each new cell through the detailed placer, whose grid exists only
   # after one detailed_placement in the session (without it, a floating-point exception)
+  # with global-route parasitics, each insert_buffer reroutes the dirty nets in the incremental
+  # global router before it returns (about a minute a cell at the top); ::lmx_hold_cells_parasitics
+  # names the estimate to switch to once the misses are read, such as -placement
+  if {[dict size $plan] && [info exists ::lmx_hold_cells_parasitics]} {
+    estimate_parasitics $::lmx_hold_cells_parasitics
+  }
   if {[dict size $plan]} {
     detailed_placement
   }
