@@ -37,10 +37,10 @@ TOP_ROUTE := $(TOP_PLACE) LMX_HOLD_MARGIN=10 LMX_SETUP_MARGIN=10 LMX_SLEW_MARGIN
 # step and setup cost, margin in ps), since repair_timing -hold there did not finish a pass
 TOP_GROUTE := LMX_CONGESTION_ITERATIONS=15 LMX_SKIP_ROUTE_HOLD=1 LMX_ROUTE_HOLD_CELLS='BUFx2_ASAP7_75t_R 10 25 8'
 # hold ECO on the routed top: delay cell, its hold step and setup cost, and the hold margin (ps);
-# the delay cells placed at global route leave a few endpoints, at SRAM data inputs, whose clock
-# and wires changed after the cells were placed (up to -29.4 ps with global-route
-# parasitics at g_lane[7]'s wdata_in); the ECO retries with the pins that its router
-# reports without access (DRT-1231)
+# the delay cells placed at global route left a few SRAM data inputs missing hold, which got no
+# cell there (up to -29.4 ps with global-route parasitics at g_lane[7]'s wdata_in[24]; why the
+# step did not see them is not settled); the ECO retries with the pins that its router reports
+# without access (DRT-1231)
 TOP_ECO := LMX_ECO_HOLD_CELLS='BUFx2_ASAP7_75t_R 10 25 8'
 PART_CHAINS := fclk {0 1 2 3 4 5 6 7} core_clk {8}
 TOP_CHAINS := core_clk {36 37 38 39} serdes_tx_clk {40 41} hclk {42 43}
