@@ -35,7 +35,7 @@ TOP_ROUTE := $(TOP_PLACE) LMX_HOLD_MARGIN=10 LMX_SETUP_MARGIN=10 LMX_SLEW_MARGIN
   LMX_HOLD_EXTRA='serdes_tx_clk 10' LMX_CTS_CLUSTER='12 20'
 # hold at the top: delay cells at the pins that miss with global-route parasitics (cell, its hold
 # step and setup cost, margin in ps), since repair_timing -hold there did not finish a pass
-TOP_GROUTE := LMX_CONGESTION_ITERATIONS=15 LMX_SKIP_ROUTE_HOLD=1 LMX_ROUTE_HOLD_CELLS='BUFx2_ASAP7_75t_R 10 25 8'
+TOP_GROUTE := LMX_CONGESTION_ITERATIONS=15 LMX_SKIP_ROUTE_HOLD=1 LMX_ROUTE_HOLD_CELLS='BUFx2_ASAP7_75t_R 10 25 12'
 # hold ECO on the routed top: delay cell, its hold step and setup cost, and the hold margin (ps);
 # the delay cells placed at global route left a few SRAM data inputs missing hold, which got no
 # cell there (up to -29.4 ps with global-route parasitics at g_lane[7]'s wdata_in[24]; why the

@@ -44,6 +44,10 @@ if {[info exists ::env(LMX_ROUTE_HOLD_CELLS)]} {
   set ::lmx_hold_cells_parasitics -placement
   lmx_hold_cells $margin $cell $step $setup_cost 20.0 6 hold_route
   detailed_placement
+  # the new cells' input nets get the same slew repair as the rest: a delay cell put at its
+  # load pin, far from its driver, saw 421 ps of slew at SS after routing (lmx_top/route@11ab7cf)
+  repair_design -slew_margin [expr {[info exists ::env(LMX_SLEW_MARGIN)] ? $::env(LMX_SLEW_MARGIN) : 0}]
+  detailed_placement
 }
 global_route -end_incremental {*}[lrange $congestion 2 end] -congestion_report_file $::env(LMX_CONGESTION_REPORT).repair
 check_placement -verbose

@@ -28,18 +28,26 @@ set partitions [lmap inst [[ord::get_db_block] getInsts] {
 define_pdn_grid -macro -name partitions -instances $partitions -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.08 0.08}
 
-# SRAMs: straps of their own on M5 and M6 cross their M4 supply pins
+# SRAMs: M5 straps of their own cross their M4 supply pins, under the core grid's M6 straps
 # the core grid's 5.4 um M5 pitch left one strap of each supply across an 8.4 um wide SRAM, and
 # sign-off read 2.97% of static drop there (lmx_top/route@d26f4ec, against 1.5%); the SRAM grid
-# puts a pair on M5 every 1.08 um and on M6 every 2.7 um, joined up to M7
+# puts a pair on M5 every 1.08 um, joined to the core grid's M6 straps, which run on across the
+# SRAM row to the M7 straps; M6 straps of the SRAM grid's own ended at the SRAM's edge, and six
+# SRAMs that no M7 strap crossed were left apart from the grid (lmx_top/route@11ab7cf)
 define_pdn_grid -macro -name srams -cells fakeregfile_64x64 -voltage_domains CORE -halo {2 2 2 2}
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.6
-add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
-add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 pdngen
+
+# every supply shape, the SRAMs' and partitions' pins among them, must reach the grid
+source $platform/setRC.tcl
+foreach net {VDD VSS} {
+  if {[check_power_grid -net $net] != 1} {
+    error "the $net grid is not in one piece (PSM-0038 above names the loose shapes)"
+  }
+}
 
 # pass-through output pins at the channel's mouth, on free tracks of M3 and M5
 # the floorplan spread them over M5 and M7 at the M5 pitch; a pin under a supply strap of its
