@@ -106,9 +106,39 @@ Each row is one flow run at the specification's clock, at SS with scan flops, cl
      - 0 router markers, drc passed
      - 4,405 (top cells)
      - 33,413
+   * - ``lmx_rxpart/route@11ab7cf``
+     - rebuild from committed files, GDS, full sign-off (SIGNOFF PASS)
+     - +2.0
+     - fclk +72.8
+     - 0
+     - +2.1
+     - 0
+     - 0 router markers, drc passed
+     - 5,847 (67.1%)
+     - 38,971
+   * - ``lmx_top/route@11ab7cf``
+     - GDS; sign-off stopped (grid broken at six SRAMs)
+     - +30.3
+     - hclk +21.6, serdes_tx_clk +60.9, fclk0 +41.0
+     - 0
+     - -8.7 (FF, 2 endpoints)
+     - 5
+     - 0 router markers, drc not run
+     - not read
+     - not read
+   * - ``lmx_top/route@b323b13``
+     - GDS, full sign-off (SIGNOFF FAIL, then OPEN with the pending rows brought up to date)
+     - +18.0
+     - hclk +26.7, serdes_tx_clk +20.3, fclk0 +54.0
+     - 0
+     - -8.8 (SS, 2 endpoints; FF -0.7 at 1)
+     - 0
+     - 0 router markers, drc passed
+     - 4,636 (top cells)
+     - 35,107
 
 
-The first top row is the trial placement at ``CANDIDATES`` = 4 whose congestion map is shown below; its global route reported no overflow on any layer. The rows at ``d308695`` were made from the flow files of that commit, with the RTL in which configuration loads wait for the in-reset level. No run has reached clock tree synthesis or detailed routing, so no DRC figure exists yet.
+The first top row is the trial placement at ``CANDIDATES`` = 4 whose congestion map is shown below; its global route reported no overflow on any layer. The rows at ``d308695`` were made from the flow files of that commit, with the RTL in which configuration loads wait for the in-reset level. When these rows were made, no run had reached clock tree synthesis or detailed routing; the later rows have.
 
 Partition placement
 -------------------
@@ -215,3 +245,67 @@ With extracted parasitics the flow's own timing (``eco_timing.txt``) met setup o
 The first full sign-off run on these files ended SIGNOFF FAIL with 24 checks passed (drc on 160 of the 800 windows, lvs, routing, equiv, gatesim, bench, coverage, crossings, power at 243.0 mW, and setup at every corner, +22.8 ps); it failed hold (308 endpoints at FF, -24.2 ps), data slew (148 pins at SS, up to 429 ps), clock slew (8 pins at TT, 68.5 ps against 60), static drop (2.97% against 1.5%), structure (8 AHB inputs that the interface leaves unused, since listed under ``[[allow]]``) and record (no row yet). A second full run with ``--record`` on the same layout and configuration with the ``[[allow]]`` entry, with the remaining items in ``signoff/pending``, ended SIGNOFF OPEN: 25 checks passed (structure now among them, drc after 1,907 s), ir, slack, clocks and electrical open with the figures above, and its 14 figures written to ``runs/signoff.csv``. ``runs/lmx_top_signoff.txt`` holds the run's item lines and the own checks' verdict lines.
 
 The project's own checks on the same files: flat timing fails (SS core_clk setup -24.8 ps at 215 endpoints on partition-to-top-to-partition paths, PRBS lane selects -61.2 ps against their 941 ps bound with 1,070 ps of slew at partition 3's pin; FF hold -24.2 ps at 302 ``hclk`` endpoints), the clock-tree bounds pass at SS and FF (core_clk 400.7 ps insertion and 68.0 ps skew at SS), the capture tables pass (2.0 ps spread, 35.9 ps band at SS; capture flops 212 to 223 ps after the fclk pin), the top's scan shift passes (44 chains, 36,911 flops), and SLVT is 8.1% of the top's cells.
+
+Rebuild on a new machine; the top's grid, slew and hold at global route
+------------------------------------------------------------------------
+
+The build folder of the runs above was lost with its machine, so both levels were rebuilt from committed files. The partition's flow ran from synthesis on 8 threads in 45 minutes; its detailed route took 27 minutes. Its routed database was byte for byte the one that a second run of the same stages gave, and the flow's own timing and the full sign-off figures equal those of ``lmx_rxpart/route@52944d5`` (core_clk +2.0 ps setup and +4.1 ps hold in the flow, sign-off +2.0 and +2.1 ps, 19.5 mW, 38,971 cells). The flow files that changed for the top (``flow/cts.tcl``, ``flow/groute.tcl``, ``flow/hold_cells.tcl``) change nothing at the partition, whose settings leave the new steps off; ``flow/abstract.tcl`` now writes the partition's views with a default slew limit of 320 ps, the cells' own, since their setup and hold constraints are scalars and the top had left 1,070 ps of slew at a partition pin unseen. The full sign-off of the rebuilt partition (run ``lmx_rxpart/route@11ab7cf``, flow files of that commit) ended SIGNOFF PASS with 27 checks passed.
+
+Changes at the top, all judged from the run ``lmx_top/route@d26f4ec``:
+
+- Grid: the core grid's 5.4 um M5 pitch left one strap of each supply across each 8.4 um SRAM. An SRAM grid now adds a pair of M5 straps every 1.08 um over each SRAM, joined to the SRAMs' M4 pins and to the core grid's M6 straps.
+- Slew: repair with a 20% slew margin after the tree and at global route, and a slew limit in the partition's views.
+- Clock tree: leaves of at most 12 sinks within 20 um, in place of 16 within 30 um.
+- Setup: a 10 ps setup margin in the repair after the tree and at global route.
+- Hold: delay cells at global route in place of an ECO on the routed database. After global routing's setup repair, ``flow/hold_cells.tcl`` puts BUFx2 delay cells at each pin that misses the margin with global-route parasitics, and the detailed router routes them with the rest.
+
+Two faults of the new steps showed in a trial and in the first run:
+
+- The first run's hold step stopped with GRT-0232 in the incremental router, since the top's incremental session did not allow the congestion that its global route had left; it now does.
+- Each ``insert_buffer`` with global-route parasitics rerouted the dirty nets before it returned, about a minute a cell. The cells now go in with placement parasitics once the misses are read.
+
+Run ``lmx_top/route@11ab7cf`` had the first SRAM grid, with M6 straps of its own that ended at each SRAM's edge. Its results:
+
+- Global routing left 5 overflowing edges (414 before). The step put 1,472 delay cells at 770 endpoints.
+- Detailed routing took 48 minutes on 8 threads to 0 markers (13,301 after the first pass).
+- Sign-off, stopped after 12 minutes once these were read:
+  - lvs failed on 2 open nets; grid and macros failed, with six SRAMs' supply pins not reaching the grid. These were SRAMs that no M7 strap crossed, whose own M6 straps then joined nothing. The grid stage now stops unless ``check_power_grid`` finds each supply in one piece. That check fails on this run's grid, as it should.
+  - Hold was met but for 2 endpoints at FF (-8.7 ps at most, 308 before).
+  - Data slew was over the limit at 27 pins (421 ps at a delay cell's input, 148 pins before). The delay cells' nets now get slew repair too, and the margin is 12 ps.
+  - Clock slew at TT was 89.1 ps at 8 pins.
+- The hold ECO on this run's routed database, run as a trial in a copy of the folder, put 100 delay cells at 98 endpoints and routed them in one attempt to 0 markers (30 minutes on 8 threads). The flow's extracted timing then left one core_clk endpoint at -0.9 ps.
+
+Run ``lmx_top/route@b323b13`` is the full run of this session:
+
+- Grid: the SRAM grid keeps only its M5 straps under the core grid's M6.
+- Clock tree: its repair inserted 5,112 hold buffers, and every group met setup and hold with placement parasitics.
+- Global route: no overflowing edge. The hold step put 1,155 delay cells at 932 endpoints. With global-route parasitics, setup was met on every group; hold was missed at 3 ``hclk`` endpoints, by up to 1.7 ps.
+- Detailed routing: 33 minutes on 10 threads to 0 markers (12,693 and 2,218 after the first two passes).
+- The flow's extracted timing met setup on every group (core_clk +18.0 ps, hclk +26.7, serdes_tx_clk +20.3, fclk0 +54.0). It missed hold at 4 endpoints: fclk1 -8.8 ps, core_clk -4.2, hclk -3.3 and fclk2 -0.9.
+- The hold ECO was left off, since its route takes about 35 minutes and the session's time did not allow it and a second sign-off run.
+
+The full sign-off run of ``lmx_top/route@b323b13`` (``signoff run signoff/lmx_top.toml -j 10 --record``) ended SIGNOFF FAIL. Of its checks, 25 passed: drc on 160 of 800 windows after 1,176 s, lvs, routing, grid, macros, equiv, gatesim, bench, coverage, mutants, crossings and power at 244.6 mW. The other four:
+
+- ir failed only because its pending row of the previous run no longer matched a failure ('remove the row').
+- clocks failed on port skew, a new failure with no row yet.
+- slack and electrical were open.
+
+Its figures are in ``signoff.csv``. With the pending rows brought up to date, ``signoff run --only ir,clocks,slack,electrical`` on the same files reported ir PASS and clocks, slack and electrical OPEN:
+
+- Static drop is 1.26% on VDD and 1.20% on VSS, against 1.5% (2.97% before), worst at the SRAMs of lanes 10 and 4.
+- Hold misses at 2 of 11,049 endpoints at SS (-8.8 ps, ``scan_in[9]`` to ``u_rxpart1/scan_in[0]``), and at 1 each at TT (-1.7 ps) and FF (-0.7 ps). Setup is +18.0 ps.
+- Data slew is over 320 ps at SS on 25 pins (385 ps at most; 148 pins before).
+- Clock slew is 84.7 ps at TT at 2 pins, against 60 ps. The same registers are over serdes_tx_clk's 50 ps port skew (67.1 ps at SS, 7 of 1,028 port registers). They hang on the leaf ``clkbuf_leaf_11_serdes_tx_clk``, which detailed placement put 63 um from its 12 registers, in the crowded rows beside the SRAM row. The session's first run had the same fault at another leaf (82 um).
+
+The project's own checks on these files:
+
+- Flat timing fails:
+  - SS core_clk setup is -21.6 ps at 116 endpoints (-24.8 at 215 before).
+  - The PRBS lane selects are 21.5 ps over their 941 ps bound at 30 endpoints (61.2 at 335 before; the slew at partition 3's pin is now 169 ps, 1,070 before). What is left is the wire across the die from the register file to partition 3.
+  - FF hold is -4.6 ps at 8 core_clk endpoints.
+- The clock-tree bounds fail. Skew is 113.0 ps for core_clk at SS (against 100) and 121.1 ps for serdes_tx_clk (against 80). Both passed before the leaves were cut to 12 sinks within 20 um, so that change and the displaced leaf buffer made them worse.
+- The capture tables pass (2.0 ps spread, 35.9 ps band at SS).
+- The scan shift passes at both levels (9 chains, 8,147 flops; 44 chains, 36,911 flops).
+- The four-state simulation passes.
+- SLVT is 8.0% of the top's cells and 7.4% of the partition's.
+- The partition's utilization stays at 67.1%.

@@ -10,7 +10,22 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-The partition `lmx_rxpart` is signed off: `signoff run signoff/lmx_rxpart.toml` in full on run `lmx_rxpart/route@52944d5` reported SIGNOFF PASS (27 checks passed, the rest not applicable). The top `lmx_top` is routed to GDS (`lmx_top/route@d26f4ec`, 0 router markers) and not signed off: its second full sign-off run ended SIGNOFF OPEN (25 checks passed, among them drc, lvs, routing, equiv, gatesim, bench, crossings, power and setup at every corner; open: hold (308 endpoints at FF, up to 24.2 ps), data and clock slew and static drop, each listed in `signoff/pending`); the hold ECO stage that is meant to mend the hold misses stopped in its route and its result was not used. The RTL is frozen at commit cde6978, the last change to `rtl/`; from then on an RTL change needs a reason from a report, a review finding or a failing test (specification, RTL freeze). The bench passes at both levels with 100% line and branch coverage. Open items are listed in `signoff/pending`, with their figures.
+The partition `lmx_rxpart` is signed off. It was rebuilt from committed files on a new machine, and `signoff run signoff/lmx_rxpart.toml` in full on run `lmx_rxpart/route@11ab7cf` reported SIGNOFF PASS: 27 checks passed, the rest not applicable. The routed database and every figure equal those of `lmx_rxpart/route@52944d5`.
+
+The top `lmx_top` is routed to GDS on run `lmx_top/route@b323b13` (0 overflowing global-route edges, 0 router markers). It is not signed off. Its full sign-off run ended SIGNOFF FAIL:
+- ir failed only on a stale pending row.
+- clocks failed on a port-skew miss that had no row yet.
+
+With `signoff/pending` brought up to date, `signoff run --only ir,clocks,slack,electrical` on the same files gave:
+- ir passed: 1.26% static drop, 2.97% before.
+- slack, electrical and clocks were open:
+  - hold at 2 endpoints, -8.8 ps at most, 308 endpoints before;
+  - data slew at 25 pins, 148 before;
+  - clock slew and port skew at the registers of one displaced serdes_tx_clk leaf.
+
+The other 25 checks of the full run passed, among them drc, lvs, routing, grid, macros, equiv, gatesim, bench, crossings and power.
+
+The RTL is frozen at commit cde6978, the last change to `rtl/`. From then on, an RTL change needs a reason from a report, a review finding or a failing test (specification, RTL freeze). The bench passes at both levels with 100% line and branch coverage. Open items are listed in `signoff/pending`, with their figures.
 
 ## Targets and results
 
@@ -19,7 +34,7 @@ The partition `lmx_rxpart` is signed off: `signoff run signoff/lmx_rxpart.toml` 
 | Throughput (bench workload) | 1,024 bits per fclk cycle | 1,024 | full sign-off of `lmx_rxpart/route@52944d5` (bench, through the top) |
 | Coverage, lines and branches | 90% | 100% at both levels | `signoff --only coverage` at `4dabbe8`; coverage passed in the full partition run |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | top 29 / 20, partition 30 / 18 | `signoff --only bench,mutants` on the bench of `4dabbe8` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS | `lmx_rxpart/route@52944d5`, full sign-off |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS | `lmx_rxpart/route@52944d5` and its rebuild `lmx_rxpart/route@11ab7cf`, full sign-off |
 | Partition setup, SS / hold, routed | met | +2.0 ps / +2.1 ps | `lmx_rxpart/route@52944d5`, full sign-off |
 | Partition DRC, LVS, routing | clean | clean | `lmx_rxpart/route@52944d5`, full sign-off |
 | Partition power (workload, TT) | reported | 19.5 mW | `lmx_rxpart/route@52944d5`, full sign-off |
@@ -29,34 +44,34 @@ The partition `lmx_rxpart` is signed off: `signoff run signoff/lmx_rxpart.toml` 
 | Partition utilization | 58% | 67.1% after clock tree, hold repair and routing | `scripts/partition_utilization.tcl` on `lmx_rxpart/route@52944d5` |
 | SLVT share | at most 32% | 7.4% of the partition's cells | `scripts/slvt_share.tcl` on `lmx_rxpart/route@52944d5` |
 | Partition cells | about 23,000 | 38,971 routed (31,586 placed) | `lmx_rxpart/route@52944d5` |
-| Scan shift through every chain | passes | partition passes (9 chains, 8,147 flops); top not run | `make scan-rxpart` on `lmx_rxpart/route@52944d5` |
-| No unknown control output after reset (four-state) | passes | passes | `make xcheck` at `ed79a29` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 passed; hold, slew and static drop open (`signoff/pending`) | `lmx_top/route@d26f4ec`, full sign-off |
-| Top setup, SS / hold, routed | met | +22.8 ps / -24.2 ps (308 endpoints at FF, hold ECO not applied) | `lmx_top/route@d26f4ec`, full sign-off |
-| Top DRC, LVS, routing | clean | clean (drc on 160 of 800 windows) | `lmx_top/route@d26f4ec`, full sign-off |
-| Top power (workload, TT) | reported | 243.0 mW | `lmx_top/route@d26f4ec`, full sign-off |
-| Top static IR drop | 1.5% | 2.97% (VDD and VSS, at the SRAMs of lanes 1 and 4) | `lmx_top/route@d26f4ec`, full sign-off |
-| Top global route overflow | none | 414 edges after 15 passes, left to the detailed router (0 markers after 28 passes) | `lmx_top/route@d26f4ec` |
-| Flat timing across both levels | met | fails: SS core_clk setup -24.8 ps (215 endpoints), PRBS lane selects -61.2 ps against their bound; FF hold -24.2 ps (hclk) | `scripts/flat_timing.tcl` on `lmx_top/route@d26f4ec` |
-| Clock trees across both levels | within the specification's bounds | pass: core_clk 400.7 ps insertion, 68.0 ps skew at SS; serdes_tx_clk 266.0 / 75.5 ps; fclk 241.6 / 33.2 ps | `scripts/clock_trees.tcl` on `lmx_top/route@d26f4ec` |
-| Capture tables (per lane) | spread 15 ps, band 50 ps | pass: spread 2.0 ps, band 35.9 ps at SS; capture flops 212 to 223 ps after the fclk pin | `scripts/capture_lanes.tcl` on `lmx_top/route@d26f4ec` |
-| Top scan shift | passes | passes (44 chains, 36,911 flops) | `make scan-top` on `lmx_top/route@d26f4ec` |
-| Top SLVT share | at most 32% | 8.1% of the top's cells | `scripts/slvt_share.tcl` on `lmx_top/route@d26f4ec` |
+| Scan shift through every chain | passes | partition passes (9 chains, 8,147 flops) | `make scan-rxpart` on `lmx_rxpart/route@11ab7cf` |
+| No unknown control output after reset (four-state) | passes | passes | `make xcheck` at `b323b13` |
+| Top sign-off | SIGNOFF PASS | full run SIGNOFF FAIL (25 passed; ir on a stale pending row, clocks on an unlisted port-skew miss); with the rows brought up to date, ir passes and slack, electrical and clocks are open | `lmx_top/route@b323b13`, full sign-off and `--only ir,clocks,slack,electrical` |
+| Top setup, SS / hold, routed | met | +18.0 ps / -8.8 ps (2 endpoints at SS, 1 at TT, 1 at FF) | `lmx_top/route@b323b13`, full sign-off |
+| Top DRC, LVS, routing | clean | clean (drc on 160 of 800 windows) | `lmx_top/route@b323b13`, full sign-off |
+| Top power (workload, TT) | reported | 244.6 mW | `lmx_top/route@b323b13`, full sign-off |
+| Top static IR drop | 1.5% | 1.26% VDD, 1.20% VSS (at the SRAMs of lanes 10 and 4) | `lmx_top/route@b323b13`, `--only ir` |
+| Top global route overflow | none | 0 edges (0 markers after detailed routing) | `lmx_top/route@b323b13` |
+| Flat timing across both levels | met | fails: SS core_clk setup -21.6 ps (116 endpoints), PRBS lane selects -21.5 ps against their bound (30 endpoints); FF hold -4.6 ps (8 core_clk endpoints) | `scripts/flat_timing.tcl` on `lmx_top/route@b323b13` |
+| Clock trees across both levels | within the specification's bounds | fail: core_clk 434.4 ps insertion, 113.0 ps skew at SS (at most 100); serdes_tx_clk 322.0 / 121.1 ps (at most 80); fclk 241.0 / 33.2 ps passes | `scripts/clock_trees.tcl` on `lmx_top/route@b323b13` (passed on `lmx_top/route@d26f4ec`) |
+| Capture tables (per lane) | spread 15 ps, band 50 ps | pass: spread 2.0 ps, band 35.9 ps at SS, hold +39.8 ps at SS and +111.7 ps at FF | `scripts/capture_lanes.tcl` on `lmx_top/route@b323b13` |
+| Top scan shift | passes | passes (44 chains, 36,911 flops) | `make scan-top` on `lmx_top/route@b323b13` |
+| Top SLVT share | at most 32% | 8.0% of the top's cells | `scripts/slvt_share.tcl` on `lmx_top/route@b323b13` |
 
 Every figure names the run that made it; the runs are described in [runs/README.rst](runs/README.rst). Figures that involve the SRAM rest on its typical-only view.
 
 ## Open items
 
-- Top hold: after routing, with extracted parasitics, the top misses hold at 317 `hclk` endpoints (up to 24.0 ps), 8 `core_clk`, 1 `fclk2` and 1 `serdes_tx_clk` endpoint (run `lmx_top/route@d26f4ec`, flow's own timing); sign-off reads 308 endpoints at FF. The hold ECO stage (`flow/eco_hold.tcl`) put 868 delay cells at 505 endpoints without moving any other cell, but its detailed route stopped twice with DRT-1231 at pins without an access point, and its third attempt was stopped for time; the sign-off run is of the routed database before the ECO (`6_4_swap.odb`, finished by `flow/final.tcl` and streamed by the Makefile's commands into the level's folder). The Makefile now leaves the ECO off (`TOP_ECO` empty), so that `make layout` rebuilds these files as they were signed; setting `TOP_ECO` turns it on.
-- Data slew at SS over 320 ps on 148 top pins (worst 429 ps) and clock slew at TT over 60 ps at 8 pins (68.5 ps): the routed top has had no repair with extracted parasitics yet.
-- Static drop 2.97% against 1.5% at the SRAMs, which the top's grid reaches through M5 straps onto their M4 pins.
-- Flat timing finds what the partition's Liberty views hide from sign-off: core_clk paths from one partition's FIFO through the top's bond logic back into the partitions miss setup by up to 24.8 ps at SS, and the PRBS lane selects reach partition 3 over a 74 fF net with 1,070 ps of slew at its pin, 61.2 ps over their 941 ps bound. The views carry no input slew limit, so the top's repair does not see that net.
-- The capture flops see fclk 212 to 223 ps after the pin at SS (routed, flat), near the specification's about 200 ps; the domain's mean sets it through the port-skew rule.
+- Top hold: 2 endpoints at SS (worst -8.8 ps, from `scan_in[9]` into partition 1's `scan_in[0]`), 1 at TT and 1 at FF (full sign-off of `lmx_top/route@b323b13`). Delay cells placed at global route (`flow/hold_cells.tcl`, 1,155 cells) took the other misses. The hold ECO on the routed database (`flow/eco_hold.tcl`) is off in the Makefile (`TOP_ECO` empty). On the session's first top run it routed 100 delay cells to 0 markers in one attempt, but it was not run on the signed-off run for time.
+- Data slew at SS over 320 ps on 25 top pins (worst 385 ps). The routed top has had no repair with extracted parasitics.
+- Clock slew at TT (84.7 ps against 60 ps at 2 pins) and serdes_tx_clk port skew (67.1 ps against 50 ps at 7 port registers) come from the same cause. Detailed placement put the leaf buffer `clkbuf_leaf_11_serdes_tx_clk` 63 um from its registers, in the crowded rows beside the SRAM row. With the smaller clock leaves of this run, the own clock-tree check also fails on skew (core_clk 113.0 ps against 100 ps, serdes_tx_clk 121.1 ps against 80 ps); it passed on `lmx_top/route@d26f4ec`.
+- Flat timing still finds what the partition's Liberty views hide from sign-off, since their setup constraints are scalars. Core_clk paths from one partition's FIFO through the top's bond logic back into the partition miss setup by up to 21.6 ps at SS. The PRBS lane selects from the register file at the left edge reach partition 3 at the right 21.5 ps over their 941 ps bound. The views now carry the cells' 320 ps slew limit, which brought the slew at partition 3's pin from 1,070 ps to 169 ps.
+- The capture flops see fclk 212 to 223 ps after the pin at SS (routed, flat, `lmx_top/route@d26f4ec`), near the specification's about 200 ps; the domain's mean sets it through the port-skew rule.
 - The partition's utilization is 67.1% against 58%, through hold buffers, mostly on scan shift paths.
 - The UCIe capture row sits at the fclk tree's mean less 20 ps, which the sign-off command's port-skew rule needs; its absolute latency (about 250 ps estimated at SS) is above the specification's about 200 ps, since the domain's own insertion is that large. The partition's input hold is met by repair.
 - The locked limits set `cells` to 46,000 for the partition and 38,000 for the top, twice the specification's estimates; both are listed in `signoff/pending`.
 - One mutant at the top and two control mutants at the partition survive; none of them is reachable from the ports (see `signoff/pending`).
-- In OpenSTA the scan flops' SI paths appeared unconstrained with `scan_en` held at 1. The sign-off command's notes ('signoff help closing', asap7) give a likely cause: an ICG cell whose enable or test enable is held at 1 passes no rising edge in OpenSTA, so the registers behind the clock gates are left untimed by the shift mode's case analysis in the project's own sessions; the sign-off command times them. The flow itself leaves `scan_en` free, so its repair sees those paths. The project's flat timing in the shift mode reports 18,654 such endpoints as unconstrained (run `lmx_top/route@d26f4ec`).
+- In OpenSTA the scan flops' SI paths appeared unconstrained with `scan_en` held at 1. The sign-off command's notes ('signoff help closing', asap7) give a likely cause: an ICG cell whose enable or test enable is held at 1 passes no rising edge in OpenSTA, so the registers behind the clock gates are left untimed by the shift mode's case analysis in the project's own sessions; the sign-off command times them. The flow itself leaves `scan_en` free, so its repair sees those paths. The project's flat timing in the shift mode reports 18,654 such endpoints as unconstrained (runs `lmx_top/route@d26f4ec` and `lmx_top/route@b323b13`).
 - `find_timing_paths -slack_max 0` returned no path where a failing one existed in one session, so the failing-endpoint counts in the flow's own timing reports (`flow/timing_report.tcl`) may be low. The flat timing script reads the worst endpoints in growing batches instead. Not settled.
 
 ## Tools
