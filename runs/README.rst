@@ -283,6 +283,7 @@ Run ``lmx_top/route@b323b13`` is the full run of this session:
 - Detailed routing: 33 minutes on 10 threads to 0 markers (12,693 and 2,218 after the first two passes).
 - The flow's extracted timing met setup on every group (core_clk +18.0 ps, hclk +26.7, serdes_tx_clk +20.3, fclk0 +54.0). It missed hold at 4 endpoints: fclk1 -8.8 ps, core_clk -4.2, hclk -3.3 and fclk2 -0.9.
 - The hold ECO was left off, since its route takes about 35 minutes and the session's time did not allow it and a second sign-off run.
+- A trial of the hold ECO on this run's routed database ran in a copy of the folder, with ``TOP_ECO`` set on the command line, after the sign-off run. It put 51 delay cells at 48 endpoints. Its first route attempt stopped with DRT-1231 at ``u_map_active.select[199]$_SDFFE_PP0P_/SE``. The second attempt, with that flop's nets routed again, reached 0 markers in 34 minutes. The flow's extracted timing then met hold on every group (worst core_clk +1.2 ps) and kept setup (core_clk +18.0 ps). No sign-off run has read that database, and the committed Makefile leaves the ECO off.
 
 The full sign-off run of ``lmx_top/route@b323b13`` (``signoff run signoff/lmx_top.toml -j 10 --record``) ended SIGNOFF FAIL. Of its checks, 25 passed: drc on 160 of 800 windows after 1,176 s, lvs, routing, grid, macros, equiv, gatesim, bench, coverage, mutants, crossings and power at 244.6 mW. The other four:
 

@@ -62,7 +62,7 @@ Every figure names the run that made it; the runs are described in [runs/README.
 
 ## Open items
 
-- Top hold: 2 endpoints at SS (worst -8.8 ps, from `scan_in[9]` into partition 1's `scan_in[0]`), 1 at TT and 1 at FF (full sign-off of `lmx_top/route@b323b13`). Delay cells placed at global route (`flow/hold_cells.tcl`, 1,155 cells) took the other misses. The hold ECO on the routed database (`flow/eco_hold.tcl`) is off in the Makefile (`TOP_ECO` empty). On the session's first top run it routed 100 delay cells to 0 markers in one attempt, but it was not run on the signed-off run for time.
+- Top hold: 2 endpoints at SS (worst -8.8 ps, from `scan_in[9]` into partition 1's `scan_in[0]`), 1 at TT and 1 at FF (full sign-off of `lmx_top/route@b323b13`). Delay cells placed at global route (`flow/hold_cells.tcl`, 1,155 cells) took the other misses. The hold ECO on the routed database (`flow/eco_hold.tcl`) is off in the Makefile (`TOP_ECO` empty). On the session's first top run it routed 100 delay cells to 0 markers in one attempt. On `lmx_top/route@b323b13` it ran only as a trial in a copy of the build folder: 51 cells, a second route attempt after DRT-1231, then 0 markers and hold met in the flow's extracted timing (worst +1.2 ps). No sign-off run has read that result.
 - Data slew at SS over 320 ps on 25 top pins (worst 385 ps). The routed top has had no repair with extracted parasitics.
 - Clock slew at TT (84.7 ps against 60 ps at 2 pins) and serdes_tx_clk port skew (67.1 ps against 50 ps at 7 port registers) come from the same cause. Detailed placement put the leaf buffer `clkbuf_leaf_11_serdes_tx_clk` 63 um from its registers, in the crowded rows beside the SRAM row. With the smaller clock leaves of this run, the own clock-tree check also fails on skew (core_clk 113.0 ps against 100 ps, serdes_tx_clk 121.1 ps against 80 ps); it passed on `lmx_top/route@d26f4ec`.
 - Flat timing still finds what the partition's Liberty views hide from sign-off, since their setup constraints are scalars. Core_clk paths from one partition's FIFO through the top's bond logic back into the partition miss setup by up to 21.6 ps at SS. The PRBS lane selects from the register file at the left edge reach partition 3 at the right 21.5 ps over their 941 ps bound. The views now carry the cells' 320 ps slew limit, which brought the slew at partition 3's pin from 1,070 ps to 169 ps.
