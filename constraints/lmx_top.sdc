@@ -122,10 +122,14 @@ set_false_path -hold -from $reset_inputs
 # partition inputs that cross from hclk
 # the register file holds the staged configuration and the PRBS lane while each request is
 # high, and the partition synchronizes the requests; the partition's timing view carries its
-# own part of the path as setup time at the pin, so this bound covers the whole crossing
+# own part of the path as setup time at the pin, less the partition's own clock latency up to
+# the synchronizer, which -ignore_clock_latency leaves out here; so the bound is the crossing
+# less that latency, at most 240 ps at SS (the views' max_clock_tree_path of fclk, 222 ps, and
+# 241 ps in flat timing of lmx_top/route@b323b13, where the PRBS lane selects into partition 3
+# missed the whole crossing by 21.5 ps while this bound without the latency read 213 ps of slack)
 set partition_async [get_pins -of_objects [get_cells {u_rxpart0 u_rxpart1 u_rxpart2 u_rxpart3}] \
   -filter "name =~ cfg_data* || name == cfg_req || name =~ prbs_lane* || name == prbs_clear || name == prbs_req || name == fclk_rst_n || name == core_rst_n"]
-set_max_delay -ignore_clock_latency [dict get $func_period core_clk] -to $partition_async
+set_max_delay -ignore_clock_latency [expr {[dict get $func_period core_clk] - 240.0}] -to $partition_async
 # partition inputs from hclk: sampled after the partition's synchronizers, so no hold relation exists
 set_false_path -hold -to $partition_async
 

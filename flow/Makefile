@@ -28,11 +28,15 @@ TOP_PLACE := LMX_SIGNAL_LAYERS=M2-M7 LMX_CLOCK_LAYERS=M4-M7 LMX_TIMING_DRIVEN=0
 # hold is repaired with margin in the partition, since flat timing reads it a few ps worse; the
 # SRAM inputs at the top get their own margin in the top's constraints
 PART_ROUTE := $(PART_PLACE) LMX_HOLD_MARGIN=8 LMX_SETUP_MARGIN=15 LMX_CORNERS='SS FF' LMX_CAPTURE_TRUNK=1 LMX_CAPTURE_BEFORE_MEAN=20
-# smaller clock leaves and a slew margin for the clock and data slew that routing added
-# (lmx_top/route@d26f4ec), and a setup margin for the partitions' inner paths that flat timing
-# reads worse than their views
-TOP_ROUTE := $(TOP_PLACE) LMX_HOLD_MARGIN=10 LMX_SETUP_MARGIN=10 LMX_SLEW_MARGIN=20 LMX_CORNERS='SS FF' LMX_BALANCE_GATED=hclk \
-  LMX_HOLD_EXTRA='serdes_tx_clk 10' LMX_CTS_CLUSTER='12 20'
+# a slew margin for the data slew that routing added (lmx_top/route@d26f4ec), a setup margin for
+# the partitions' inner paths that flat timing reads worse than their views (20 ps, since flat
+# timing read core_clk 21.6 ps short where the flow read 18.0 ps of slack on
+# lmx_top/route@b323b13), clock leaves of 16
+# sinks within 30 um with their far registers moved to nearer leaves (leaves of 12 sinks within
+# 20 um had still spread over 96 um and widened the skew on lmx_top/route@b323b13), and buffers
+# at the partitions' core_clk pins
+TOP_ROUTE := $(TOP_PLACE) LMX_HOLD_MARGIN=10 LMX_SETUP_MARGIN=20 LMX_SLEW_MARGIN=20 LMX_CORNERS='SS FF' LMX_BALANCE_GATED=hclk \
+  LMX_HOLD_EXTRA='serdes_tx_clk 10' LMX_LEAF_REACH=20 LMX_BLOCK_CLOCK_BUFFERS=1
 # hold at the top: delay cells at the pins that miss with global-route parasitics (cell, its hold
 # step and setup cost, margin in ps), since repair_timing -hold there did not finish a pass
 TOP_GROUTE := LMX_CONGESTION_ITERATIONS=15 LMX_SKIP_ROUTE_HOLD=1 LMX_ROUTE_HOLD_CELLS='BUFx2_ASAP7_75t_R 10 25 12'
@@ -40,9 +44,11 @@ TOP_GROUTE := LMX_CONGESTION_ITERATIONS=15 LMX_SKIP_ROUTE_HOLD=1 LMX_ROUTE_HOLD_
 # the delay cells placed at global route left a few SRAM data inputs missing hold, which got no
 # cell there (up to -29.4 ps with global-route parasitics at g_lane[7]'s wdata_in[24]; why the
 # step did not see them is not settled); the ECO retries with the pins that its router reports
-# without access (DRT-1231); off for the full run, since the cells at global route left 2 hold
-# misses of up to 8.7 ps at FF, and the ECO's route takes longer than the session allows
-TOP_ECO :=
+# without access (DRT-1231); the cells at global route left hold misses at 2 endpoints of up to
+# 8.8 ps at SS in sign-off (lmx_top/route@b323b13), which a trial of this ECO on that run met in
+# the flow's extracted timing; the ECO also repairs the data slew that routing added (25 pins
+# over the limit at SS there), 10% below the limit
+TOP_ECO := LMX_ECO_HOLD_CELLS='BUFx2_ASAP7_75t_R 10 25 8' LMX_ECO_SLEW_MARGIN=10
 PART_CHAINS := fclk {0 1 2 3 4 5 6 7} core_clk {8}
 TOP_CHAINS := core_clk {36 37 38 39} serdes_tx_clk {40 41} hclk {42 43}
 

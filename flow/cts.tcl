@@ -62,9 +62,9 @@ if {[info exists ::env(LMX_CAPTURE_TRUNK)]} {
 # clock trees
 # LVT buffers on M5, where the clock's wires have a third of the default resistance
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-# LMX_CTS_CLUSTER (sinks and diameter in um of a leaf cluster) sets smaller leaves: at the top, 8
-# register clock pins of serdes_tx_clk saw 68.5 ps of slew at TT after routing with 16 and 30 um
-# (lmx_top/route@d26f4ec, against sign-off's 60 ps)
+# LMX_CTS_CLUSTER (sinks and diameter in um of a leaf cluster) sets other leaves; 12 sinks within
+# 20 um at the top did not keep the leaves' registers together (see the leaf outliers below) and
+# widened the skew (lmx_top/route@b323b13)
 lassign [expr {[info exists ::env(LMX_CTS_CLUSTER)] ? $::env(LMX_CTS_CLUSTER) : {16 30}}] cluster_size cluster_diameter
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers -sink_clustering_enable \
   -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter -balance_levels
@@ -83,6 +83,74 @@ proc new_clock_net {name} {
   $net setSigType CLOCK
   return $net
 }
+
+# leaf outliers (LMX_LEAF_REACH, um)
+# the tree builder's clusters do not keep their diameter: at the top, one serdes_tx_clk leaf
+# buffer drove 12 registers spread over 96 um beside the SRAM row, and its farthest register
+# saw 84.7 ps of clock slew at TT and came 67 ps after the port registers' mean at SS
+# (lmx_top/route@b323b13); a register farther than the reach from its leaf buffer moves to the
+# nearest leaf of the same tree that has room, if that leaf is nearer; the leaves of one tree
+# have the same number of levels (-balance_levels)
+if {[info exists ::env(LMX_LEAF_REACH)]} {
+  set reach [expr {round($::env(LMX_LEAF_REACH) * 1000)}]
+  set room [expr {$cluster_size + 4}]
+  set leaves {}
+  foreach net [$block getNets] {
+    if {![regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> tree]} {
+      continue
+    }
+    set output [$net getFirstOutput]
+    if {$output eq "NULL"} {
+      continue
+    }
+    lassign [[$output getInst] getLocation] x y
+    dict lappend leaves $tree [list $net $x $y]
+    set loads([$net getName]) [expr {[$net getITermCount] - 1}]
+  }
+  set moved 0
+  set far 0
+  dict for {tree members} $leaves {
+    foreach member $members {
+      lassign $member net x y
+      set sinks {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+          if {[$iterm getInst] ne [[$net getFirstOutput] getInst]} {
+            lappend sinks $iterm
+          }
+        }
+      }
+      foreach iterm $sinks {
+        lassign [$iterm getAvgXY] ok sx sy
+        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$distance <= $reach} {
+          continue
+        }
+        incr far
+        set best ""
+        set best_distance $distance
+        foreach other $members {
+          lassign $other other_net ox oy
+          set other_distance [expr {abs($sx - $ox) + abs($sy - $oy)}]
+          if {$other_distance < $best_distance && $loads([$other_net getName]) < $room} {
+            set best $other_net
+            set best_distance $other_distance
+          }
+        }
+        if {$best ne ""} {
+          $iterm disconnect
+          $iterm connect $best
+          incr loads([$net getName]) -1
+          incr loads([$best getName])
+          incr moved
+        }
+      }
+    }
+  }
+  puts [format "leaf outliers: %d clock pins farther than %.0f um from their leaf buffer, %d moved to a nearer leaf" \
+    $far [expr {$reach / 1000.0}] $moved]
+}
+
 # each SRAM clock pin on the nearest net of the same clock that clocks registers or clock gates;
 # the gates' input nets are as early as the gated registers that write the SRAMs, and a later
 # ungated leaf would need hundreds of hold buffers at the SRAM inputs
@@ -331,6 +399,73 @@ foreach clock [expr {[info exists ::env(LMX_BALANCE_GATED)] ? $::env(LMX_BALANCE
   }
 }
 
+# partition clock pins (LMX_BLOCK_CLOCK_BUFFERS)
+# the tree builder reached each pair of partition core_clk pins from one buffer, up to 123 um
+# away, and the clock arrived at the pin with about 94 ps of slew, where the partition's view is
+# written for a sharp edge: flat timing read the partition's launch 20 ps later than its view
+# (lmx_top/route@b323b13); each pin gets a repeater halfway from its driver and a buffer at the
+# pin, two stages for every pin, so that the partitions stay level with one another
+if {[info exists ::env(LMX_BLOCK_CLOCK_BUFFERS)]} {
+  set block_pins {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [string match fakeregfile* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[[$iterm getMTerm] getSigType] ne "CLOCK" || $net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        continue
+      }
+      set driver [[$net getFirstOutput] getInst]
+      # the single-load fclk pins already have a buffer at the pin (clock ports stage)
+      if {[$net getITermCount] <= 2} {
+        continue
+      }
+      lassign [$driver getLocation] dx dy
+      lassign [$iterm getAvgXY] ok px py
+      set py [expr {$py + 1000}]
+      set name [$inst getName]_[[$iterm getMTerm] getName]
+      set middle [new_clock_net ${name}_middle]
+      set pin_net [new_clock_net ${name}_pin]
+      $iterm disconnect
+      new_buffer BUFx16f_ASAP7_75t_L ${name}_repeater [expr {($dx + $px) / 2}] [expr {($dy + $py) / 2}] $net $middle
+      new_buffer BUFx16f_ASAP7_75t_L ${name}_pin_buffer $px $py $middle $pin_net
+      $iterm connect $pin_net
+      puts [format "clock pin %s/%s: repeater and pin buffer, %.1f um from %s" [$inst getName] \
+        [[$iterm getMTerm] getName] [expr {(abs($px - $dx) + abs($py - $dy)) / 1000.0}] [$driver getName]]
+      dict lappend block_pins [[$iterm getMTerm] getName] $iterm
+    }
+  }
+  # the outer partitions lie twice as far from the tree's buffers as the inner ones, which came
+  # 26 ps earlier at SS with the placement estimate; delay stages ahead of each pin buffer bring
+  # the pins of one clock level with the latest
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  dict for {pin_name iterms} $block_pins {
+    set arrivals {}
+    foreach iterm $iterms {
+      lappend arrivals [get_property [get_pins [[$iterm getInst] getName]/$pin_name] arrival_max_rise]
+    }
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    foreach iterm $iterms arrival $arrivals {
+      set stages [expr {int(round(($latest - $arrival) / 22.0))}]
+      set name [[$iterm getInst] getName]_$pin_name
+      set pin_buffer [[[$iterm getNet] getFirstOutput] getInst]
+      lassign [$pin_buffer getLocation] bx by
+      if {$stages > 0} {
+        delay_chain [$pin_buffer findITerm A] $stages ${name}_balance $bx $by
+      }
+      puts [format "clock pin %s/%s at %.1f ps, latest %.1f ps, %d delay stages" [[$iterm getInst] getName] $pin_name $arrival $latest $stages]
+    }
+  }
+  estimate_parasitics -placement
+  foreach iterms [dict values $block_pins] {
+    foreach iterm $iterms {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      puts [format "clock pin %s at %.1f ps after balancing" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+    }
+  }
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
@@ -380,5 +515,18 @@ if {[info exists ::env(LMX_HOLD_EXTRA)]} {
 estimate_parasitics -placement
 report_design_area
 report_clock_skew
+# spread of the latest arrival over each clock's register and SRAM clock pins of this level
+foreach clock [all_clocks] {
+  set latencies {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[get_property $pin arrival_max_rise] ne "INF" && [get_property $pin arrival_max_rise] ne ""} {
+      lappend latencies [get_property $pin arrival_max_rise]
+    }
+  }
+  if {[llength $latencies]} {
+    puts [format "clock %s: %d pins, arrival %.1f to %.1f ps" [get_name $clock] [llength $latencies] \
+      [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
+  }
+}
 write_db $::env(LMX_OUTPUT)
 source flow/timing_report.tcl

@@ -1,13 +1,21 @@
 # hold ECO on the routed database: delay cells at the pins that still miss hold with the
 # extracted parasitics, placed without moving any other cell, and routed incrementally
-# LMX_ECO_HOLD_CELLS (cell, its hold step and setup cost in ps, hold margin in ps) turns it on;
+# LMX_ECO_HOLD_CELLS (cell, its hold step and setup cost in ps, hold margin in ps) turns it on,
+# and LMX_ECO_SLEW_MARGIN adds a slew repair ahead of the delay cells;
 # without it the stage passes the database through unchanged
 source flow/libraries.tcl
 read_db $::env(LMX_INPUT)
 source $platform/setRC.tcl
 
 if {[info exists ::env(LMX_ECO_HOLD_CELLS)]} {
-  read_spef $::env(LMX_SPEF)
+  # the SPEF for each loaded corner: read once, it left the fast corner's hold a few ps off
+  if {[llength $corners] > 1} {
+    foreach spef_corner $corners {
+      read_spef -corner $spef_corner $::env(LMX_SPEF)
+    }
+  } else {
+    read_spef $::env(LMX_SPEF)
+  }
   set ::clock_tree_built 1
   source flow/constraints.tcl
   set_propagated_clock [all_clocks]
@@ -16,16 +24,34 @@ if {[info exists ::env(LMX_ECO_HOLD_CELLS)]} {
   lassign $::env(LMX_ECO_HOLD_CELLS) cell step setup_cost margin
   set block [ord::get_db_block]
 
-  # the fill goes, and every placed cell is held while the new cells are legalized
+  # the fill goes, and every placed cell is held while the new and resized cells are legalized
   remove_fillers
   set held {}
+  set masters {}
   foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
   }
   global_route -start_incremental
+
+  # data slew with the extracted parasitics (LMX_ECO_SLEW_MARGIN, percent below the limit): the
+  # repairs after the tree and at global route left 25 pins over the 320 ps limit at SS in the
+  # routed top, up to 385 ps on the pass-through's long nets (lmx_top/route@b323b13); resized
+  # cells are released to the legalizer with the new ones
+  set resized 0
+  if {[info exists ::env(LMX_ECO_SLEW_MARGIN)]} {
+    repair_design -slew_margin $::env(LMX_ECO_SLEW_MARGIN)
+    foreach inst $held {
+      if {[[$inst getMaster] getName] ne [dict get $masters [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+        incr resized
+      }
+    }
+    detailed_placement
+  }
   set inserted [lmx_hold_cells $margin $cell $step $setup_cost 20.0 6 hold_eco]
   detailed_placement
   foreach inst $held {
@@ -49,7 +75,7 @@ if {[info exists ::env(LMX_ECO_HOLD_CELLS)]} {
   set rows {}
   set new_cells {}
   foreach inst [$block getInsts] {
-    if {[string match hold_eco_* [$inst getName]]} {
+    if {![dict exists $masters [$inst getName]] || [[$inst getMaster] getName] ne [dict get $masters [$inst getName]]} {
       lappend new_cells $inst
       add_nets $inst
     } elseif {![[$inst getMaster] isBlock] && ![string match FILLER* [[$inst getMaster] getName]]} {
@@ -87,7 +113,7 @@ if {[info exists ::env(LMX_ECO_HOLD_CELLS)]} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "eco hold: $inserted cells, [dict size $nets] nets to route again"
+  puts "eco hold: $inserted delay cells, $resized cells resized and [expr {[llength $new_cells] - $inserted - $resized}] buffers added by slew repair, [dict size $nets] nets to route again"
   global_route -end_incremental -allow_congestion
   detailed_route -output_drc $::env(LMX_DRC_REPORT) -droute_end_iter 64 -verbose 1
 
