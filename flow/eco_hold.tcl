@@ -20,6 +20,9 @@ if {[info exists ::env(LMX_ECO_HOLD_CELLS)]} {
   source flow/constraints.tcl
   set_propagated_clock [all_clocks]
   set_routing_layers -signal $::env(LMX_SIGNAL_LAYERS) -clock $::env(LMX_CLOCK_LAYERS)
+  # the flow's cell list: without it, the slew repair took HB1xp67 hold buffers as repeaters, and
+  # one of them left 333 ps of slew at four inputs at SS (lmx_top/route@ab95cf4)
+  set_dont_use $::env(LMX_PLACE_DONT_USE)
   source flow/hold_cells.tcl
   lassign $::env(LMX_ECO_HOLD_CELLS) cell step setup_cost margin
   set block [ord::get_db_block]

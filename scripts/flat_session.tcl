@@ -147,6 +147,26 @@ set ::clock_tree_built 1
 read_sdc constraints/lmx_top.sdc
 set_propagated_clock [all_clocks]
 
+# the shift mode with its enables free
+# OpenSTA passes no rising edge through a clock gate whose test enable is held at 1 (the sign-off
+# command's notes, 'signoff help closing', asap7), so the shift mode's case analysis left 18,654
+# registers behind the gates untimed here (lmx_top/route@b323b13 and @ab95cf4); with scan_en and
+# test_mode free, as the flow leaves them, every shift path is timed at the shift clocks together
+# with the functional paths, which only adds checks; the two enables, static in this mode, are
+# timed for setup from a virtual clock of the shift period, so that their loads are constrained
+# endpoints rather than unconstrained ones (with a false path from them, 37,004 read as
+# unconstrained), and so that the crossing bounds between the real clocks do not take them in
+# (from hclk's edge they met the 1,000 ps bound to the serdes_tx_clk registers)
+if {$mode eq "shift"} {
+  set enables [get_ports {scan_en test_mode}]
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+  create_clock -name shift_enables -period [get_property [get_clocks core_clk] period]
+  set_input_delay 0.0 -clock shift_enables $enables
+  # static enables: no hold relation exists
+  set_false_path -hold -from $enables
+}
+
 # partition exceptions in the flat netlist
 # the top's bound on the inputs from hclk ends at the partition pins, which are no endpoints
 # here, so it is set through them; it covers the crossing up to the partition's first flops
