@@ -59,12 +59,12 @@ First review
      - Pre-selects at the partitions put about 2,600 nets across the centre of a 41 um band with about 1,500 tracks.
      - serious
      - Raw 256-bit buses along the band, the whole select under each SRAM pair, shadow maps at the pairs, and a band of about 55 um for 70% of the M4 and M6 tracks.
-     - congestion map of the top's trial placement and its global route (0 overflow, ``lmx_top/place@847111f``); after the clock tree and hold buffers the top's global route left 407 overflowing edges at the register file, the crossbar cluster and the pass-through mouth (``lmx_top/groute@f58183b``), and 873 with the 8,081 hold buffers of ``lmx_top/route@618c92e`` (M2 453, M4 200, M6 140); ``lmx_top/route@b323b13``, with 5,112 hold buffers after the tree and 1,155 delay cells at global route, left no overflowing edge and routed to 0 markers, so this row is met for that run
+     - congestion map of the top's trial placement and its global route (0 overflow, ``lmx_top/place@847111f``); after the clock tree and hold buffers the top's global route left 407 overflowing edges at the register file, the crossbar cluster and the pass-through mouth (``lmx_top/groute@f58183b``), and 873 with the 8,081 hold buffers of ``lmx_top/route@618c92e`` (M2 453, M4 200, M6 140); ``lmx_top/route@b323b13``, with 5,112 hold buffers after the tree and 1,155 delay cells at global route, left no overflowing edge and routed to 0 markers, so this row is met for that run; ``lmx_top/route@a280091`` (4,500 hold buffers after the tree, 2,383 delay cells at global route) also left no overflowing edge and routed to 0 markers, and is signed off, so this row is met
    * - R10
      - With 350 ps of ``fclk`` insertion, every UCIe capture flop misses hold at SS by about 100 ps.
      - serious
      - Capture flops see ``fclk`` within about 200 ps of the pin, and the rest of the domain stays within 80 ps of them.
-     - ``lmx_rxpart/route@f58183b``: capture registers at 160 to 195 ps of late arrival at SS, but the row sat up to 90 ps before the domain's mean, over sign-off's port-skew bar; ``lmx_rxpart/route@52944d5`` puts the row 20 ps before the mean (estimated 253.4 ps at SS after the tree) and passes sign-off, hold included, at SS and FF; the per-lane tables on the routed top pass at SS and FF (``scripts/capture_lanes.tcl`` on ``lmx_top/route@b323b13``: 2.0 ps spread, 35.9 ps band, hold +39.8 ps at SS), but the row's latency is above the finding's about 200 ps, so this row is open
+     - ``lmx_rxpart/route@f58183b``: capture registers at 160 to 195 ps of late arrival at SS, but the row sat up to 90 ps before the domain's mean, over sign-off's port-skew bar; ``lmx_rxpart/route@52944d5`` puts the row 20 ps before the mean (estimated 253.4 ps at SS after the tree) and passes sign-off, hold included, at SS and FF; the per-lane tables on the routed top pass at SS and FF (``scripts/capture_lanes.tcl`` on ``lmx_top/route@b323b13`` and on the signed-off ``lmx_top/route@a280091``: 2.0 ps spread, 35.9 ps band, hold +39.8 ps at SS, capture flops 212.7 to 222.6 ps after the pin), but the row's latency is above the finding's about 200 ps, so this row is open
    * - R11
      - A 10 um SRAM pair channel needs 76% of its area for registers, selects, maps and hold buffers before any growth.
      - serious

@@ -136,6 +136,26 @@ Each row is one flow run at the specification's clock, at SS with scan flops, cl
      - 0 router markers, drc passed
      - 4,636 (top cells)
      - 35,107
+   * - ``lmx_top/route@ab95cf4``
+     - GDS with the hold and slew ECO, full sign-off (SIGNOFF FAIL: stale pending rows, 5 slew pins)
+     - +48.9
+     - hclk +20.6, serdes_tx_clk +51.9, fclk0 +55.1
+     - 0
+     - +1.7
+     - 0
+     - 0 router markers, drc passed
+     - 4,669 (top cells)
+     - 35,770
+   * - ``lmx_top/route@a280091``
+     - the same run with the ECO made again, GDS, full sign-off (SIGNOFF PASS)
+     - +49.6
+     - hclk +21.0, serdes_tx_clk +51.9, fclk0 +55.1
+     - 0
+     - +1.9
+     - 0
+     - 0 router markers, drc passed
+     - 4,670 (top cells)
+     - 35,771
 
 
 The first top row is the trial placement at ``CANDIDATES`` = 4 whose congestion map is shown below; its global route reported no overflow on any layer. The rows at ``d308695`` were made from the flow files of that commit, with the RTL in which configuration loads wait for the in-reset level. When these rows were made, no run had reached clock tree synthesis or detailed routing; the later rows have.
@@ -310,3 +330,40 @@ The project's own checks on these files:
 - The four-state simulation passes.
 - SLVT is 8.0% of the top's cells and 7.4% of the partition's.
 - The partition's utilization stays at 67.1%.
+
+Top signed off
+--------------
+
+Run ``lmx_top/route@ab95cf4`` rebuilt the top from its placement with the changes below, all judged from ``lmx_top/route@b323b13`` and from trial clock trees on its placement:
+
+- Clock leaves: the tree builder's leaves did not keep their diameter. With 12 sinks within 20 um, one ``serdes_tx_clk`` leaf buffer drove 12 registers spread from x = 18 to 114 um beside the SRAM row, and 38 leaves had a register more than 25 um from their buffer. The leaves are back at 16 sinks within 30 um, and after the tree each register more than 20 um from its leaf buffer moves to the nearest leaf of the same tree with room, if that one is nearer (``LMX_LEAF_REACH``): 188 such clock pins, 174 moved. On trial trees on the same placement, 16 sinks within 30 um with this step put the top's registers at 363.5 to 428.5 ps (core_clk) and 192.7 to 269.3 ps (serdes_tx_clk) of estimated arrival at SS, against 369.0 to 467.8 and 197.3 to 286.7 ps with 12 sinks within 20 um.
+- Partition clock pins: one tree buffer drove each pair of partition ``core_clk`` pins, up to 177 um away, and the clock reached the outer pins with 171 to 179 ps of estimated slew (94 ps routed), while the partition's view is written for a sharp edge. Flat timing read the partition's launch 20 ps later than the view. Each pin now gets a repeater halfway from its driver and a buffer at the pin, and the inner partitions one delay stage, which brought the four pins to 226 to 236 ps with 13 to 14 ps of slew (``LMX_BLOCK_CLOCK_BUFFERS``).
+- Crossing bound: the top's bound on the inputs from ``hclk`` to the partitions ends at the partition pins, whose view's setup arc subtracts the partition's own clock latency, which ``-ignore_clock_latency`` leaves out. The bound in ``constraints/lmx_top.sdc`` is now the period less 240 ps, the partition's ``fclk`` latency at SS (222 ps in the views' ``max_clock_tree_path``, 241 ps flat). Before, the flow read 213 ps of slack where flat timing read the whole crossing 21.5 ps over.
+- Setup margin 20 ps at the top (10 before).
+- The hold ECO on the routed database is on, with a slew repair on extracted parasitics ahead of the delay cells (10% below the limit), and it reads the SPEF for each corner.
+
+The figures of the run:
+
+- Clock tree: 7 minutes on 12 threads. Its repair inserted 819 buffers for 540 slew misses and 4,500 hold buffers. With placement parasitics every group met setup and hold (core_clk +17.8 ps, hold +7.2).
+- Global route: no overflowing edge. The hold step put 2,383 delay cells at 932 endpoints; setup was met on every group (core_clk +20.8 ps) and hold missed at 1 ``serdes_tx_clk`` endpoint by 0.3 ps.
+- Detailed routing: 28 minutes on 12 threads to 0 markers (12,808, 2,299, 1,673, 109, 10 and 2 after the first six passes).
+- The flow's extracted timing met every group (core_clk +49.1 ps setup and +0.8 ps hold, hclk +17.4 and +4.5, serdes_tx_clk +47.1 and +2.1).
+- ECO: the slew repair found 50 misses at its margin and put in 40 buffers and resized 13 cells; 32 delay cells went to 32 endpoints. The first route attempt stopped with DRT-1231; the second routed to 0 markers.
+
+Its full sign-off run ended SIGNOFF FAIL with 26 checks passed: setup +20.6 ps and hold +1.7 ps at every corner, and clock slew and port skew within the rules, so slack and clocks failed only on their pending rows ('remove the row'). Electrical was open at 5 pins at SS, 333.1 ps at most against 320. They sit on one net behind an ``HB1xp67`` buffer that the ECO's slew repair had put in: ``flow/eco_hold.tcl`` did not load the flow's cell list, which bars the ``*xp*`` cells, and 35 such cells went in.
+
+Run ``lmx_top/route@a280091`` keeps that run up to its routed database and makes the ECO again with the cell list loaded: 50 slew misses, 41 buffers, 13 cells resized, 32 delay cells at 32 endpoints and 449 nets routed again. The first route attempt stopped with DRT-1231 at ``u_rxpart3/out_data[32]``; the second, with that pin's nets routed again, reached 0 markers after four passes (398, 346, 28, 0) in 18 minutes on 12 threads. The ECO ran in a scratch folder with the Makefile's commands and settings and was copied into the flow folder with its stamp written again; ``make`` then ran the final stage and the GDS.
+
+With the four pending rows for slack, clocks and electrical removed, the full sign-off run of ``lmx_top/route@a280091`` (``signoff run signoff/lmx_top.toml -j 10 --record``) ended **SIGNOFF PASS** with 29 checks passed: setup +21.0 ps and hold +1.9 ps at every corner, 243.6 mW, drc on 160 of 800 windows after 1,201 s, lvs, routing, grid, macros, ir, electrical, clocks, gatesim, equiv, bench, coverage, mutants and crossings among them. Its figures are in ``signoff.csv``, and its console lines and the own checks' verdict lines in ``lmx_top_signoff.txt``.
+
+The project's own checks on ``lmx_top/route@a280091`` and ``lmx_rxpart/route@11ab7cf``:
+
+- Flat timing passes at SS and FF in both modes. At SS core_clk setup is +20.6 ps (-21.6 before) and the PRBS lane selects meet the 941 ps crossing by 54.7 ps (-21.5 before); at FF core_clk hold is +1.9 ps (-4.6 before). In the shift mode ``scripts/flat_session.tcl`` now leaves ``scan_en`` and ``test_mode`` free and times them from a virtual clock of the shift period. With the mode's case analysis, clock gates whose test enable is held at 1 pass no edge in OpenSTA, and 18,654 endpoints read as unconstrained; with the enables free and a false path from them, 37,004 did (their loads); with the virtual clock, 0 do.
+- Clock trees: core_clk passes at both corners (61.1 ps skew and 407.6 ps insertion at SS; 113.0 ps skew before). serdes_tx_clk passes at FF (75.6 ps) and fails at SS: 88.3 ps against 80. Its registers alone span 203.3 to 270.0 ps (66.7 ps); the SRAM read clocks of lanes 11 and 10, which have their own buffers fed from two levels above a register leaf for their input hold, come at 181.8 and 192.4 ps. This is a listed miss.
+- The capture tables pass at SS and FF (2.0 ps spread, 35.9 ps band and +39.8 ps hold at SS).
+- The scan shift passes at both levels (44 chains, 36,911 flops; 9 chains, 8,147 flops), and the four-state simulation passes.
+- SLVT is 7.9% of the top's cells and 7.4% of the partition's.
+- The partition's utilization stays at 67.1% (a listed miss).
+
+``lmx_top_routed.png`` and ``lmx_top_congestion.png`` now show this run (routed layout; global-route congestion after the hold step).
+

@@ -14,16 +14,16 @@ lmx_rxpart,synth_cells,30998
 lmx_rxpart,timed_endpoints,33254
 lmx_rxpart,wire_length_um,212719
 lmx_top,bench_delivered_bits_per_cycle,1024
-lmx_top,cell_area_um2,4636.34
+lmx_top,cell_area_um2,4669.67
 lmx_top,core_area_um2,76422.5
 lmx_top,die_area_um2,78979.3
 lmx_top,excepted_endpoints,3148
 lmx_top,exceptions,16
-lmx_top,hold_slack_ns,-0.008788
-lmx_top,max_delays_ns,3.4938
+lmx_top,hold_slack_ns,0.001855
+lmx_top,max_delays_ns,4.1948
 lmx_top,period_ns,0.941
-lmx_top,power_mw,244.622
-lmx_top,setup_slack_ns,0.018002
+lmx_top,power_mw,243.603
+lmx_top,setup_slack_ns,0.021032
 lmx_top,synth_cells,20030
 lmx_top,timed_endpoints,25690
-lmx_top,wire_length_um,727437
+lmx_top,wire_length_um,739039

@@ -12,18 +12,9 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 The partition `lmx_rxpart` is signed off. It was rebuilt from committed files on a new machine, and `signoff run signoff/lmx_rxpart.toml` in full on run `lmx_rxpart/route@11ab7cf` reported SIGNOFF PASS: 27 checks passed, the rest not applicable. The routed database and every figure equal those of `lmx_rxpart/route@52944d5`.
 
-The top `lmx_top` is routed to GDS on run `lmx_top/route@b323b13` (0 overflowing global-route edges, 0 router markers). It is not signed off. Its full sign-off run ended SIGNOFF FAIL:
-- ir failed only on a stale pending row.
-- clocks failed on a port-skew miss that had no row yet.
+The top `lmx_top` is signed off. Run `lmx_top/route@a280091` is routed to GDS (0 overflowing global-route edges, 0 router markers, hold and slew ECO on the routed database), and `signoff run signoff/lmx_top.toml` in full on it reported SIGNOFF PASS: 29 checks passed, the rest not applicable. Setup is +21.0 ps and hold +1.9 ps at every corner, the static drop on VDD 1.26% against 1.5%, and the workload power 243.6 mW.
 
-With `signoff/pending` brought up to date, `signoff run --only ir,clocks,slack,electrical` on the same files gave:
-- ir passed: 1.26% static drop, 2.97% before.
-- slack, electrical and clocks were open:
-  - hold at 2 endpoints, -8.8 ps at most, 308 endpoints before;
-  - data slew at 25 pins, 148 before;
-  - clock slew and port skew at the registers of one displaced serdes_tx_clk leaf.
-
-The other 25 checks of the full run passed, among them drc, lvs, routing, grid, macros, equiv, gatesim, bench, crossings and power.
+The project's own checks pass on these files, except two listed misses: serdes_tx_clk skew at SS (88.3 ps against 80, from the early SRAM read clocks) and the partition's utilization (67.1% against 58%).
 
 The RTL is frozen at commit cde6978, the last change to `rtl/`. From then on, an RTL change needs a reason from a report, a review finding or a failing test (specification, RTL freeze). The bench passes at both levels with 100% line and branch coverage. Open items are listed in `signoff/pending`, with their figures.
 
@@ -40,39 +31,37 @@ The RTL is frozen at commit cde6978, the last change to `rtl/`. From then on, an
 | Partition power (workload, TT) | reported | 19.5 mW | `lmx_rxpart/route@52944d5`, full sign-off |
 | Partition static IR drop | 1.0% | passed | `lmx_rxpart/route@52944d5`, full sign-off |
 | fclk port registers near the mean | within 5% of the period | passed (clocks check) | `lmx_rxpart/route@52944d5`, full sign-off |
-| UCIe capture registers' fclk | about 200 ps at SS | about 253 ps estimated after the tree, 20 ps before the domain's mean | clock tree log of `lmx_rxpart/route@52944d5`; the routed table needs the routed top |
+| UCIe capture registers' fclk | about 200 ps at SS | 212.7 to 222.6 ps after the pin at SS (routed, flat), 20 ps before the domain's mean by construction | `scripts/capture_lanes.tcl` on `lmx_top/route@a280091` with `lmx_rxpart/route@11ab7cf` |
 | Partition utilization | 58% | 67.1% after clock tree, hold repair and routing | `scripts/partition_utilization.tcl` on `lmx_rxpart/route@52944d5` |
 | SLVT share | at most 32% | 7.4% of the partition's cells | `scripts/slvt_share.tcl` on `lmx_rxpart/route@52944d5` |
 | Partition cells | about 23,000 | 38,971 routed (31,586 placed) | `lmx_rxpart/route@52944d5` |
-| Scan shift through every chain | passes | partition passes (9 chains, 8,147 flops) | `make scan-rxpart` on `lmx_rxpart/route@11ab7cf` |
-| No unknown control output after reset (four-state) | passes | passes | `make xcheck` at `b323b13` |
-| Top sign-off | SIGNOFF PASS | full run SIGNOFF FAIL (25 passed; ir on a stale pending row, clocks on an unlisted port-skew miss); with the rows brought up to date, ir passes and slack, electrical and clocks are open | `lmx_top/route@b323b13`, full sign-off and `--only ir,clocks,slack,electrical` |
-| Top setup, SS / hold, routed | met | +18.0 ps / -8.8 ps (2 endpoints at SS, 1 at TT, 1 at FF) | `lmx_top/route@b323b13`, full sign-off |
-| Top DRC, LVS, routing | clean | clean (drc on 160 of 800 windows) | `lmx_top/route@b323b13`, full sign-off |
-| Top power (workload, TT) | reported | 244.6 mW | `lmx_top/route@b323b13`, full sign-off |
-| Top static IR drop | 1.5% | 1.26% VDD, 1.20% VSS (at the SRAMs of lanes 10 and 4) | `lmx_top/route@b323b13`, `--only ir` |
-| Top global route overflow | none | 0 edges (0 markers after detailed routing) | `lmx_top/route@b323b13` |
-| Flat timing across both levels | met | fails: SS core_clk setup -21.6 ps (116 endpoints), PRBS lane selects -21.5 ps against their bound (30 endpoints); FF hold -4.6 ps (8 core_clk endpoints) | `scripts/flat_timing.tcl` on `lmx_top/route@b323b13` |
-| Clock trees across both levels | within the specification's bounds | fail: core_clk 434.4 ps insertion, 113.0 ps skew at SS (at most 100); serdes_tx_clk 322.0 / 121.1 ps (at most 80); fclk 241.0 / 33.2 ps passes | `scripts/clock_trees.tcl` on `lmx_top/route@b323b13` (passed on `lmx_top/route@d26f4ec`) |
-| Capture tables (per lane) | spread 15 ps, band 50 ps | pass: spread 2.0 ps, band 35.9 ps at SS, hold +39.8 ps at SS and +111.7 ps at FF | `scripts/capture_lanes.tcl` on `lmx_top/route@b323b13` |
-| Top scan shift | passes | passes (44 chains, 36,911 flops) | `make scan-top` on `lmx_top/route@b323b13` |
-| Top SLVT share | at most 32% | 8.0% of the top's cells | `scripts/slvt_share.tcl` on `lmx_top/route@b323b13` |
+| Scan shift through every chain | passes | partition passes (9 chains, 8,147 flops) | `make scan-rxpart` on `lmx_rxpart/route@11ab7cf`, rerun at `a280091` |
+| No unknown control output after reset (four-state) | passes | passes | `make xcheck` at `a280091` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed) | `lmx_top/route@a280091`, full sign-off |
+| Top setup, SS / hold, routed | met | +21.0 ps / +1.9 ps (every corner) | `lmx_top/route@a280091`, full sign-off |
+| Top DRC, LVS, routing | clean | clean (drc on 160 of 800 windows) | `lmx_top/route@a280091`, full sign-off |
+| Top data and clock slew, port skew | within the limits | passed (electrical, clocks) | `lmx_top/route@a280091`, full sign-off |
+| Top power (workload, TT) | reported | 243.6 mW | `lmx_top/route@a280091`, full sign-off |
+| Top static IR drop | 1.5% | 1.26% on VDD (8.85 mV), 1.20% on VSS | `lmx_top/route@a280091`, full sign-off |
+| Top global route overflow | none | 0 edges (0 markers after detailed routing) | `lmx_top/route@a280091` |
+| Flat timing across both levels | met | passes at SS and FF in both modes: SS core_clk setup +20.6 ps, PRBS lane selects +54.7 ps against their bound, FF core_clk hold +1.9 ps | `scripts/flat_timing.tcl` on `lmx_top/route@a280091` |
+| Clock trees across both levels | within the specification's bounds | core_clk passes (61.1 ps skew, 407.6 ps insertion at SS); serdes_tx_clk fails at SS (88.3 ps skew against 80) and passes at FF (75.6 ps); fclk passes | `scripts/clock_trees.tcl` on `lmx_top/route@a280091` |
+| Capture tables (per lane) | spread 15 ps, band 50 ps | pass: spread 2.0 ps, band 35.9 ps at SS, hold +39.8 ps at SS and +111.7 ps at FF | `scripts/capture_lanes.tcl` on `lmx_top/route@a280091` |
+| Top scan shift | passes | passes (44 chains, 36,911 flops) | `make scan-top` on `lmx_top/route@a280091` |
+| Top SLVT share | at most 32% | 7.9% of the top's cells | `scripts/slvt_share.tcl` on `lmx_top/route@a280091` |
 
 Every figure names the run that made it; the runs are described in [runs/README.rst](runs/README.rst). Figures that involve the SRAM rest on its typical-only view.
 
 ## Open items
 
-- Top hold: 2 endpoints at SS (worst -8.8 ps, from `scan_in[9]` into partition 1's `scan_in[0]`), 1 at TT and 1 at FF (full sign-off of `lmx_top/route@b323b13`). Delay cells placed at global route (`flow/hold_cells.tcl`, 1,155 cells) took the other misses. The hold ECO on the routed database (`flow/eco_hold.tcl`) is off in the Makefile (`TOP_ECO` empty). On the session's first top run it routed 100 delay cells to 0 markers in one attempt. On `lmx_top/route@b323b13` it ran only as a trial in a copy of the build folder: 51 cells, a second route attempt after DRT-1231, then 0 markers and hold met in the flow's extracted timing (worst +1.2 ps). No sign-off run has read that result.
-- Data slew at SS over 320 ps on 25 top pins (worst 385 ps). The routed top has had no repair with extracted parasitics.
-- Clock slew at TT (84.7 ps against 60 ps at 2 pins) and serdes_tx_clk port skew (67.1 ps against 50 ps at 7 port registers) come from the same cause. Detailed placement put the leaf buffer `clkbuf_leaf_11_serdes_tx_clk` 63 um from its registers, in the crowded rows beside the SRAM row. With the smaller clock leaves of this run, the own clock-tree check also fails on skew (core_clk 113.0 ps against 100 ps, serdes_tx_clk 121.1 ps against 80 ps); it passed on `lmx_top/route@d26f4ec`.
-- Flat timing still finds what the partition's Liberty views hide from sign-off, since their setup constraints are scalars. Core_clk paths from one partition's FIFO through the top's bond logic back into the partition miss setup by up to 21.6 ps at SS. The PRBS lane selects from the register file at the left edge reach partition 3 at the right 21.5 ps over their 941 ps bound. The views now carry the cells' 320 ps slew limit, which brought the slew at partition 3's pin from 1,070 ps to 169 ps.
-- The capture flops see fclk 212 to 223 ps after the pin at SS (routed, flat, `lmx_top/route@d26f4ec`), near the specification's about 200 ps; the domain's mean sets it through the port-skew rule.
+- serdes_tx_clk skew at SS in the own clock-tree check: 88.3 ps against 80 (`lmx_top/route@a280091`). Its registers alone span 66.7 ps. The SRAM read clock pins of lanes 11 and 10 come 21.5 and 10.9 ps before the earliest register, since each SRAM clock pin has its own buffer, fed from two levels above the nearest register leaf, for the SRAM's 50 ps input hold. At FF it passes (75.6 ps). Sign-off's own clock checks pass.
 - The partition's utilization is 67.1% against 58%, through hold buffers, mostly on scan shift paths.
-- The UCIe capture row sits at the fclk tree's mean less 20 ps, which the sign-off command's port-skew rule needs; its absolute latency (about 250 ps estimated at SS) is above the specification's about 200 ps, since the domain's own insertion is that large. The partition's input hold is met by repair.
+- The UCIe capture row sits at the fclk tree's mean less 20 ps, which the sign-off command's port-skew rule needs. Its absolute latency is about 213 to 223 ps after the pin at SS on the routed top (flat), above the specification's about 200 ps, since the domain's own insertion is that large. The partition's input hold is met by repair.
 - The locked limits set `cells` to 46,000 for the partition and 38,000 for the top, twice the specification's estimates; both are listed in `signoff/pending`.
 - One mutant at the top and two control mutants at the partition survive; none of them is reachable from the ports (see `signoff/pending`).
-- In OpenSTA the scan flops' SI paths appeared unconstrained with `scan_en` held at 1. The sign-off command's notes ('signoff help closing', asap7) give a likely cause: an ICG cell whose enable or test enable is held at 1 passes no rising edge in OpenSTA, so the registers behind the clock gates are left untimed by the shift mode's case analysis in the project's own sessions; the sign-off command times them. The flow itself leaves `scan_en` free, so its repair sees those paths. The project's flat timing in the shift mode reports 18,654 such endpoints as unconstrained (runs `lmx_top/route@d26f4ec` and `lmx_top/route@b323b13`).
+- The top's hold ECO (`flow/eco_hold.tcl`) stopped on its first route attempt with DRT-1231 (a pin without access point) on `lmx_top/route@b323b13` (trial), `@ab95cf4` and `@a280091`. The Makefile retries with the reported pin's nets routed again, and the second attempt routed clean each of those times. On `lmx_top/route@a280091` the pin was a partition pin, so all of partition 3's nets were routed again. The cause of the missing access point is not settled.
 - `find_timing_paths -slack_max 0` returned no path where a failing one existed in one session, so the failing-endpoint counts in the flow's own timing reports (`flow/timing_report.tcl`) may be low. The flat timing script reads the worst endpoints in growing batches instead. Not settled.
+- The flat sessions report 617 top drivers without SPEF annotation, none of them with loads. They were not examined one by one.
 
 ## Tools
 
