@@ -1,6 +1,6 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
-THREADS ?= 6
+THREADS ?= 10
 FLOW := $(MAKE) --no-print-directory -f flow/Makefile THREADS=$(THREADS)
 SIGNOFF := signoff run -j $(THREADS)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

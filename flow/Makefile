@@ -1,7 +1,8 @@
 # Run from the project's root: make -f flow/Makefile TARGET
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
-THREADS ?= 6
+# the signed-off runs used 10 threads; the routers' results change with the count
+THREADS ?= 10
 BUILD := build/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE ?= python3
@@ -19,24 +20,36 @@ OPENROAD = TMPDIR=/tmp openroad -no_init -threads $(THREADS) -exit
 
 # floorplan and placement settings
 export LMX_UTILIZATION := 0.58
+# routed over synthesized cell area, from lmx_rxpart/cts on the tree-order chains (5,435 um2 at the
+# clock tree against 5,049 synthesized, and about 30 um2 more from routing's hold and slew repair)
+export LMX_CELL_GROWTH := 1.08
 export LMX_BAND_UM := 60
 export LMX_PLACE_DENSITY := 0.65
 PART_PLACE := LMX_SIGNAL_LAYERS=M2-M6 LMX_CLOCK_LAYERS=M4-M6 LMX_TIMING_DRIVEN=1
 TOP_PLACE := LMX_SIGNAL_LAYERS=M2-M7 LMX_CLOCK_LAYERS=M4-M7 LMX_TIMING_DRIVEN=0
 
 # clock tree and routing settings
+PART_CHAINS := fclk {0 1 2 3 4 5 6 7} core_clk {8}
+TOP_CHAINS := core_clk {36 37 38 39} serdes_tx_clk {40 41} hclk {42 43}
 # hold is repaired with margin in the partition, since flat timing reads it a few ps worse; the
 # SRAM inputs at the top get their own margin in the top's constraints
-PART_ROUTE := $(PART_PLACE) LMX_HOLD_MARGIN=8 LMX_SETUP_MARGIN=15 LMX_CORNERS='SS FF' LMX_CAPTURE_TRUNK=1 LMX_CAPTURE_BEFORE_MEAN=20
+# the scan chains are stitched again in the built tree's order and hold repair may use the kit's
+# delay cells, which took the partition's hold buffers at the tree from 6,220 to 410 (lmx_rxpart/cts
+# trial on the placement of 11ab7cf)
+PART_ROUTE := $(PART_PLACE) LMX_HOLD_MARGIN=8 LMX_SETUP_MARGIN=15 LMX_CORNERS='SS FF' LMX_CAPTURE_TRUNK=1 LMX_CAPTURE_BEFORE_MEAN=20 \
+  LMX_RESTITCH=1 LMX_SCAN_CHAINS='$(PART_CHAINS)' LMX_HOLD_CELLS='HB*_ASAP7_75t_*'
 # a slew margin for the data slew that routing added (lmx_top/route@d26f4ec), a setup margin for
 # the partitions' inner paths that flat timing reads worse than their views (20 ps, since flat
 # timing read core_clk 21.6 ps short where the flow read 18.0 ps of slack on
 # lmx_top/route@b323b13), clock leaves of 16
 # sinks within 30 um with their far registers moved to nearer leaves (leaves of 12 sinks within
 # 20 um had still spread over 96 um and widened the skew on lmx_top/route@b323b13), and buffers
-# at the partitions' core_clk pins
+# at the partitions' core_clk pins; each SRAM clock pin lands at least 10 ps after the earliest
+# register of its clock (the read clocks of lanes 11 and 10 had come 21.5 and 10.9 ps before it at
+# SS on lmx_top/route@a280091)
 TOP_ROUTE := $(TOP_PLACE) LMX_HOLD_MARGIN=10 LMX_SETUP_MARGIN=20 LMX_SLEW_MARGIN=20 LMX_CORNERS='SS FF' LMX_BALANCE_GATED=hclk \
-  LMX_HOLD_EXTRA='serdes_tx_clk 10' LMX_LEAF_REACH=20 LMX_BLOCK_CLOCK_BUFFERS=1
+  LMX_HOLD_EXTRA='serdes_tx_clk 10' LMX_LEAF_REACH=20 LMX_BLOCK_CLOCK_BUFFERS=1 LMX_SRAM_CLOCK_WINDOW=10 \
+  LMX_RESTITCH=1 LMX_SCAN_CHAINS='$(TOP_CHAINS)' LMX_HOLD_CELLS='HB*_ASAP7_75t_*'
 # hold at the top: delay cells at the pins that miss with global-route parasitics (cell, its hold
 # step and setup cost, margin in ps), since repair_timing -hold there did not finish a pass
 TOP_GROUTE := LMX_CONGESTION_ITERATIONS=15 LMX_SKIP_ROUTE_HOLD=1 LMX_ROUTE_HOLD_CELLS='BUFx2_ASAP7_75t_R 10 25 12'
@@ -49,8 +62,6 @@ TOP_GROUTE := LMX_CONGESTION_ITERATIONS=15 LMX_SKIP_ROUTE_HOLD=1 LMX_ROUTE_HOLD_
 # the flow's extracted timing; the ECO also repairs the data slew that routing added (25 pins
 # over the limit at SS there), 10% below the limit
 TOP_ECO := LMX_ECO_HOLD_CELLS='BUFx2_ASAP7_75t_R 10 25 8' LMX_ECO_SLEW_MARGIN=10
-PART_CHAINS := fclk {0 1 2 3 4 5 6 7} core_clk {8}
-TOP_CHAINS := core_clk {36 37 38 39} serdes_tx_clk {40 41} hclk {42 43}
 
 PART := $(BUILD)/lmx_rxpart
 TOP := $(BUILD)/lmx_top
@@ -92,7 +103,7 @@ synth-top: $(TOP)/1_synth.v
 
 # partition
 $(PART)/floorplan.inputs: FORCE $(PART)/1_synth.v flow/floorplan_rxpart.tcl flow/outline.tcl flow/libraries.tcl
-	$(call stamp,$(LMX_UTILIZATION) $(LMX_BAND_UM))
+	$(call stamp,$(LMX_UTILIZATION) $(LMX_CELL_GROWTH) $(LMX_BAND_UM))
 $(PART)/2_floorplan.odb: $(PART)/floorplan.inputs
 	LMX_NETLIST=$(PART)/1_synth.v LMX_OUTPUT=$@ $(OPENROAD) flow/floorplan_rxpart.tcl > $(PART)/2_floorplan.log 2>&1
 floorplan-rxpart: $(PART)/2_floorplan.odb
@@ -134,10 +145,10 @@ views-rxpart: $(PART)/lmx_rxpart.lef
 # $(6) global route settings, $(7) timing views that the clock tree and later stages read,
 # $(8) settings of the hold ECO on the routed database
 define route_stages
-$(2)/cts.inputs: FORCE $(5) $(7) flow/cts.tcl flow/constraints.tcl flow/libraries.tcl flow/timing_report.tcl constraints/$(1).sdc
+$(2)/cts.inputs: FORCE $(5) $(7) flow/cts.tcl flow/restitch.tcl flow/constraints.tcl flow/libraries.tcl flow/timing_report.tcl constraints/$(1).sdc
 	$$(call stamp,$(3) $(LMX_PLACE_DONT_USE))
 $(2)/6_1_cts.odb: $(2)/cts.inputs
-	$(4) $(3) LMX_MODE=func LMX_SDC=constraints/$(1).sdc LMX_INPUT=$(5) LMX_OUTPUT=$$@ \
+	$(4) $(3) LMX_MODE=func LMX_SDC=constraints/$(1).sdc LMX_INPUT=$(5) LMX_OUTPUT=$$@ LMX_SCAN_REPORT=$(2)/scan_chains.txt \
 	  LMX_TIMING_REPORT=$(2)/cts_timing.txt LMX_PATH_REPORT=$(2)/cts_paths.txt \
 	  $$(OPENROAD) flow/cts.tcl > $(2)/6_1_cts.log 2>&1
 

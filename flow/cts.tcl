@@ -466,6 +466,61 @@ if {[info exists ::env(LMX_BLOCK_CLOCK_BUFFERS)]} {
     }
   }
 }
+# SRAM clock pins into their registers' window (LMX_SRAM_CLOCK_WINDOW, ps after the earliest)
+# fed from two levels above a leaf, the read clocks of lanes 11 and 10 came 21.5 and 10.9 ps
+# before the earliest serdes_tx_clk register at SS and widened its skew to 88.3 ps
+# (lmx_top/route@a280091); delay stages ahead of a pin's own buffer bring it into the window,
+# and hold repair then pays for the later clock at that SRAM's inputs
+if {[info exists ::env(LMX_SRAM_CLOCK_WINDOW)] && $sram_clocks > 0} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set earliest {}
+  foreach clock [all_clocks] {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
+      if {$master eq "NULL" || [$master isBlock]} {
+        continue
+      }
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival ne "" && $arrival ne "INF" && $arrival ne "-INF"} {
+        lappend arrivals $arrival
+      }
+    }
+    if {[llength $arrivals]} {
+      dict set earliest [get_name $clock] [tcl::mathfunc::min {*}$arrivals]
+    }
+  }
+  for {set index 1} {$index <= $sram_clocks} {incr index} {
+    set buffer [$block findInst sram_clock_buffer_$index]
+    set pin_iterm ""
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set pin_iterm $iterm
+      }
+    }
+    set pin [get_pins [[$pin_iterm getInst] getName]/[[$pin_iterm getMTerm] getName]]
+    set clock [get_name [lindex [get_property $pin clocks] 0]]
+    set target [expr {[dict get $earliest $clock] + $::env(LMX_SRAM_CLOCK_WINDOW)}]
+    set before [get_property $pin arrival_max_rise]
+    lassign [$buffer getLocation] bx by
+    set stages 0
+    while {[get_property $pin arrival_max_rise] < $target && $stages < 6} {
+      incr stages
+      delay_chain [$buffer findITerm A] 1 sram_clock_delay_${index}_$stages $bx $by
+      estimate_parasitics -placement
+    }
+    puts [format "clock pin %s (%s): %.1f ps, earliest register %.1f ps, %d delay stages, %.1f ps after" \
+      [get_full_name $pin] $clock $before [dict get $earliest $clock] $stages [get_property $pin arrival_max_rise]]
+  }
+}
+
+# scan chains in tree order, ahead of the first repair, which left the resizer holding pins
+# that the restitch deletes (ORD-2018)
+if {[info exists ::env(LMX_RESTITCH)]} {
+  source flow/restitch.tcl
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
@@ -475,6 +530,7 @@ detailed_placement
 set ::clock_tree_built 1
 source flow/constraints.tcl
 set_propagated_clock [all_clocks]
+
 
 # repair at the slow and the fast corner
 # LMX_HOLD_EXTRA adds hold uncertainty to named clocks for this repair only: at the top, hclk's
@@ -502,7 +558,25 @@ repair_design -slew_margin [expr {[info exists ::env(LMX_SLEW_MARGIN)] ? $::env(
 set setup_margin [expr {[info exists ::env(LMX_SETUP_MARGIN)] ? $::env(LMX_SETUP_MARGIN) : 0}]
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 # the default limit of 20% of the cells in buffers stopped the top's repair at 6,440
+# LMX_HOLD_CELLS frees the kit's delay cells for this repair alone; as repeaters they are too
+# weak (an HB1xp67 left 333 ps of slew at four pins on lmx_top/route@ab95cf4), so the slew of
+# every pin is repaired again without them
+if {[info exists ::env(LMX_HOLD_CELLS)]} {
+  unset_dont_use $::env(LMX_HOLD_CELLS)
+}
 repair_timing -hold -hold_margin $::env(LMX_HOLD_MARGIN) -allow_setup_violations -max_buffer_percent 40
+if {[info exists ::env(LMX_HOLD_CELLS)]} {
+  set_dont_use $::env(LMX_PLACE_DONT_USE)
+  repair_design -slew_margin [expr {[info exists ::env(LMX_SLEW_MARGIN)] ? $::env(LMX_SLEW_MARGIN) : 0}]
+  set delay_cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match HB* [[$inst getMaster] getName]]} {
+      incr delay_cells
+    }
+  }
+  puts "hold repair: $delay_cells delay cells"
+  report_check_types -max_slew -violators
+}
 detailed_placement
 check_placement -verbose
 global_connect

@@ -16,7 +16,10 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set core_area [expr {$cell_area / $::env(LMX_UTILIZATION)}]
+# LMX_CELL_GROWTH is the routed partition's cell area over this synthesized area: the clock
+# tree, hold and slew repair arrive after the core is sized, and the utilization target holds
+# for the routed partition
+set core_area [expr {$cell_area * $::env(LMX_CELL_GROWTH) / $::env(LMX_UTILIZATION)}]
 
 # shape
 # four partitions and the channels span the top's width, and the strip, a partition, the band
@@ -31,8 +34,8 @@ set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_um}]
 set die_height [expr {$core_height + 2 * $margin_um}]
-puts [format "partition: cell area %.0f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $core_width $core_height $die_width $die_height]
+puts [format "partition: cell area %.0f um2, %.0f um2 routed, core %.3f x %.3f um, die %.3f x %.3f um" \
+  $cell_area [expr {$cell_area * $::env(LMX_CELL_GROWTH)}] $core_width $core_height $die_width $die_height]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
