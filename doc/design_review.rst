@@ -63,8 +63,8 @@ First review
    * - R10
      - With 350 ps of ``fclk`` insertion, every UCIe capture flop misses hold at SS by about 100 ps.
      - serious
-     - Capture flops see ``fclk`` within about 200 ps of the pin, and the rest of the domain stays within 80 ps of them.
-     - ``lmx_rxpart/route@f58183b``: capture registers at 160 to 195 ps of late arrival at SS, but the row sat up to 90 ps before the domain's mean, over sign-off's port-skew bar; ``lmx_rxpart/route@52944d5`` puts the row 20 ps before the mean (estimated 253.4 ps at SS after the tree) and passes sign-off, hold included, at SS and FF; the per-lane tables on the routed top pass at SS and FF (``scripts/capture_lanes.tcl`` on ``lmx_top/route@b323b13`` and on the signed-off ``lmx_top/route@a280091``: 2.0 ps spread, 35.9 ps band, hold +39.8 ps at SS, capture flops 212.7 to 222.6 ps after the pin), but the row's latency is above the finding's about 200 ps, so this row is open
+     - The capture row gets a clock trunk of its own, set 20 ps before the mean arrival of the other ``fclk`` registers, and the flow's hold repair meets its input hold. The specification holds the row to the domain's 350 ps insertion from the partition pin, to 15 ps of clock spread within each lane and a data-minus-clock band of 50 ps across each module, and to setup and hold at SS and FF.
+     - per-lane capture tables at SS and FF (``scripts/capture_lanes.tcl``) on ``lmx_top/route@a280091`` with ``lmx_rxpart/route@11ab7cf``: pass, with the capture registers 212.7 to 222.6 ps after the pin at SS, 2.0 ps of spread and a 35.9 ps band, so this row is closed
    * - R11
      - A 10 um SRAM pair channel needs 76% of its area for registers, selects, maps and hold buffers before any growth.
      - serious

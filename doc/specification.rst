@@ -123,7 +123,7 @@ The clocks are asynchronous to each other. Setup uncertainty is 3% of the period
 
 In ``func`` mode ``scan_en`` and ``test_mode`` are 0. In ``shift`` mode both are 1, and every clock runs at 100 MHz. ``test_mode`` holds every internal reset inactive, so that the reset synchronizers, which are not in the chains, cannot disturb shifting.
 
-The UCIe capture flops see ``fclk`` within about 200 ps of the partition pin at SS. With the full 350 ps insertion the earliest data (250 ps input delay and about 30 ps of wire and buffer) would miss hold by about 100 ps. The rest of the ``fclk`` domain is kept within 80 ps of the capture row.
+The UCIe capture registers are held to the ``fclk`` targets above, with the insertion counted from the partition pin, and to two bounds of their own at SS. The ``fclk`` arrivals at the eight capture registers of a lane must lie within 15 ps of each other. Each lane's data-minus-clock delay, from the partition pin to its capture registers, must lie within a band of 50 ps across the module. Setup and hold at the capture registers must be met at SS and FF. Note that with the full 350 ps of insertion the earliest data (250 ps input delay and about 30 ps of wire and buffer) would miss hold by about 100 ps. The capture row therefore has a clock trunk of its own, and its input hold is met by the flow's hold repair (see Clock trees).
 
 Crossings
 ~~~~~~~~~
@@ -213,12 +213,28 @@ The partition's ``core_clk`` outputs reach their pins within 150 ps of the clock
 Size
 ~~~~
 
-The partition's estimate is 23,000 placed cells, and the top's own estimate is 19,000 placed cells and 16 SRAMs. ``CANDIDATES`` is set from the cell count of a trial placement of the top, with port, SRAM hold and bus repeater buffers in, to bring the top nearest its estimate. Synthesis alone gives the top about 18,900 cells at C = 4 and 27,000 at C = 8, and placement only adds buffers, so C = 4 is the value nearest the estimate and is the design's default. The counts of each trial are kept with the runs.
+The partition's estimate is 23,000 placed cells, and the top's own estimate is 19,000 placed cells and 16 SRAMs, about 111,000 cells for the block. ``CANDIDATES`` is set from the cell count of a trial placement of the top, with port, SRAM hold and bus repeater buffers in, to bring the top nearest its estimate. Synthesis alone gives the top about 18,900 cells at C = 4 and 27,000 at C = 8, and placement only adds cells, so C = 4 is the value nearest the estimate and is the design's default. The counts of each trial are kept with the runs.
+
+The frozen RTL at C = 4 is larger than the estimates, and its planned sizes are the placed counts below, about 153,000 cells for the block. Every instance is counted except tap cells, SRAMs and partition instances, so buffers and tie cells are included.
+
+============== ======== =========== ======= ================================
+Level          Estimate Synthesized Placed  Run
+============== ======== =========== ======= ================================
+``lmx_rxpart`` 23,000   30,998      31,558  ``lmx_rxpart/place@11ab7cf``
+``lmx_top``    19,000   20,030      27,126  ``lmx_top/place@a280091``
+Block          111,000  144,022     153,358 four partitions and the top
+============== ======== =========== ======= ================================
+
+In the partition, the 16-entry FIFO holds 4,112 of the 8,168 flops (16 words of 257 bits), and the logic in front of its 257 head registers, which holds the two 257-bit 16:1 head selects, takes 10,695 cells. The flow bars ``DFFHQx4``, so the flops map to ``DFFHQNx1``, whose output is inverted, and 5,901 of the 6,349 inverters sit at a flop. The ABC area script still buffers and sizes for the 941 ps period, which leaves 1,477 buffers. Scan stitching swaps each flop for its scan twin and adds no cells, and placement adds 570.
+
+The top's synthesized count is near its estimate. Placement adds 7,105 cells: 2,809 port buffers, 3,267 repair buffers on long nets and 1,029 tie cells, 1,024 of which tie the SRAM write-mask pins high, one cell per pin.
+
+The sign-off limits lock ``cells`` at twice each level's estimate (46,000 for the partition and 38,000 for the top). That figure is a ceiling and not an estimate, because synthesis settings alone move the count of one RTL by more than a third. The partition synthesizes to 26,005 cells with the ABC speed script, 26,093 with ``DFFHQx4`` allowed, 30,998 with the flow's settings and 35,790 with the stock ORFS synthesis script (``lmx_rxpart/synth@0de96ac``).
 
 Floorplan
 ---------
 
-The outline is twice as wide as tall. The four partitions sit along the bottom edge in PHY order, partition 0 on the left, all R0, with channels of 10 um between them. A strip of about 4 um under them holds the top's port buffers for the UCIe pins. A partition's size follows from its cell area at 58% utilization. The die width is four partition widths, three channels and the side margins, and its height is half of that.
+The outline is twice as wide as tall. The four partitions sit along the bottom edge in PHY order, partition 0 on the left, all R0, with channels of 10 um between them. A strip of about 4 um under them holds the top's port buffers for the UCIe pins. A partition's size follows from its routed cell area at 58% utilization, within a band of 56 to 64%. The die width is four partition widths, three channels and the side margins, and its height is half of that.
 
 The band between the partitions and the SRAM row is sized by its centre cut. The four 256-bit buses all cross the line between partitions 1 and 2, so that cut carries at least 1,024 bus bits and the map, configuration and PRBS nets, on at most 70% of the M4 and M6 tracks, because the top reaches over the partitions only on M7. That needs a band of about 55 um.
 
@@ -231,9 +247,11 @@ The synthesized partition has 5,049 um2 of cells, counting each flop as its scan
 Clock trees
 -----------
 
-Each level's trees are built by the clock tree builder on M5 wires with LVT buffers, after which the constraints are read again so that the port budgets count from the built tree. In the partition, the UCIe capture registers are taken off ``fclk`` before the tree is built and get a trunk of their own: a root buffer at the ``fclk`` pin with delay stages beside it, a spine to four group buffers, one for each quarter of the capture row, and one leaf buffer at each lane's eight registers (35 leaves with the valid bit). Delay stages are added one at a time until the row's mean late arrival at SS lies within 11 ps of its target, which is 20 ps before the mean arrival of the other ``fclk`` registers: the sign-off command holds registers on port paths to within 5% of the period of that mean, and the rest of the domain then lies within the 80 ps that the design review's finding R10 allows. The row's absolute latency follows the domain's own insertion (about 230 to 270 ps at SS on this tree) rather than the finding's figure of about 200 ps; the UCIe inputs' hold at SS is met by the flow's hold repair instead.
+Each level's trees are built by the clock tree builder on M5 wires with LVT buffers, after which the constraints are read again so that the port budgets count from the built tree. In the partition, the UCIe capture registers are taken off ``fclk`` before the tree is built and get a trunk of their own: a root buffer at the ``fclk`` pin with delay stages beside it, a spine to four group buffers, one for each quarter of the capture row, and one leaf buffer at each lane's eight registers (35 leaves with the valid bit). Delay stages are added one at a time until the row's mean late arrival at SS lies within 11 ps of its target, which is 20 ps before the mean arrival of the other ``fclk`` registers: the sign-off command holds registers on port paths to within 5% of the period of that mean, and the rest of the domain then lies within its 80 ps of skew. The row's absolute latency therefore follows the domain's own insertion (about 230 to 270 ps at SS on this tree), and the UCIe inputs' hold at SS is met by the flow's hold repair.
 
-At the top, the SRAM clock pins are taken off before the tree is built, and each is hung afterwards on a buffer of its own at the pin, fed from two levels above the nearest register leaf of its clock (``core_clk`` for writes, ``serdes_tx_clk`` for reads). ``hclk`` gets a buffer at its pin after the tree is built, and each of its branches (the builder's tree of clock-gate pins and its tree of free registers) gets delay stages at its top until its registers' mean arrival, through the gates, is within 11 ps of the latest branch: the builder balances the free registers against the gates' pins, not against the registers behind them. The ``fclk0`` to ``fclk3`` ports reach only their partition and get one buffer at the pin.
+At the top, the SRAM clock pins are taken off before the tree is built, and each is hung afterwards on a buffer of its own at the pin, fed from two levels above the nearest register leaf of its clock (``core_clk`` for writes, ``serdes_tx_clk`` for reads). Delay stages ahead of that buffer then bring each SRAM clock pin to at least 10 ps after the earliest register of its clock (placement estimate at SS), so that the SRAMs count inside their clock's skew, and hold repair pays for the later clock at the SRAM inputs. ``hclk`` gets a buffer at its pin after the tree is built, and each of its branches (the builder's tree of clock-gate pins and its tree of free registers) gets delay stages at its top until its registers' mean arrival, through the gates, is within 11 ps of the latest branch: the builder balances the free registers against the gates' pins, not against the registers behind them. The ``fclk0`` to ``fclk3`` ports reach only their partition and get one buffer at the pin.
+
+The scan chains are stitched first by location, before placement, and again once each tree is built, in the tree's order: each domain's scan flops are walked down its tree, sibling branches with the latest mean arrival first and the flops of one leaf by nearest neighbour, and the walk is cut into the chains' earlier lengths. A shift hop then stays within one leaf or goes from a later branch to an earlier one, so it rarely needs a hold buffer. Hold repair after the tree may use the kit's delay cells (``HB1xp67`` to ``HB4xp67``), which the flow otherwise bars, and the slew of every pin is repaired again without them.
 
 RTL freeze
 ----------

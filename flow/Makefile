@@ -294,7 +294,7 @@ STA = TMPDIR=/tmp sta -no_init -threads $(THREADS) -exit
 FLAT_INPUTS = LMX_TOP_NETLIST=$(TOP)/6_final.v LMX_PARTITION_NETLIST=$(PART)/6_final.v \
   LMX_TOP_SPEF=$(TOP)/6_final.spef LMX_PARTITION_SPEF=$(PART)/6_final.spef
 
-.PHONY: flat-timing clock-trees capture-lanes slvt-share utilization-rxpart own-checks
+.PHONY: flat-timing clock-trees capture-lanes slvt-share utilization-rxpart unannotated-nets own-checks cell-classes
 
 flat-timing: $(TOP)/6_final.odb $(PART)/6_final.odb
 	@mkdir -p $(CHECKS)
@@ -339,4 +339,18 @@ utilization-rxpart: $(PART)/6_final.odb
 	  LMX_INPUT=$< LMX_REPORT=$$report.txt $(OPENROAD) scripts/partition_utilization.tcl > $$report.log 2>&1; status=$$?; \
 	  grep '^PASS\|^FAIL\|^CHECK' $$report.txt 2>/dev/null || tail -3 $$report.log; exit $$status
 
-own-checks: flat-timing clock-trees capture-lanes slvt-share utilization-rxpart
+# drivers that the flat session reads without parasitics must have no load
+unannotated-nets: $(TOP)/6_final.odb $(PART)/6_final.odb
+	@mkdir -p $(CHECKS)
+	@report=$(CHECKS)/unannotated_nets; rm -f $$report.txt; \
+	  $(FLAT_INPUTS) LMX_CORNER=SS LMX_MODE=func LMX_REPORT=$$report.txt \
+	    $(STA) scripts/unannotated_nets.tcl > $$report.log 2>&1; status=$$?; \
+	  grep '^PASS\|^FAIL\|^INFO\|^CHECK' $$report.txt 2>/dev/null || tail -3 $$report.log; exit $$status
+
+own-checks: flat-timing clock-trees capture-lanes slvt-share utilization-rxpart unannotated-nets
+
+# cells that each level gained after placement, by cause
+cell-classes: $(PART)/5_place.odb $(PART)/6_final.odb $(TOP)/5_place.odb $(TOP)/6_final.odb
+	@mkdir -p $(CHECKS)
+	LMX_PLACED=$(PART)/5_place.odb LMX_INPUT=$(PART)/6_final.odb $(OPENROAD) scripts/post_place_cells.tcl > $(CHECKS)/cell_classes_rxpart.txt 2>&1
+	$(TOP_MACROS) LMX_PLACED=$(TOP)/5_place.odb LMX_INPUT=$(TOP)/6_final.odb $(OPENROAD) scripts/post_place_cells.tcl > $(CHECKS)/cell_classes_top.txt 2>&1

@@ -367,3 +367,74 @@ The project's own checks on ``lmx_top/route@a280091`` and ``lmx_rxpart/route@11a
 
 ``lmx_top_routed.png`` and ``lmx_top_congestion.png`` now show this run (routed layout; global-route congestion after the hold step).
 
+
+Cell counts, synthesis settings and the flow's endpoint counts
+--------------------------------------------------------------
+
+The placed databases of the signed-off levels were counted with OpenROAD, every instance except tap cells, SRAMs and partition instances: 31,558 cells in ``lmx_rxpart/place@11ab7cf`` and 27,126 in ``lmx_top/place@a280091`` (the placement that ``lmx_top/route@a280091`` was built from), about 153,000 for the block against the plan's 111,000. The top's placement added 2,809 port buffers, 3,267 repair buffers and 1,029 tie cells to its 20,021 synthesized and stitched cells. Of the tie cells, 1,024 hold the SRAM write masks high, one per pin.
+
+The partition's RTL at ``0de96ac`` was synthesized again with the flow's ORFS call in a scratch folder, changing one setting at a time (``lmx_rxpart/synth@0de96ac``):
+
+=================================================== ====== =========
+Settings                                            Cells  Area um2
+=================================================== ====== =========
+flow settings (ABC area script, ``DFFHQx4`` barred) 30,998 4,453.9
+ABC speed script (``ABC_AREA=0``)                   26,005 4,210.1
+``DFFHQx4`` allowed                                 26,093 4,835.6
+stock ORFS synthesis script, ABC speed script       35,790 5,198.7
+=================================================== ====== =========
+
+The first row equals the flow's own synthesis. The spread of more than a third is why the locked ``cells`` limit is a ceiling at twice the estimate. None of the other settings was taken through placement.
+
+The flow's timing reports counted failing endpoints with ``find_timing_paths -slack_max 0``. On ``lmx_rxpart/route@11ab7cf`` at SS and FF with 60 ps of setup and 16 ps of hold uncertainty on every clock, that count gave 336 failing core_clk setup endpoints where the endpoints' own slacks gave 335: the extra path, at ``u_fifo.out_data[211]``, has +0.0009 ps, which the command's tolerant compare lets through. Every other group agreed, on this case, on the routed top with the same uncertainty and on the flat netlist at SS with 45 ps added to each clock's setup uncertainty (195 core_clk and 2 hclk endpoints). A session in which the command returned no path while an endpoint failed was not reproduced. A count from ``sta::endpoint_slack`` over the endpoints that fail in any group gave reports equal to ``final_timing.txt`` line for line on the unchanged routed partition and top (the top's core_clk hold endpoint at -2.0 ps included). It was left out of ``flow/timing_report.tcl``, which every stage's stamp hashes, so that the rebuild below ran with the file of the signed-off runs.
+
+``scripts/unannotated_nets.tcl`` at SS on ``lmx_top/route@a280091`` with ``lmx_rxpart/route@11ab7cf`` lists the 617 drivers that the flat session reads without parasitics: 609 clock-tree dummy loads whose outputs have no net (109 at the top, 125 in each partition copy) and 8 unused AHB inputs (``ahb_hburst``, ``ahb_hprot`` and ``ahb_htrans[0]``). None has a load, and the check passes. With one net's entry removed from a copy of the top's SPEF it failed, naming ``_28367_/Y`` with its load ``u_map_active.select[235]$_SDFFE_PP0P_/D``.
+
+Cells added after placement, by cause
+-------------------------------------
+
+``scripts/post_place_cells.tcl`` compares a placed database with a later one and sorts every cell that the later one adds by what it drives, following each chain of buffers and delay cells to its sinks and back to its driver. On ``lmx_rxpart/route@11ab7cf`` (``5_place.odb`` against ``6_final.odb``; fill, decap and tap cells left out) it gave:
+
+====================================== ====== ========
+Class                                  Cells  Area um2
+====================================== ====== ========
+scan shift hop across clock leaves     5,617  409.5
+scan shift hop within one leaf         11     0.8
+clock tree                             798    231.5
+capture to deskew                      519    37.8
+hold shared by scan and function       236    17.2
+functional hold on fclk                216    15.8
+scan input hold                        8      0.6
+setup repair                           8      0.7
+total                                  7,413  713.8
+====================================== ====== ========
+
+Of the 8,138 SI pins inside the chains, 4,893 were fed through a buffer chain from a flop on another clock leaf, 50 through a chain from the same leaf and 3,195 directly. With ideal clocks every shift hop met hold at FF by 14 ps or more (1.3 ps library hold, 10 ps uncertainty), so the buffers paid for the clock skew between leaves: the chains had been stitched by location before placement, in columns that crossed a leaf every few flops. On the top (``lmx_top/route@a280091``) the same script counted 1,478 cells on shift hops across leaves and 462 within one, among 8,629 added cells.
+
+Tree-order scan chains and delay cells for hold
+-----------------------------------------------
+
+``flow/restitch.tcl`` runs in the clock tree stage once the trees are final and before any repair. It traces each chain from its scan input, walks the chain's domain down the built tree (sibling branches with the latest mean arrival first, the flops of one leaf by nearest neighbour from the latest), cuts the walk into the old chains' lengths and connects SI and the scan outputs again; buffers of the old chains that drive nothing are removed. Hold repair after the tree may then use the kit's ``HB`` delay cells, freed for that one command, and the slew of every pin is repaired again without them.
+
+A trial on the placement of ``lmx_rxpart/route@11ab7cf`` (flow files of ``7a7c2ac``, 4 threads) gave 557 shift hops across leaves, 410 endpoints under the 8 ps hold margin and 410 delay cells, against 5,097 endpoints and 6,220 buffers before; the area after the tree fell from 5,854 to 5,435 um2, with no slew miss after the second slew repair. The top's trial on the placement of ``lmx_top/route@a280091`` inserted 2,184 hold cells at 1,994 endpoints (4,500 before). The first form of the step deleted the idle buffers after the tree's ``repair_clock_nets``, and ``repair_design`` then stopped with ``[ERROR ORD-2018] Pin is not ITerm or BTerm or modITerm``; it now runs ahead of the first repair and deletes them through the timer.
+
+The 8 ps hold margin of the partition stays. Flat timing read hold inside a partition 4 to 6 ps worse than the partition alone (FF core_clk hold -4.6 ps on ``lmx_top/route@b323b13``, +1.9 ps on ``lmx_top/route@a280091`` with +2.1 ps at the partition's sign-off), and with the chains in tree order the margin costs about 400 delay cells.
+
+Crossbar placement regions
+--------------------------
+
+The congestion map of ``lmx_top/route@a280091`` shows the slot selects gathered at the band's centre. A trial gave each SRAM pair's crossbar logic a placement region at the top of the band under the pair: the fan-in of the pair's 128 write registers back to the partition outputs and the map registers (about 80 um2 a pair), in a box the pair's width wide, sized for 40% density. The floorplan change that the trial ran is kept as ``lmx_top_crossbar_regions.patch``. Both variants ran from the same partition views and flow files (``7a7c2ac``, 4 threads) to global routing; the one without regions is the clock tree trial above on the placement of ``lmx_top/route@a280091``.
+
+=================================== ============== ============
+Global route                        Without        With regions
+=================================== ============== ============
+overflowing edges                   0              0
+wire length (um)                    758,553        1,195,843
+usage of all layers                 20.3%          32.6%
+core_clk setup, worst (ps)          +24.0          -70.9 (67 endpoints)
+core_clk hold, worst (ps)           +6.4           -58.6 (102 endpoints)
+delay cells at the hold step        1,983          5,099
+crossbar write registers, worst     +248.3 ps      -26.0 ps
+=================================== ============== ============
+
+Every slot chooses among byte lanes of all four partitions, so a select placed under its pair pulls four long inputs across the band, where the placer's own spot near the centre keeps them short. The crossbar has over 240 ps of setup slack without regions (placement parasitics on the global-route database, ``slack_max`` at the write registers' D pins). The flow keeps the placement without regions. The crossbar slack figures come from a session with placement parasitics on each global-route database; the rest are the global router's and the flow's own reports.
