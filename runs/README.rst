@@ -437,4 +437,8 @@ delay cells at the hold step        1,983          5,099
 crossbar write registers, worst     +248.3 ps      -26.0 ps
 =================================== ============== ============
 
-Every slot chooses among byte lanes of all four partitions, so a select placed under its pair pulls four long inputs across the band, where the placer's own spot near the centre keeps them short. The crossbar has over 240 ps of setup slack without regions (placement parasitics on the global-route database, ``slack_max`` at the write registers' D pins). The flow keeps the placement without regions. The crossbar slack figures come from a session with placement parasitics on each global-route database; the rest are the global router's and the flow's own reports.
+Every slot chooses among byte lanes of all four partitions, so a select placed under its pair pulls four long inputs across the band, where the placer's own spot near the centre keeps them short. The crossbar has over 240 ps of setup slack without regions (placement parasitics on the global-route database, ``slack_max`` at the write registers' D pins). The congestion maps after global routing (``lmx_top_congestion_no_regions.png`` and ``lmx_top_congestion_regions.png``, written by ``flow/congestion.tcl`` from each global-route database) show the same: without regions the crowding is a patch at the centre of the band, with regions the whole band above the partitions is crowded. The flow keeps the placement without regions. The crossbar slack figures come from a session with placement parasitics on each global-route database; the rest are the global router's and the flow's own reports.
+
+.. image:: lmx_top_congestion_no_regions.png
+
+.. image:: lmx_top_congestion_regions.png
