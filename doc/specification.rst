@@ -251,7 +251,7 @@ Each level's trees are built by the clock tree builder on M5 wires with LVT buff
 
 At the top, the SRAM clock pins are taken off before the tree is built, and each is hung afterwards on a buffer of its own at the pin, fed from two levels above the nearest register leaf of its clock (``core_clk`` for writes, ``serdes_tx_clk`` for reads). Delay stages ahead of that buffer then bring each SRAM clock pin to at least 10 ps after the earliest register of its clock (placement estimate at SS), so that the SRAMs count inside their clock's skew, and hold repair pays for the later clock at the SRAM inputs. ``hclk`` gets a buffer at its pin after the tree is built, and each of its branches (the builder's tree of clock-gate pins and its tree of free registers) gets delay stages at its top until its registers' mean arrival, through the gates, is within 11 ps of the latest branch: the builder balances the free registers against the gates' pins, not against the registers behind them. The ``fclk0`` to ``fclk3`` ports reach only their partition and get one buffer at the pin.
 
-The scan chains are stitched first by location, before placement, and again once each tree is built, in the tree's order: each domain's scan flops are walked down its tree, sibling branches with the latest mean arrival first and the flops of one leaf by nearest neighbour, and the walk is cut into the chains' earlier lengths. A shift hop then stays within one leaf or goes from a later branch to an earlier one, so it rarely needs a hold buffer. Hold repair after the tree may use the kit's delay cells (``HB1xp67`` to ``HB4xp67``), which the flow otherwise bars, and the slew of every pin is repaired again without them.
+The scan chains are stitched first by location, before placement, and again once each tree is built, along its leaves: each domain's leaves are sorted by x and cut into as many columns as it has chains, at the chains' earlier lengths, and each chain runs down the left half of its column and back up the right half a leaf at a time, so that both of its ends lie near the scan ports at the top edge. Within a leaf the flops follow by nearest neighbour. Most shift hops then stay within one leaf and need no hold buffer. Hold repair after the tree may use the kit's delay cells (``HB1xp67`` to ``HB4xp67``), which the flow otherwise bars, and the slew of every pin is repaired again without them.
 
 RTL freeze
 ----------

@@ -33,11 +33,17 @@ PART_CHAINS := fclk {0 1 2 3 4 5 6 7} core_clk {8}
 TOP_CHAINS := core_clk {36 37 38 39} serdes_tx_clk {40 41} hclk {42 43}
 # hold is repaired with margin in the partition, since flat timing reads it a few ps worse; the
 # SRAM inputs at the top get their own margin in the top's constraints
-# the scan chains are stitched again in the built tree's order and hold repair may use the kit's
-# delay cells, which took the partition's hold buffers at the tree from 6,220 to 410 (lmx_rxpart/cts
-# trial on the placement of 11ab7cf)
+# the scan chains are stitched again along the built tree's leaves and hold repair may use the
+# kit's delay cells, which took the partition's hold buffers at the tree from 6,220 to 800 (trials
+# on the placements of 11ab7cf and 7a7c2ac)
 PART_ROUTE := $(PART_PLACE) LMX_HOLD_MARGIN=8 LMX_SETUP_MARGIN=15 LMX_CORNERS='SS FF' LMX_CAPTURE_TRUNK=1 LMX_CAPTURE_BEFORE_MEAN=20 \
   LMX_RESTITCH=1 LMX_SCAN_CHAINS='$(PART_CHAINS)' LMX_HOLD_CELLS='HB*_ASAP7_75t_*'
+# setup ECO on the routed partition, 8 ps over its output budgets: in the core sized for 58% the
+# out_data and out_level outputs missed their 150 ps by up to 5.4 ps at SS after routing, with every
+# cell on them in SLVT (lmx_rxpart/route@7a7c2ac); the ECO's two-corner session reads those budgets
+# about 4 ps looser than the sign-off command, which picks their reference register at each corner
+# alone; hold cells at a 3 ps margin catch what the repair costs
+PART_ECO := LMX_ECO_HOLD_CELLS='BUFx2_ASAP7_75t_R 10 25 3' LMX_ECO_SETUP_MARGIN=8
 # a slew margin for the data slew that routing added (lmx_top/route@d26f4ec), a setup margin for
 # the partitions' inner paths that flat timing reads worse than their views (20 ps, since flat
 # timing read core_clk 21.6 ps short where the flow read 18.0 ps of slack on
@@ -190,7 +196,7 @@ $(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef &: $(2)/final
 	  LMX_TIMING_REPORT=$(2)/final_timing.txt LMX_PATH_REPORT=$(2)/final_paths.txt \
 	  $$(OPENROAD) flow/final.tcl > $(2)/6_final.log 2>&1
 endef
-$(eval $(call route_stages,lmx_rxpart,$(PART),$(PART_ROUTE),,$(PART)/5_place.odb))
+$(eval $(call route_stages,lmx_rxpart,$(PART),$(PART_ROUTE),,$(PART)/5_place.odb,,,$(PART_ECO)))
 
 # GDS, streamed from the DEF beside a layer technology generated for its folder
 KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt

@@ -11,6 +11,12 @@ set_propagated_clock [all_clocks]
 # threshold swaps only, since the cells of one footprint share their layout and the routing stays
 set_dont_use $::env(LMX_PLACE_DONT_USE)
 
+# an instance of the database by its timing name, whose brackets the database keeps escaped; the
+# lookups below missed every register of a bus without it
+proc db_inst {name} {
+  return [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+}
+
 # clock gates in SLVT
 # synthesis maps the gates in RVT, whose enable setup at SS is about 60 ps; the SLVT gate needs
 # about 35, which the enables from the pop input need
@@ -41,7 +47,7 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   set swaps 0
   foreach name [dict keys $names] {
-    set inst [$block findInst $name]
+    set inst [db_inst $name]
     if {$inst eq "NULL" || ![regexp {^(.*_ASAP7_75t_)(L|R)$} [[$inst getMaster] getName] -> stem]} {
       continue
     }
@@ -71,7 +77,7 @@ foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 5
     continue
   }
   set start [get_full_name [get_property $path startpoint]]
-  set inst [$block findInst [string range $start 0 [expr {[string last / $start] - 1}]]]
+  set inst [db_inst [string range $start 0 [expr {[string last / $start] - 1}]]]
   if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
     continue
   }
@@ -122,7 +128,7 @@ foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 5
 }
 set swaps 0
 foreach name [dict keys $names] {
-  set inst [$block findInst $name]
+  set inst [db_inst $name]
   if {$inst eq "NULL" || [$inst findITerm CLK] ne "NULL" ||
       ![regexp {^(.*_ASAP7_75t_)(L|SL)$} [[$inst getMaster] getName] -> stem]} {
     continue

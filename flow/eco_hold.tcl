@@ -44,17 +44,28 @@ if {[info exists ::env(LMX_ECO_HOLD_CELLS)]} {
   # repairs after the tree and at global route left 25 pins over the 320 ps limit at SS in the
   # routed top, up to 385 ps on the pass-through's long nets (lmx_top/route@b323b13); resized
   # cells are released to the legalizer with the new ones
-  set resized 0
   if {[info exists ::env(LMX_ECO_SLEW_MARGIN)]} {
     repair_design -slew_margin $::env(LMX_ECO_SLEW_MARGIN)
-    foreach inst $held {
-      if {[[$inst getMaster] getName] ne [dict get $masters [$inst getName]]} {
-        $inst setPlacementStatus PLACED
-        incr resized
-      }
-    }
-    detailed_placement
   }
+
+  # setup with the extracted parasitics (LMX_ECO_SETUP_MARGIN, ps): the rebuilt partition, in a
+  # core sized for 58%, missed its out_data budget by 5.4 ps at SS after routing, where every
+  # cell of those paths was already SLVT (lmx_rxpart/route@7a7c2ac); the margin covers the output
+  # budget's reference register, which the sign-off command picks at each corner alone and this
+  # two-corner session picks a few ps later; sizing only, since rebuffering on the global routes
+  # stopped with RSZ-0074 there
+  if {[info exists ::env(LMX_ECO_SETUP_MARGIN)]} {
+    repair_timing -setup -setup_margin $::env(LMX_ECO_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
+      -skip_buffering -skip_buffer_removal
+  }
+  set resized 0
+  foreach inst $held {
+    if {[[$inst getMaster] getName] ne [dict get $masters [$inst getName]]} {
+      $inst setPlacementStatus PLACED
+      incr resized
+    }
+  }
+  detailed_placement
   set inserted [lmx_hold_cells $margin $cell $step $setup_cost 20.0 6 hold_eco]
   detailed_placement
   foreach inst $held {

@@ -1,10 +1,9 @@
-# scan chains again, in the order of the built clock tree
+# scan chains again, along the built clock tree's leaves
 # stitched by location before placement, a chain crossed a clock leaf every few flops, and the
 # later capture clock of the next leaf cost a hold buffer on most Q-to-SI hops (6,220 hold
 # buffers at 5,097 endpoints on lmx_rxpart/route@11ab7cf, where every hop met hold with ideal
-# clocks by 14 ps or more at FF); each domain's flops are now walked down its tree, sibling
-# branches latest first so that a hop between them launches later than it captures, and
-# nearest neighbour within a leaf; the walk is cut into the old chains' lengths
+# clocks by 14 ps or more at FF); each chain now takes whole clock leaves, so that most hops
+# stay within one leaf
 set block [ord::get_db_block]
 
 # the next flop of a chain: the SI pin on this net, through port and repair buffers
@@ -19,7 +18,7 @@ proc chain_step {net} {
         return [list flop $iterm]
       }
       set inst [$iterm getInst]
-      if {$pin eq "A" && [string match BUF* [[$inst getMaster] getName]]} {
+      if {$pin eq "A" && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
         lappend queue [[$inst findITerm Y] getNet]
       }
     }
@@ -41,7 +40,7 @@ proc tail_load {net port} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "A" && [string match BUF* [[$inst getMaster] getName]]} {
+    if {[[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
       lassign [chain_step [[$inst findITerm Y] getNet]] kind object
       if {$kind eq "port" && $object eq $port} {
         return $iterm
@@ -78,111 +77,109 @@ dict for {clock ports} $::env(LMX_SCAN_CHAINS) {
   }
 }
 
-# arrival of a flop's clock
-proc clock_arrival {inst} {
-  set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-  if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
-    return 0.0
-  }
-  return $arrival
-}
-
-# the flops of one domain below a clock net, as {mean_arrival flops}
-proc tree_walk {net chained} {
-  upvar $chained in_chain
-  set branches {}
-  set leaf_flops {}
-  foreach iterm [$net getITerms] {
-    set is_clock [expr {[[$iterm getMTerm] getSigType] eq "CLOCK"}]
-    if {![$iterm isInputSignal] && !$is_clock} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match BUF* $master] || [string match CLKBUF* $master]} {
-      set output [[$inst findITerm Y] getNet]
-    } elseif {[string match ICG* $master]} {
-      set output [[$inst findITerm GCLK] getNet]
-    } else {
-      if {[info exists in_chain([$inst getName])] && [$inst findITerm CLK] eq $iterm} {
-        lappend leaf_flops [list [clock_arrival $inst] $inst]
-      }
-      continue
-    }
-    if {$output ne "NULL"} {
-      set branch [tree_walk $output in_chain]
-      if {[llength [lindex $branch 1]]} {
-        lappend branches $branch
-      }
-    }
-  }
-
-  # nearest neighbour through the leaf's own flops, from the latest
+# nearest neighbour through a group of flops, from a point
+proc nearest_path {flops x y} {
   set order {}
-  if {[llength $leaf_flops]} {
-    set remaining [lsort -real -decreasing -index 0 $leaf_flops]
-    set current [lindex $remaining 0 1]
-    set remaining [lrange $remaining 1 end]
-    lappend order $current
-    while {[llength $remaining]} {
-      lassign [$current getLocation] x y
-      set best 0
-      set best_distance 1e30
-      for {set i 0} {$i < [llength $remaining]} {incr i} {
-        lassign [[lindex $remaining $i 1] getLocation] ox oy
-        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
-        if {$distance < $best_distance} {
-          set best $i
-          set best_distance $distance
-        }
+  set remaining $flops
+  while {[llength $remaining]} {
+    set best 0
+    set best_distance 1e30
+    for {set i 0} {$i < [llength $remaining]} {incr i} {
+      lassign [[lindex $remaining $i] getLocation] ox oy
+      set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+      if {$distance < $best_distance} {
+        set best $i
+        set best_distance $distance
       }
-      set current [lindex $remaining $best 1]
-      set remaining [lreplace $remaining $best $best]
-      lappend order $current
     }
-    set total 0.0
-    foreach flop $leaf_flops {
-      set total [expr {$total + [lindex $flop 0]}]
-    }
-    lappend branches [list [expr {$total / [llength $leaf_flops]}] $order]
+    set current [lindex $remaining $best]
+    set remaining [lreplace $remaining $best $best]
+    lappend order $current
+    lassign [$current getLocation] x y
   }
-
-  set flops {}
-  set total 0.0
-  foreach branch [lsort -real -decreasing -index 0 $branches] {
-    lassign $branch mean members_below
-    set total [expr {$total + $mean * [llength $members_below]}]
-    lappend flops {*}$members_below
-  }
-  return [list [expr {[llength $flops] ? $total / [llength $flops] : 0.0}] $flops]
+  return $order
 }
 
-# the walk cut into chains
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# centre of a group of flops
+proc centre {flops} {
+  set x 0.0
+  set y 0.0
+  foreach flop $flops {
+    lassign [$flop getLocation] fx fy
+    set x [expr {$x + $fx}]
+    set y [expr {$y + $fy}]
+  }
+  return [list [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]]
+}
+
+# leaves cut into chains
+# a domain's leaves are sorted by x and cut into as many columns as it has chains, at the old
+# chains' lengths, so that a leaf is split only where a column ends; each chain runs down the
+# left half of its column and back up the right half, a leaf at a time, so that both ends sit
+# near the scan ports at the top edge (a first form that cut a walk of the whole tree left the
+# chain ends up to 118 um from their ports, and a partition's scan_out arrived 491 ps after the
+# clock at its pin, 11.5 ps over the top's output budget at the far edge); within a leaf the
+# flops go by nearest neighbour from where the chain enters it
 set report [open $::env(LMX_SCAN_REPORT) w]
 set restitched 0
 set hops_across 0
 set old_nets {}
 dict for {clock members} $chains {
-  array unset in_chain
+  set by_leaf {}
   set lengths {}
   foreach chain $members {
     foreach inst [lindex $chain 2] {
-      set in_chain([$inst getName]) 1
+      dict lappend by_leaf [[$inst findITerm CLK] getNet] $inst
     }
     lappend lengths [llength [lindex $chain 2]]
   }
-  set order [lindex [tree_walk [[$block findBTerm $clock] getNet] in_chain] 1]
-  if {[llength $order] != [array size in_chain]} {
-    error "restitch: the walk of $clock found [llength $order] of [array size in_chain] chained flops"
+  set leaves {}
+  dict for {leaf flops} $by_leaf {
+    lappend leaves [list [lindex [centre $flops] 0] [lsort -command {apply {{a b} {
+      expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
+    }}} $flops]]
+  }
+  set pool {}
+  foreach leaf [lsort -real -index 0 $leaves] {
+    lappend pool [lindex $leaf 1]
   }
 
-  set start 0
   foreach chain $members length $lengths {
     lassign $chain port head old_flops tail
-    set flops [lrange $order $start [expr {$start + $length - 1}]]
-    incr start $length
+    # this column's leaves, the last one split where the column is full
+    set parts {}
+    set count 0
+    while {$count < $length && [llength $pool]} {
+      set flops [lindex $pool 0]
+      set take [expr {min([llength $flops], $length - $count)}]
+      lappend parts [lrange $flops 0 [expr {$take - 1}]]
+      if {$take < [llength $flops]} {
+        lset pool 0 [lrange $flops $take end]
+      } else {
+        set pool [lrange $pool 1 end]
+      }
+      incr count $take
+    }
+    set placed {}
+    foreach part $parts {
+      lappend placed [concat [centre $part] [list $part]]
+    }
+    set placed [lsort -real -index 0 $placed]
+    set half [expr {[llength $placed] / 2}]
+    set down [lsort -real -decreasing -index 1 [lrange $placed 0 [expr {$half - 1}]]]
+    set up [lsort -real -increasing -index 1 [lrange $placed $half end]]
+    set box [[lindex [[$block findBTerm "scan_in\[$port\]"] getBPins] 0] getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    set flops {}
+    foreach part [concat $down $up] {
+      set order [nearest_path [lindex $part 2] $x $y]
+      lappend flops {*}$order
+      lassign [[lindex $order end] getLocation] x y
+    }
+    if {[llength $flops] != $length} {
+      error "restitch: chain $port gets [llength $flops] flops, had $length"
+    }
 
     set previous $head
     set previous_leaf ""
@@ -207,6 +204,9 @@ dict for {clock members} $chains {
       puts $report "  [$inst getName]"
     }
   }
+  if {[llength $pool]} {
+    error "restitch: [llength [concat {*}$pool]] flops of $clock left over"
+  }
 }
 close $report
 
@@ -220,7 +220,7 @@ foreach name [lsort -unique $old_nets] {
   while {$net ne "NULL" && ![llength [$net getBTerms]] &&
          ![llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]} {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
       break
     }
     set inst [$driver getInst]
