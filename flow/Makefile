@@ -37,7 +37,7 @@ TOP_CHAINS := core_clk {36 37 38 39} serdes_tx_clk {40 41} hclk {42 43}
 # kit's delay cells, which took the partition's hold buffers at the tree from 6,220 to 800 (trials
 # on the placements of 11ab7cf and 7a7c2ac)
 PART_ROUTE := $(PART_PLACE) LMX_HOLD_MARGIN=8 LMX_SETUP_MARGIN=15 LMX_CORNERS='SS FF' LMX_CAPTURE_TRUNK=1 LMX_CAPTURE_BEFORE_MEAN=20 \
-  LMX_RESTITCH=1 LMX_SCAN_CHAINS='$(PART_CHAINS)' LMX_HOLD_CELLS='HB*_ASAP7_75t_*'
+  LMX_RESTITCH=1 LMX_SCAN_CHAINS='$(PART_CHAINS)' LMX_HOLD_CELLS='HB*_ASAP7_75t_*' LMX_PORT_REGISTERS='out_*'
 # setup ECO on the routed partition, 8 ps over its output budgets: in the core sized for 58% the
 # out_data and out_level outputs missed their 150 ps by up to 5.4 ps at SS after routing, with every
 # cell on them in SLVT (lmx_rxpart/route@7a7c2ac); the ECO's two-corner session reads those budgets

@@ -59,6 +59,70 @@ if {[info exists ::env(LMX_CAPTURE_TRUNK)]} {
   puts "capture registers: [llength [concat {*}[dict values $capture_lanes]]] in [dict size $capture_lanes] lanes"
 }
 
+# output registers at their port (LMX_PORT_REGISTERS, a port pattern)
+# the placer left the partition's out_data registers up to 20 um from the inverter and port
+# buffer in front of their pins, and the 150 ps output budget was missed by 5.4 ps after
+# routing with every cell in SLVT (lmx_rxpart/route@7a7c2ac); with the registers moved beside
+# the inverter, the port buffer and a repair buffer still took 40 ps of it, so the buffers
+# between such a register and its port go, and the register moves next to the inverter that
+# is left; its input side, from the head selects, has hundreds of ps to spare
+if {[info exists ::env(LMX_PORT_REGISTERS)]} {
+  set moved 0
+  set removed 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || ![string match $::env(LMX_PORT_REGISTERS) [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    set cells {}
+    set register ""
+    while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+      set inst [$driver getInst]
+      if {[$inst findITerm CLK] ne "NULL"} {
+        set register $inst
+        break
+      }
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        break
+      }
+      lappend cells $inst
+      set net [[$inst findITerm A] getNet]
+    }
+    if {$register eq "" || [$register getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set inverters [lmap inst $cells { expr {[string match INV* [[$inst getMaster] getName]] ? $inst : [continue]} }]
+    if {[llength $inverters] != 1} {
+      continue
+    }
+    foreach inst $cells {
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      set loads [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+      set ports [$output getBTerms]
+      delete_instance [get_cells [$inst getName]]
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+      }
+      foreach port $ports {
+        $port disconnect
+        $port connect $input
+      }
+      odb::dbNet_destroy $output
+      incr removed
+    }
+    lassign [[lindex $inverters 0] getLocation] x y
+    $register setLocation $x $y
+    incr moved
+  }
+  detailed_placement
+  puts "port registers: $moved moved beside their port inverters, $removed buffers removed"
+}
+
 # clock trees
 # LVT buffers on M5, where the clock's wires have a third of the default resistance
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
