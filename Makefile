@@ -72,10 +72,11 @@ layout:
 	$(FLOW) gds-rxpart views-rxpart gds-top
 
 # full sign-off, partition first, since the top's run reads the partition's
+# full runs write their figures to runs/signoff.csv
 signoff-rxpart:
-	$(SIGNOFF) signoff/lmx_rxpart.toml
+	$(SIGNOFF) signoff/lmx_rxpart.toml --record
 signoff-top:
-	$(SIGNOFF) signoff/lmx_top.toml
+	$(SIGNOFF) signoff/lmx_top.toml --record
 own-checks:
 	$(FLOW) -k own-checks
 
