@@ -206,9 +206,9 @@ The 64 words cover the start level of 16, the write and read pointer synchroniza
 Crossbar path
 ~~~~~~~~~~~~~
 
-The crossbar path runs from the partition output register to the SRAM write register, up to about 350 um. Its budget at SS is 941 ps, less 28 ps of uncertainty, up to 50 ps of skew between the levels, setup and 5% OCV, about 800 ps. Clock-to-output, a partition output buffer, seven or eight repeaters, the C:1 select and setup come to about 450 ps.
+The crossbar path runs from the partition output register to the SRAM write register, up to about 350 um. Its budget at SS is 941 ps, less 28 ps of uncertainty, up to 50 ps of skew between the levels, setup and 5% OCV, about 800 ps. Clock-to-output, the partition's output inverter, seven or eight repeaters, the C:1 select and setup come to about 450 ps.
 
-The partition's ``core_clk`` outputs reach their pins within 150 ps of the clock edge. ``pop`` may arrive at the partition pin 550 ps after the clock edge, which leaves about 330 ps for its fanout to the head registers.
+The partition's ``core_clk`` outputs reach their pins within 150 ps of the clock edge. Each of these outputs is driven by its head register through a single inverter beside the pin, with no port buffer, since a buffer and a repair buffer on that path took about 40 ps of the 150 in the core sized for 58%. ``pop`` may arrive at the partition pin 550 ps after the clock edge, which leaves about 330 ps for its fanout to the head registers.
 
 Size
 ~~~~
@@ -238,11 +238,11 @@ The outline is twice as wide as tall. The four partitions sit along the bottom e
 
 The band between the partitions and the SRAM row is sized by its centre cut. The four 256-bit buses all cross the line between partitions 1 and 2, so that cut carries at least 1,024 bus bits and the map, configuration and PRBS nets, on at most 70% of the M4 and M6 tracks, because the top reaches over the partitions only on M7. That needs a band of about 55 um.
 
-The SRAMs form a row along the top edge, in eight mirrored pairs (MY, then R0), so that each pair's pins face a shared channel of about 20 um. The channel holds both lanes' write registers, the SRAM input hold buffers, the read registers and the output registers. Each pair's selects, maps and idle muxes sit in the band just under it. Pair j sits under the output pins of SerDes lanes 2j and 2j+1. A gap in the row above the channel between partitions 2 and 3 carries the pass-through. Its input pins are on the top edge above the gap, stage one is placed next to them, and stage two sits just above the channel mouth. The register file sits at the left edge beside the AHB pins.
+The SRAMs form a row along the top edge, in eight mirrored pairs (MY, then R0), so that each pair's pins face a shared channel of about 20 um. The channel holds both lanes' write registers, the SRAM input hold buffers, the read registers and the output registers. The pairs' selects, maps and idle muxes are placed in the band by the placer, which gathers them near the centre, where the four buses cross. Held under their pairs by placement regions, they raised the global-route wire length by 58% and missed setup, since each slot chooses among byte lanes of all four partitions. Pair j sits under the output pins of SerDes lanes 2j and 2j+1. A gap in the row above the channel between partitions 2 and 3 carries the pass-through. Its input pins are on the top edge above the gap, stage one is placed next to them, and stage two sits just above the channel mouth. The register file sits at the left edge beside the AHB pins.
 
 Routing is M1 to M6 in the partition and M1 to M7 at the top. Each partition's supply pins are its M6 straps, which the top joins from M7. The SRAMs' supply pins are M4 stripes, crossed by M5 straps. Static IR drop is shared as 1.0% for the partition and 1.5% for the top, counting 3 mW per SRAM.
 
-The synthesized partition has 5,049 um2 of cells, counting each flop as its scan twin. At 58% utilization that gives a core of 88.668 x 98.280 um and, with 1.08 um margins, a partition of 90.828 x 100.440 um. The centre cut needs 1,440 nets (1,024 bus bits, 288 control and test pins, 128 map bits), which gives a band of 59.9 um with the strip, the SRAM row and the edges. Four partitions, three 10 um channels and the edges then set the outline at 397.440 x 198.720 um, a die area of 78,979 um2.
+The synthesized partition has 5,049 um2 of cells, counting each flop as its scan twin. The clock tree, hold and slew repair and the port and ECO cells add about 8% after placement (5,452 um2 after the tree on the rebuilt partition), so the core is sized for 1.08 times the synthesized area at 58%: 5,453 um2 of cells in a core of 91.152 x 103.410 um and, with 1.08 um margins, a partition of 93.312 x 105.570 um (9,851 um2, against the outline goal of 10,800 um2). The centre cut needs 1,440 nets (1,024 bus bits, 288 control and test pins, 128 map bits), which needs a band of 56.4 um. Four partitions, three 10 um channels and the edges set the die's width, and its height is half of that, 203.850 um, which leaves the band 59.9 um with the strip, a partition and the SRAM row. The outline is 407.808 x 203.850 um, a die area of 83,132 um2 (goal 92,200 um2), and the channels come to 10.368 um on the M5 track grid.
 
 Clock trees
 -----------
