@@ -43,7 +43,8 @@ PART_ROUTE := $(PART_PLACE) LMX_HOLD_MARGIN=8 LMX_SETUP_MARGIN=15 LMX_CORNERS='S
 # cell on them in SLVT (lmx_rxpart/route@7a7c2ac); the ECO's two-corner session reads those budgets
 # about 4 ps looser than the sign-off command, which picks their reference register at each corner
 # alone; hold cells at a 3 ps margin catch what the repair costs
-PART_ECO := LMX_ECO_HOLD_CELLS='BUFx2_ASAP7_75t_R 10 25 3' LMX_ECO_SETUP_MARGIN=8
+# the scan outputs' port buffers move to their pins (see flow/eco_hold.tcl)
+PART_ECO := LMX_ECO_HOLD_CELLS='BUFx2_ASAP7_75t_R 10 25 3' LMX_ECO_SETUP_MARGIN=8 LMX_ECO_PORT_BUFFERS='scan_out*'
 # a slew margin for the data slew that routing added (lmx_top/route@d26f4ec), a setup margin for
 # the partitions' inner paths that flat timing reads worse than their views (20 ps, since flat
 # timing read core_clk 21.6 ps short where the flow read 18.0 ps of slack on

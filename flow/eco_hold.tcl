@@ -58,6 +58,41 @@ if {[info exists ::env(LMX_ECO_HOLD_CELLS)]} {
     repair_timing -setup -setup_margin $::env(LMX_ECO_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
       -skip_buffering -skip_buffer_removal
   }
+  # scan outputs (LMX_ECO_PORT_BUFFERS, a port pattern): once the chains are stitched again after
+  # the tree, a chain's last register lies up to 50 um from its port, and the port buffer placed
+  # for the old chain stood between them; the partition's scan_out[1] then came 592 ps after the
+  # clock at SS, and the top missed its scan_out budget by 63.3 ps after its tree, across the die
+  # (lmx_top/cts@8e51868); each port buffer moves to its pin and the register that feeds it
+  # takes the strongest drive of its kind
+  set moved {}
+  if {[info exists ::env(LMX_ECO_PORT_BUFFERS)]} {
+    set core [$block getCoreArea]
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getIoType] ne "OUTPUT" || ![string match $::env(LMX_ECO_PORT_BUFFERS) [$bterm getName]]} {
+        continue
+      }
+      set driver [[$bterm getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set buffer [$driver getInst]
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+      set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+      $buffer setPlacementStatus PLACED
+      $buffer setLocation $x $y
+      lappend moved $buffer
+      set source [[[$buffer findITerm A] getNet] getFirstOutput]
+      if {$source ne "NULL" && [regexp {^SDFHx\d_ASAP7_75t_(\w+)$} [[[$source getInst] getMaster] getName] -> vt]} {
+        set register [$source getInst]
+        $register setPlacementStatus PLACED
+        $register swapMaster [[ord::get_db] findMaster SDFHx4_ASAP7_75t_$vt]
+        lappend moved $register
+      }
+    }
+    puts "eco hold: [llength $moved] port buffers and registers moved or resized"
+  }
+
   set resized 0
   foreach inst $held {
     if {[[$inst getMaster] getName] ne [dict get $masters [$inst getName]]} {
@@ -89,7 +124,8 @@ if {[info exists ::env(LMX_ECO_HOLD_CELLS)]} {
   set rows {}
   set new_cells {}
   foreach inst [$block getInsts] {
-    if {![dict exists $masters [$inst getName]] || [[$inst getMaster] getName] ne [dict get $masters [$inst getName]]} {
+    if {![dict exists $masters [$inst getName]] || [[$inst getMaster] getName] ne [dict get $masters [$inst getName]] ||
+        [lsearch -exact $moved $inst] >= 0} {
       lappend new_cells $inst
       add_nets $inst
     } elseif {![[$inst getMaster] isBlock] && ![string match FILLER* [[$inst getMaster] getName]]} {
@@ -127,7 +163,8 @@ if {[info exists ::env(LMX_ECO_HOLD_CELLS)]} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "eco hold: $inserted delay cells, $resized cells resized and [expr {[llength $new_cells] - $inserted - $resized}] buffers added by slew repair, [dict size $nets] nets to route again"
+  set port_buffers [llength [lmap inst $moved { expr {[string match BUF* [[$inst getMaster] getName]] ? $inst : [continue]} }]]
+  puts "eco hold: $inserted delay cells, $resized cells resized, $port_buffers port buffers moved and [expr {[llength $new_cells] - $inserted - $resized - $port_buffers}] buffers added by slew repair, [dict size $nets] nets to route again"
   global_route -end_incremental -allow_congestion
   detailed_route -output_drc $::env(LMX_DRC_REPORT) -droute_end_iter 64 -verbose 1
 
