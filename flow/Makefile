@@ -37,14 +37,15 @@ TOP_CHAINS := core_clk {36 37 38 39} serdes_tx_clk {40 41} hclk {42 43}
 # kit's delay cells, which took the partition's hold buffers at the tree from 6,220 to 800 (trials
 # on the placements of 11ab7cf and 7a7c2ac)
 PART_ROUTE := $(PART_PLACE) LMX_HOLD_MARGIN=8 LMX_SETUP_MARGIN=15 LMX_CORNERS='SS FF' LMX_CAPTURE_TRUNK=1 LMX_CAPTURE_BEFORE_MEAN=20 \
-  LMX_RESTITCH=1 LMX_SCAN_CHAINS='$(PART_CHAINS)' LMX_HOLD_CELLS='HB*_ASAP7_75t_*' LMX_PORT_REGISTERS='out_*'
+  LMX_RESTITCH=1 LMX_SCAN_CHAINS='$(PART_CHAINS)' LMX_HOLD_CELLS='HB*_ASAP7_75t_*' LMX_PORT_REGISTERS='out_*' \
+  LMX_HOLD_SKIP_INPUTS='rx_data[*] rx_valid'
 # setup ECO on the routed partition, 8 ps over its output budgets: in the core sized for 58% the
 # out_data and out_level outputs missed their 150 ps by up to 5.4 ps at SS after routing, with every
 # cell on them in SLVT (lmx_rxpart/route@7a7c2ac); the ECO's two-corner session reads those budgets
 # about 4 ps looser than the sign-off command, which picks their reference register at each corner
 # alone; hold cells at a 3 ps margin catch what the repair costs
 # the scan outputs' port buffers move to their pins (see flow/eco_hold.tcl)
-PART_ECO := LMX_ECO_HOLD_CELLS='BUFx2_ASAP7_75t_R 10 25 3' LMX_ECO_SETUP_MARGIN=8 LMX_ECO_PORT_BUFFERS='scan_out*'
+PART_ECO := LMX_ECO_HOLD_CELLS='BUFx2_ASAP7_75t_R 10 25 3' LMX_ECO_HOLD_ROUNDS=3 LMX_ECO_SETUP_MARGIN=8 LMX_ECO_PORT_BUFFERS='scan_out*'
 # a slew margin for the data slew that routing added (lmx_top/route@d26f4ec), a setup margin for
 # the partitions' inner paths that flat timing reads worse than their views (20 ps, since flat
 # timing read core_clk 21.6 ps short where the flow read 18.0 ps of slack on
@@ -68,7 +69,7 @@ TOP_GROUTE := LMX_CONGESTION_ITERATIONS=15 LMX_SKIP_ROUTE_HOLD=1 LMX_ROUTE_HOLD_
 # 8.8 ps at SS in sign-off (lmx_top/route@b323b13), which a trial of this ECO on that run met in
 # the flow's extracted timing; the ECO also repairs the data slew that routing added (25 pins
 # over the limit at SS there), 10% below the limit
-TOP_ECO := LMX_ECO_HOLD_CELLS='BUFx2_ASAP7_75t_R 10 25 8' LMX_ECO_SLEW_MARGIN=10
+TOP_ECO := LMX_ECO_HOLD_CELLS='BUFx2_ASAP7_75t_R 10 25 8' LMX_ECO_HOLD_ROUNDS=3 LMX_ECO_SLEW_MARGIN=10
 
 PART := $(BUILD)/lmx_rxpart
 TOP := $(BUILD)/lmx_top
@@ -134,17 +135,21 @@ $(PART)/5_place.odb: $(PART)/place.inputs
 	  $(OPENROAD) flow/place.tcl > $(PART)/5_place.log 2>&1
 place-rxpart: $(PART)/5_place.odb
 
-# partition views for the top, one corner a session
+# partition views for the top, one corner a session, the three side by side
+# LMX_VIEW_INPUT_SLEWS: the slews at which each input's setup and hold are tabled (flow/abstract.tcl)
+VIEW_SETTINGS := LMX_VIEW_INPUT_SLEWS='0 40 80 160 320'
 $(PART)/views.inputs: FORCE $(PART)/6_final.odb $(PART)/6_final.spef flow/abstract.tcl constraints/lmx_rxpart.sdc
-	$(stamp)
+	$(call stamp,$(VIEW_SETTINGS))
 $(PART)/lmx_rxpart.lef $(foreach corner,$(CORNERS),$(PART)/lmx_rxpart_$(corner).lib) &: $(PART)/views.inputs
 	LMX_CORNER=SS LMX_MODE=func LMX_SDC=constraints/lmx_rxpart.sdc LMX_INPUT=$(PART)/6_final.odb LMX_SPEF=$(PART)/6_final.spef \
-	  LMX_OUTPUT_LIB=$(PART)/lmx_rxpart_SS.lib LMX_OUTPUT_LEF=$(PART)/lmx_rxpart.lef \
-	  $(OPENROAD) flow/abstract.tcl > $(PART)/views_SS.log 2>&1
+	  LMX_OUTPUT_LIB=$(PART)/lmx_rxpart_SS.lib LMX_OUTPUT_LEF=$(PART)/lmx_rxpart.lef $(VIEW_SETTINGS) \
+	  $(OPENROAD) flow/abstract.tcl > $(PART)/views_SS.log 2>&1 & ss=$$!; \
 	for corner in TT FF; do \
 	  LMX_CORNER=$$corner LMX_MODE=func LMX_SDC=constraints/lmx_rxpart.sdc LMX_INPUT=$(PART)/6_final.odb LMX_SPEF=$(PART)/6_final.spef \
-	    LMX_OUTPUT_LIB=$(PART)/lmx_rxpart_$$corner.lib $(OPENROAD) flow/abstract.tcl > $(PART)/views_$$corner.log 2>&1 || exit 1; \
-	done
+	    LMX_OUTPUT_LIB=$(PART)/lmx_rxpart_$$corner.lib $(VIEW_SETTINGS) $(OPENROAD) flow/abstract.tcl > $(PART)/views_$$corner.log 2>&1 & \
+	  eval pid_$$corner=$$!; \
+	done; \
+	wait $$ss && wait $$pid_TT && wait $$pid_FF
 views-rxpart: $(PART)/lmx_rxpart.lef
 
 # clock tree, global route, detailed route, final files and GDS of a level

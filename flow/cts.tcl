@@ -613,6 +613,21 @@ foreach {clock extra} [expr {[info exists ::env(LMX_HOLD_EXTRA)] ? $::env(LMX_HO
 if {[info exists ::env(LMX_HOLD_EXTRA)]} {
   set_false_path -hold -from [all_inputs -no_clocks] -to [all_outputs]
 }
+# LMX_HOLD_SKIP_INPUTS (port patterns): inputs whose paths hold repair leaves alone, restored with
+# the constraints after the repair; the UCIe capture paths read about 12 ps of hold slack at SS
+# here, where the placement estimate puts the capture trunk 13 ps later than extraction does and
+# its slew 10 ps slower, and the repair here and at global route put delay cells on 106 of the
+# 272 bits; the routed bits without a cell held 41 ps at SS and 112 ps at FF, while the ones
+# with a cell took the module's data-minus-clock band to 135 ps against 50 (flat timing of
+# lmx_top/route@b85595c); sign-off and the flat check time these paths in full
+proc lmx_hold_skip_inputs {} {
+  if {[info exists ::env(LMX_HOLD_SKIP_INPUTS)]} {
+    set ports [get_ports $::env(LMX_HOLD_SKIP_INPUTS)]
+    set_false_path -hold -from $ports
+    puts "hold repair leaves [llength $ports] inputs alone"
+  }
+}
+lmx_hold_skip_inputs
 estimate_parasitics -placement
 # LMX_SLEW_MARGIN (percent) repairs slew below the limit, for what routing adds: the routed top
 # had 148 pins over 320 ps at SS after repair to the limit itself (lmx_top/route@d26f4ec)
@@ -644,7 +659,7 @@ if {[info exists ::env(LMX_HOLD_CELLS)]} {
 detailed_placement
 check_placement -verbose
 global_connect
-if {[info exists ::env(LMX_HOLD_EXTRA)]} {
+if {[info exists ::env(LMX_HOLD_EXTRA)] || [info exists ::env(LMX_HOLD_SKIP_INPUTS)]} {
   source flow/constraints.tcl
   set_propagated_clock [all_clocks]
 }

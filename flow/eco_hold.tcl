@@ -101,8 +101,21 @@ if {[info exists ::env(LMX_ECO_HOLD_CELLS)]} {
     }
   }
   detailed_placement
-  set inserted [lmx_hold_cells $margin $cell $step $setup_cost 20.0 6 hold_eco]
-  detailed_placement
+  # the misses are read again after each round, up to LMX_ECO_HOLD_ROUNDS: a cell at one load
+  # of a net takes that load off the driver, whose other loads then see their data earlier; one
+  # round left g_lane[10]'s SRAM address input at -1.6 ps at FF, 9.6 ps below the margin, behind
+  # an inverter whose other loads had taken cells (lmx_top/route@b85595c)
+  set inserted 0
+  set rounds [expr {[info exists ::env(LMX_ECO_HOLD_ROUNDS)] ? $::env(LMX_ECO_HOLD_ROUNDS) : 1}]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set added [lmx_hold_cells $margin $cell $step $setup_cost 20.0 6 hold_eco_r$round]
+    puts "eco hold: round $round, $added delay cells"
+    incr inserted $added
+    detailed_placement
+    if {$added == 0} {
+      break
+    }
+  }
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }

@@ -26,8 +26,16 @@ set setup_margin [expr {[info exists ::env(LMX_SETUP_MARGIN)] ? $::env(LMX_SETUP
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 # at the top, hold repair with global-route parasitics ran for over 15 minutes without one
 # pass, so it is left to the routed database there
+# inputs that hold repair leaves alone (LMX_HOLD_SKIP_INPUTS, flow/cts.tcl), restored after it
 if {![info exists ::env(LMX_SKIP_ROUTE_HOLD)]} {
+  if {[info exists ::env(LMX_HOLD_SKIP_INPUTS)]} {
+    set_false_path -hold -from [get_ports $::env(LMX_HOLD_SKIP_INPUTS)]
+  }
   repair_timing -hold -hold_margin $::env(LMX_HOLD_MARGIN) -allow_setup_violations
+  if {[info exists ::env(LMX_HOLD_SKIP_INPUTS)]} {
+    source flow/constraints.tcl
+    set_propagated_clock [all_clocks]
+  }
 }
 # the incremental session takes the congestion setting too: the hold cells' timing queries reroute
 # the moved cells' nets, which stopped with GRT-0232 at the top's few overflowing edges
