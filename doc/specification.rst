@@ -123,7 +123,7 @@ The clocks are asynchronous to each other. Setup uncertainty is 3% of the period
 
 In ``func`` mode ``scan_en`` and ``test_mode`` are 0. In ``shift`` mode both are 1, and every clock runs at 100 MHz. ``test_mode`` holds every internal reset inactive, so that the reset synchronizers, which are not in the chains, cannot disturb shifting.
 
-The UCIe capture registers are held to the ``fclk`` targets above, with the insertion counted from the partition pin, and to two bounds of their own at SS. The ``fclk`` arrivals at the eight capture registers of a lane must lie within 15 ps of each other. Each lane's data-minus-clock delay, from the partition pin to its capture registers, must lie within a band of 50 ps across the module. Setup and hold at the capture registers must be met at SS and FF. Note that with the full 350 ps of insertion the earliest data (250 ps input delay and about 30 ps of wire and buffer) would miss hold by about 100 ps. The capture row therefore has a clock trunk of its own, and its input hold is met by the flow's hold repair (see Clock trees).
+The UCIe capture registers are held to the ``fclk`` targets above, with the insertion counted from the partition pin, and to two bounds of their own at SS. The ``fclk`` arrivals at the eight capture registers of a lane must lie within 15 ps of each other. Each lane's data-minus-clock delay, from the partition pin to its capture registers, must lie within a band of 50 ps across the module. Setup and hold at the capture registers must be met at SS and FF. Note that with the full 350 ps of insertion the earliest data (250 ps input delay and about 30 ps of wire and buffer) would miss hold by about 100 ps. The capture row therefore has a clock trunk of its own, early enough that the input hold is met without delay cells (see Clock trees).
 
 Crossings
 ~~~~~~~~~
@@ -247,7 +247,7 @@ The synthesized partition has 5,049 um2 of cells, counting each flop as its scan
 Clock trees
 -----------
 
-Each level's trees are built by the clock tree builder on M5 wires with LVT buffers, after which the constraints are read again so that the port budgets count from the built tree. In the partition, the UCIe capture registers are taken off ``fclk`` before the tree is built and get a trunk of their own: a root buffer at the ``fclk`` pin with delay stages beside it, a spine to four group buffers, one for each quarter of the capture row, and one leaf buffer at each lane's eight registers (35 leaves with the valid bit). Delay stages are added one at a time until the row's mean late arrival at SS lies within 11 ps of its target, which is 20 ps before the mean arrival of the other ``fclk`` registers: the sign-off command holds registers on port paths to within 5% of the period of that mean, and the rest of the domain then lies within its 80 ps of skew. The row's absolute latency therefore follows the domain's own insertion (about 230 to 270 ps at SS on this tree), and the UCIe inputs' hold at SS is met by the flow's hold repair.
+Each level's trees are built by the clock tree builder on M5 wires with LVT buffers, after which the constraints are read again so that the port budgets count from the built tree. In the partition, the UCIe capture registers are taken off ``fclk`` before the tree is built and get a trunk of their own: a root buffer at the ``fclk`` pin with delay stages beside it, a spine to four group buffers, one for each quarter of the capture row, and one leaf buffer at each lane's eight registers (35 leaves with the valid bit). Delay stages are added one at a time until the row's mean late arrival at SS lies within 11 ps of its target, which is 20 ps before the mean arrival of the other ``fclk`` registers: the sign-off command holds registers on port paths to within 5% of the period of that mean, and the rest of the domain then lies within its 80 ps of skew. The row's absolute latency therefore follows the domain's own insertion (about 230 to 270 ps at SS on this tree). Hold repair leaves the UCIe inputs alone, because a delay cell on some bits of a module and not on others widens its data-minus-clock band. The placement and global-route estimates read the row's clock about 13 ps later and its slew about 10 ps slower than extraction does, so they see little of the input hold that the routed partition has (about 40 ps at SS), and sign-off and the capture tables check it in full.
 
 At the top, the SRAM clock pins are taken off before the tree is built, and each is hung afterwards on a buffer of its own at the pin, fed from two levels above the nearest register leaf of its clock (``core_clk`` for writes, ``serdes_tx_clk`` for reads). Delay stages ahead of that buffer then bring each SRAM clock pin to at least 10 ps after the earliest register of its clock (placement estimate at SS), so that the SRAMs count inside their clock's skew, and hold repair pays for the later clock at the SRAM inputs. ``hclk`` gets a buffer at its pin after the tree is built, and each of its branches (the builder's tree of clock-gate pins and its tree of free registers) gets delay stages at its top until its registers' mean arrival, through the gates, is within 11 ps of the latest branch: the builder balances the free registers against the gates' pins, not against the registers behind them. The ``fclk0`` to ``fclk3`` ports reach only their partition and get one buffer at the pin.
 

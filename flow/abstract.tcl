@@ -106,12 +106,18 @@ proc view_table {block type rf name} {
     $rf [join $view_slews ", "] [join $values ", "]]
   return [list [string replace $block {*}$whole $table] $deltas]
 }
+# LMX_VIEW_INPUT_LIMIT (ps) is the slew limit of each data input: the top's pop net reached its pin
+# with 209 ps of slew after a 69 ps wire, where the tables add about 40 ps of setup over a sharp
+# edge, and the top's repair, which keeps slew within the cells' 320 ps, left it
+# (lmx_top/cts@eda113d)
+set view_limit $::env(LMX_VIEW_INPUT_LIMIT)
 set tables 0
 set first_deltas {}
 foreach port $view_inputs {
   set name [get_full_name $port]
   lassign [view_block $text $name] start end
   set block [string range $text $start $end]
+  set block [regsub {direction : input;} $block "direction : input;\n      max_transition : $view_limit;"]
   foreach type {setup_rising hold_rising} {
     foreach rf {rise fall} {
       lassign [view_table $block $type $rf $name] block deltas
@@ -130,6 +136,7 @@ if {$at < 0} {
 }
 set text "[string range $text 0 [expr {$at - 1}]]$template[string range $text $at end]"
 set widest [lindex [lsort -real -decreasing -index 0 $first_deltas] 0]
+puts "view: slew limit $view_limit ps at [llength $view_inputs] inputs"
 puts [format "view: %d input constraints as tables over %s ps of slew; derates alone moved them by %.1f to %.1f ps (widest %s), the slowest slew by up to %.1f ps" \
   $tables [join $view_slews ", "] [tcl::mathfunc::min {*}[lmap d $first_deltas {lindex $d 0}]] [lindex $widest 0] [lindex $widest 2] \
   [tcl::mathfunc::max {*}[lmap d $first_deltas {lindex $d 1}]]]
