@@ -5,7 +5,7 @@ FLOW := $(MAKE) --no-print-directory -f flow/Makefile THREADS=$(THREADS)
 SIGNOFF := signoff run -j $(THREADS)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: help lint xcheck scan-rxpart scan-top own-checks layout signoff signoff-rxpart signoff-top bench bench-rxpart bench-top synth place views early check ci ci-flow ci-early-rxpart ci-early-top ci-check
+.PHONY: help lint xcheck scan-rxpart scan-top own-checks layout signoff signoff-rxpart signoff-top bench bench-rxpart bench-top synth place views early check ci ci-flow ci-early-rxpart ci-early-top ci-check handoff
 
 help:
 	@echo "lint          verilator lint of the RTL"
@@ -16,6 +16,7 @@ help:
 	@echo "ci            what continuous integration runs"
 	@echo "layout        both levels to GDS, with the partition's views"
 	@echo "signoff       layout, the sign-off command at both levels and the project's own checks"
+	@echo "handoff       GDS, netlists, SPEF, SDC by mode, LEF and Liberty of both levels from their final databases"
 
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-DECLFILENAME --top-module lmx_top \
@@ -70,6 +71,10 @@ scan-top:
 # both levels to GDS, the partition first
 layout:
 	$(FLOW) gds-rxpart views-rxpart gds-top
+
+# hand-off files in build/handoff, from the routed levels as they stand
+handoff:
+	$(FLOW) handoff
 
 # full sign-off, partition first, since the top's run reads the partition's
 # full runs write their figures to runs/signoff.csv

@@ -301,6 +301,39 @@ pictures: $(PART)/6_final.odb $(TOP)/6_final.odb $(TOP)/6_2_groute.odb
 	done
 	convert $(BUILD)/lmx_top_units.png -level 0%,40% -resize 600x -colors 64 runs/lmx_top_units.png
 
+# hand-off files of both levels, from the final databases as they stand
+# no stage is rebuilt here, so a missing input stops the target
+HANDOFF := build/handoff
+HANDOFF_INPUTS := $(foreach level,$(PART) $(TOP),$(addprefix $(level)/,6_final.odb 6_final.v 6_final.spef 6_final.gds)) \
+  $(PART)/lmx_rxpart.lef $(foreach corner,$(CORNERS),$(PART)/lmx_rxpart_$(corner).lib)
+.PHONY: handoff
+handoff:
+	@for file in $(HANDOFF_INPUTS); do \
+	  test -s $$file || { echo "handoff: $$file is missing; make layout builds it"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/lmx_rxpart $(HANDOFF)/lmx_top $(HANDOFF)/logs
+
+	for level in lmx_rxpart lmx_top; do \
+	  for type in gds v spef; do cp $(BUILD)/$$level/6_final.$$type $(HANDOFF)/$$level/$$level.$$type || exit 1; done; \
+	done
+	cp $(PART)/lmx_rxpart.lef $(foreach corner,$(CORNERS),$(PART)/lmx_rxpart_$(corner).lib) $(HANDOFF)/lmx_rxpart/
+
+	pids=''; for corner in $(CORNERS); do \
+	  lef=$$([ $$corner = SS ] && echo LMX_OUTPUT_LEF=$(HANDOFF)/lmx_top/lmx_top.lef); \
+	  env $$lef $(TOP_MACROS) LMX_CORNER=$$corner LMX_MODE=func LMX_SDC=constraints/lmx_top.sdc LMX_INPUT=$(TOP)/6_final.odb \
+	    LMX_SPEF=$(TOP)/6_final.spef LMX_OUTPUT_LIB=$(HANDOFF)/lmx_top/lmx_top_$$corner.lib $(VIEW_SETTINGS) \
+	    $(OPENROAD) flow/abstract.tcl > $(HANDOFF)/logs/lmx_top_views_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+
+	for mode in func shift; do \
+	  LMX_CORNERS='SS FF' LMX_MODE=$$mode LMX_SDC=constraints/lmx_rxpart.sdc LMX_INPUT=$(PART)/6_final.odb LMX_SPEF=$(PART)/6_final.spef \
+	    LMX_OUTPUT=$(HANDOFF)/lmx_rxpart/lmx_rxpart_$$mode.sdc $(OPENROAD) flow/handoff_sdc.tcl > $(HANDOFF)/logs/lmx_rxpart_$$mode.log 2>&1 || exit 1; \
+	  $(TOP_MACROS) LMX_CORNERS='SS FF' LMX_MODE=$$mode LMX_SDC=constraints/lmx_top.sdc LMX_INPUT=$(TOP)/6_final.odb LMX_SPEF=$(TOP)/6_final.spef \
+	    LMX_OUTPUT=$(HANDOFF)/lmx_top/lmx_top_$$mode.sdc $(OPENROAD) flow/handoff_sdc.tcl > $(HANDOFF)/logs/lmx_top_$$mode.log 2>&1 || exit 1; \
+	done
+
 # project's own checks of the routed levels, one corner and mode a session
 # every session runs, so that one failure does not hide another; one SPEF serves both corners,
 # since ASAP7 has a single extraction rule set

@@ -15,7 +15,8 @@ read_spef $::env(LMX_SPEF)
 read_sdc $::env(LMX_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(LMX_SPEF)
-write_timing_model -library_name lmx_rxpart_$corner -cell_name lmx_rxpart $::env(LMX_OUTPUT_LIB)
+set design [[ord::get_db_block] getName]
+write_timing_model -library_name ${design}_$corner -cell_name $design $::env(LMX_OUTPUT_LIB)
 
 # write_timing_model leaves the SDC's derates out of the input constraints, and times each input
 # from an ideal edge, into scalar constraints: pop's setup read 157.5 ps in the view and 177.2 ps
@@ -39,12 +40,12 @@ proc view_block {text name} {
   return [list $start [string first "\n    \}" $text $start]]
 }
 # every input is timed from its arcs' clock with no delay, so that the slack's change is the
-# partition's own: the SDC's budgets count from the clock's mean arrival at the registers, which
+# block's own: the SDC's budgets count from the clock's mean arrival at the registers, which
 # the derates would move too
 set view_inputs {}
 foreach port [all_inputs -no_clocks] {
   set name [get_full_name $port]
-  if {$name in {VDD VSS}} {
+  if {[[[ord::get_db_block] findBTerm $name] getSigType] in {POWER GROUND}} {
     continue
   }
   lappend view_inputs $port
