@@ -63,8 +63,8 @@ First review
    * - R10
      - With 350 ps of ``fclk`` insertion, every UCIe capture flop misses hold at SS by about 100 ps.
      - serious
-     - The capture row gets a clock trunk of its own, set 20 ps before the mean arrival of the other ``fclk`` registers, and the flow's hold repair meets its input hold. The specification holds the row to the domain's 350 ps insertion from the partition pin, to 15 ps of clock spread within each lane and a data-minus-clock band of 50 ps across each module, and to setup and hold at SS and FF.
-     - per-lane capture tables at SS and FF (``scripts/capture_lanes.tcl``) on ``lmx_top/route@a280091`` with ``lmx_rxpart/route@11ab7cf``: pass, with the capture registers 212.7 to 222.6 ps after the pin at SS, 2.0 ps of spread and a 35.9 ps band, so this row is closed
+     - The capture row gets a clock trunk of its own, set 20 ps before the mean arrival of the other ``fclk`` registers, early enough that its input hold is met without delay cells; hold repair leaves the UCIe inputs alone, since delay cells on some bits widened the band to 135 ps (``lmx_top/route@b85595c``). The specification holds the row to the domain's 350 ps insertion from the partition pin, to 15 ps of clock spread within each lane and a data-minus-clock band of 50 ps across each module, and to setup and hold at SS and FF.
+     - per-lane capture tables at SS and FF (``scripts/capture_lanes.tcl``, ``doc/capture``) on ``lmx_top/route@bf654c0`` with ``lmx_rxpart/route@eda113d``: pass, with the capture registers 210.7 to 226.3 ps after the pin at SS, 5.5 ps of spread, a 30.1 ps band at SS and 18.0 ps at FF, and +22.7 ps of hold at SS, so this row is closed
    * - R11
      - A 10 um SRAM pair channel needs 76% of its area for registers, selects, maps and hold buffers before any growth.
      - serious

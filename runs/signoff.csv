@@ -1,29 +1,29 @@
 name,figure,value
 lmx_rxpart,bench_delivered_bits_per_cycle,1024
-lmx_rxpart,cell_area_um2,5428.28
+lmx_rxpart,cell_area_um2,5406.76
 lmx_rxpart,core_area_um2,9426.03
 lmx_rxpart,die_area_um2,9850.95
 lmx_rxpart,excepted_endpoints,3696
 lmx_rxpart,exceptions,10
-lmx_rxpart,hold_slack_ns,0.005611
+lmx_rxpart,hold_slack_ns,0.00302
 lmx_rxpart,max_delays_ns,2.8938
 lmx_rxpart,period_ns,0.941
-lmx_rxpart,power_mw,18.8395
-lmx_rxpart,setup_slack_ns,0.003882
+lmx_rxpart,power_mw,18.7642
+lmx_rxpart,setup_slack_ns,0.003164
 lmx_rxpart,synth_cells,30998
 lmx_rxpart,timed_endpoints,33254
-lmx_rxpart,wire_length_um,223841
+lmx_rxpart,wire_length_um,223645
 lmx_top,bench_delivered_bits_per_cycle,1024
-lmx_top,cell_area_um2,4460.39
+lmx_top,cell_area_um2,4592.74
 lmx_top,core_area_um2,80508
 lmx_top,die_area_um2,83131.7
 lmx_top,excepted_endpoints,3148
 lmx_top,exceptions,16
-lmx_top,hold_slack_ns,-0.001626
+lmx_top,hold_slack_ns,0.008046
 lmx_top,max_delays_ns,4.1948
 lmx_top,period_ns,0.941
-lmx_top,power_mw,241.14
-lmx_top,setup_slack_ns,0.020361
+lmx_top,power_mw,240.843
+lmx_top,setup_slack_ns,0.017035
 lmx_top,synth_cells,20030
 lmx_top,timed_endpoints,25690
-lmx_top,wire_length_um,711538
+lmx_top,wire_length_um,719963
