@@ -5,7 +5,7 @@ FLOW := $(MAKE) --no-print-directory -f flow/Makefile THREADS=$(THREADS)
 SIGNOFF := signoff run -j $(THREADS)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: help lint xcheck scan-rxpart scan-top own-checks layout signoff signoff-rxpart signoff-top bench bench-rxpart bench-top synth place views early check ci ci-flow ci-early-rxpart ci-early-top ci-check handoff
+.PHONY: help lint xcheck scan-rxpart scan-top own-checks layout layout-top signoff signoff-side signoff-rxpart signoff-top bench bench-rxpart bench-top synth place views early check ci ci-flow ci-early-rxpart ci-early-top ci-check handoff
 
 help:
 	@echo "lint          verilator lint of the RTL"
@@ -85,7 +85,16 @@ signoff-top:
 own-checks:
 	$(FLOW) -k own-checks
 
-OWN_CHECKS := xcheck scan-rxpart scan-top own-checks
+# the top's synthesis runs beside the partition's layout, and the partition's sign-off, its scan
+# shift and the four-state simulation beside the top's layout, on PART_SIDE_JOBS cores, so that
+# the partition's flow and the top's keep THREADS each; every check runs, so that one failure
+# does not hide another, and the target fails if any did
+PART_SIDE_JOBS ?= 4
+signoff-side:
+	$(MAKE) -k signoff-rxpart xcheck scan-rxpart SIGNOFF='signoff run -j $(PART_SIDE_JOBS)'
+layout-top:
+	$(FLOW) -j 1 gds-top
 signoff:
-	$(MAKE) layout
-	$(MAKE) -k signoff-rxpart signoff-top $(OWN_CHECKS)
+	$(FLOW) -j 2 gds-rxpart views-rxpart synth-top
+	status=0; $(MAKE) -j 2 -k signoff-side layout-top || status=1; \
+	  $(MAKE) -k signoff-top scan-top check own-checks || status=1; exit $$status

@@ -63,6 +63,12 @@ proc lmx_hold_cells {margin cell step setup_cost setup_reserve max_cells prefix}
   }
   dict for {name step_plan} $plan {
     lassign $step_plan pin cells
+    # at a block's pin whose net has that pin as its only load and a buffer as its driver, the
+    # cells go at the buffer's input, so that the buffer still drives the pin: a BUFx2 at the
+    # pin drove a partition's scan input (19 fF) with 155 ps of slew at SS, against the 80 ps
+    # that the partition's view allows (lmx_top/route@bf654c0); the hold check at the pin sees
+    # the same delay either way
+    set pin [lmx_hold_cells_target $pin]
     # at a cell's pin the cells go at the pin; at a macro's pin insert_buffer places them itself
     # (a location on the macro stopped it in the legalizer with a floating-point exception)
     set iterm [sta::sta_to_db_pin $pin]
@@ -80,4 +86,26 @@ proc lmx_hold_cells {margin cell step setup_cost setup_reserve max_cells prefix}
   }
   puts "hold cells: [dict size $plan] endpoints, $inserted cells of $cell, $bound bounded by setup slack, $ports output ports left"
   return $inserted
+}
+
+# the pin that a hold miss at pin gets its cells at: the pin itself, or for a block's pin that
+# is its net's only load, the input of the buffer that drives it
+proc lmx_hold_cells_target {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock]} {
+    return $pin
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] != 2} {
+    return $pin
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return $pin
+  }
+  set input [[$driver getInst] findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    return $pin
+  }
+  return [get_pins [[$driver getInst] getName]/A]
 }
