@@ -177,7 +177,7 @@ $(2)/6_3_route.odb: $(2)/droute.inputs
 	$(4) $(3) LMX_INPUT=$(2)/6_2_groute.odb LMX_OUTPUT=$$@ LMX_DRC_REPORT=$(2)/route_drc.rpt \
 	  $$(OPENROAD) flow/droute.tcl > $(2)/6_3_route.log 2>&1
 
-$(2)/eco.inputs: FORCE $(2)/6_3_route.odb flow/extract.tcl flow/eco.tcl flow/eco_hold.tcl flow/hold_cells.tcl constraints/$(1).sdc
+$(2)/eco.inputs: FORCE $(2)/6_3_route.odb flow/extract.tcl flow/eco.tcl flow/eco_hold.tcl flow/hold_cells.tcl flow/eco_slew.tcl constraints/$(1).sdc
 	$$(call stamp,$(3) $(LMX_PLACE_DONT_USE) $(8))
 $(2)/6_4_eco.odb: $(2)/eco.inputs
 	$(4) $(3) LMX_INPUT=$(2)/6_3_route.odb LMX_OUTPUT=$(2)/6_3_route.spef $$(OPENROAD) flow/extract.tcl > $(2)/6_4_extract.log 2>&1

@@ -44,7 +44,13 @@ if {[info exists ::env(LMX_ECO_HOLD_CELLS)]} {
   # repairs after the tree and at global route left 25 pins over the 320 ps limit at SS in the
   # routed top, up to 385 ps on the pass-through's long nets (lmx_top/route@b323b13); resized
   # cells are released to the legalizer with the new ones
+  # repair_design times the nets by its own estimate, and left one scan flop's 96 um net, which
+  # feeds an inverter across the band and the next flop's scan input, at 329 to 336 ps against
+  # the 320 ps limit at SS with the extracted parasitics (lmx_top/route@bf654c0); so, first, the
+  # driver of each pin over its limit with the extracted parasitics takes a stronger drive
   if {[info exists ::env(LMX_ECO_SLEW_MARGIN)]} {
+    source flow/eco_slew.tcl
+    lmx_eco_slew_drivers $::env(LMX_PLACE_DONT_USE)
     repair_design -slew_margin $::env(LMX_ECO_SLEW_MARGIN)
   }
 

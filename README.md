@@ -72,7 +72,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `make synth place` | Synthesis and placement of the partition, its views, then the top |
 | `make check` | Floorplan and scan targets of the placed levels |
 | `make layout` | Both levels to GDS, partition first, with the partition's views |
-| `make signoff` | `make layout`, then the sign-off command at both levels and the project's own checks (`xcheck`, `scan-rxpart`, `scan-top`, `own-checks`); the full runs record their figures in `runs/signoff.csv` |
+| `make signoff` | Both levels to GDS, then the sign-off command at both levels and the project's own checks (`xcheck`, `scan-rxpart`, `scan-top`, `check`, `own-checks`); the top's synthesis runs beside the partition's layout, and the partition's sign-off (on `PART_SIDE_JOBS` = 4 cores), its scan shift and `xcheck` beside the top's layout; the full runs record their figures in `runs/signoff.csv` |
 | `make handoff` | GDS, netlist, SPEF, SDC of each mode, LEF and Liberty at SS, TT and FF of both levels, into `build/handoff` (about 40 minutes, mostly the top's views) |
 | `make -f flow/Makefile capture-tables LMX_RUN_NAME=...` | The per-lane capture tables in `doc/capture`, headed by the run they come from |
 | `make -f flow/Makefile cell-classes` | The cells that each level gained after placement, by cause (`scripts/post_place_cells.tcl`) |
