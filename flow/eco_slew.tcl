@@ -1,14 +1,23 @@
 # slew repair from the extracted parasitics, for the hold ECO (flow/eco_hold.tcl)
-# lmx_eco_slew_drivers dont_use
+# lmx_eco_slew_drivers dont_use ?limit?
 #   reads the pins over their slew limit as the session times them (with the routed database's
-#   SPEF), and swaps the cell that drives each one's net to a stronger drive of its own kind and
+#   SPEF), with limit (ps) as the design's limit beside the Liberty and view limits if given, and
+#   swaps the cell that drives each one's net to a stronger drive of its own kind and
 #   threshold: the smallest of at least x4, or the strongest there is, never one that dont_use
 #   names; the caller releases resized cells to the legalizer and routes their nets again
 # returns the number of cells swapped; a pin that the session can't find, or a driver without a
 # stronger drive, is printed as left, for the sign-off's electrical check to judge
-proc lmx_eco_slew_drivers {dont_use} {
+proc lmx_eco_slew_drivers {dont_use {limit {}}} {
   set block [ord::get_db_block]
+  # the tighter of a design limit and a pin's own limit applies; 1e6 ps takes the design limit
+  # off again (the same violators as before it was set, lmx_top/route@bf654c0)
+  if {$limit ne ""} {
+    set_max_transition $limit [current_design]
+  }
   with_output_to_variable report { report_check_types -max_slew -violators }
+  if {$limit ne ""} {
+    set_max_transition 1e6 [current_design]
+  }
   set drivers {}
   foreach line [split $report "\n"] {
     if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+(-[\d.]+) \(VIOLATED\)$} $line -> name slack]} {
