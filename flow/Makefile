@@ -177,7 +177,7 @@ $(2)/6_3_route.odb: $(2)/droute.inputs
 	$(4) $(3) LMX_INPUT=$(2)/6_2_groute.odb LMX_OUTPUT=$$@ LMX_DRC_REPORT=$(2)/route_drc.rpt \
 	  $$(OPENROAD) flow/droute.tcl > $(2)/6_3_route.log 2>&1
 
-$(2)/eco.inputs: FORCE $(2)/6_3_route.odb flow/extract.tcl flow/eco.tcl flow/eco_hold.tcl flow/hold_cells.tcl flow/eco_slew.tcl constraints/$(1).sdc
+$(2)/eco.inputs: FORCE $(2)/6_3_route.odb flow/extract.tcl flow/eco.tcl flow/eco_hold.tcl flow/hold_cells.tcl flow/eco_slew.tcl flow/eco_slew_route.tcl constraints/$(1).sdc
 	$$(call stamp,$(3) $(LMX_PLACE_DONT_USE) $(8))
 $(2)/6_4_eco.odb: $(2)/eco.inputs
 	$(4) $(3) LMX_INPUT=$(2)/6_3_route.odb LMX_OUTPUT=$(2)/6_3_route.spef $$(OPENROAD) flow/extract.tcl > $(2)/6_4_extract.log 2>&1
@@ -194,6 +194,16 @@ $(2)/6_4_eco.odb: $(2)/eco.inputs
 	  if [ -z "$$$$found" ] || [ $$$$attempt -eq 3 ]; then exit 1; fi; \
 	  pins="$$$$pins $$$$found"; \
 	done
+	# data slew after the route, up to two passes, each on its own extraction (flow/eco_slew_route.tcl)
+	$(if $(findstring LMX_ECO_SLEW_MARGIN,$(8)),for pass in 1 2; do \
+	  rm -f $(2)/6_4_slew.odb; \
+	  $(4) $(3) LMX_INPUT=$$@ LMX_OUTPUT=$(2)/6_4_eco.spef $$(OPENROAD) flow/extract.tcl > $(2)/6_4_slew_extract_$$$$pass.log 2>&1 || exit 1; \
+	  $(4) $(3) $(8) LMX_MODE=func LMX_SDC=constraints/$(1).sdc LMX_INPUT=$$@ LMX_SPEF=$(2)/6_4_eco.spef \
+	    LMX_OUTPUT=$(2)/6_4_slew.odb LMX_DRC_REPORT=$(2)/eco_slew_drc.rpt \
+	    $$(OPENROAD) flow/eco_slew_route.tcl > $(2)/6_4_slew_$$$$pass.log 2>&1 || exit 1; \
+	  test -f $(2)/6_4_slew.odb || break; \
+	  mv $(2)/6_4_slew.odb $$@; \
+	done)
 
 $(2)/final.inputs: FORCE $(2)/6_4_eco.odb flow/final.tcl
 	$$(call stamp,$(3))

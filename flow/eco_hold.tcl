@@ -4,6 +4,7 @@
 # and LMX_ECO_SLEW_MARGIN adds a slew repair ahead of the delay cells;
 # without it the stage passes the database through unchanged
 source flow/libraries.tcl
+source flow/eco_slew.tcl
 read_db $::env(LMX_INPUT)
 source $platform/setRC.tcl
 
@@ -44,13 +45,14 @@ if {[info exists ::env(LMX_ECO_HOLD_CELLS)]} {
   # repairs after the tree and at global route left 25 pins over the 320 ps limit at SS in the
   # routed top, up to 385 ps on the pass-through's long nets (lmx_top/route@b323b13); resized
   # cells are released to the legalizer with the new ones
-  # repair_design times the nets by its own estimate, and left one scan flop's 96 um net, which
-  # feeds an inverter across the band and the next flop's scan input, at 329 to 336 ps against
-  # the 320 ps limit at SS with the extracted parasitics (lmx_top/route@bf654c0); so, first, the
-  # driver of each pin over its limit with the extracted parasitics takes a stronger drive
+  # repair_design times the nets by its own estimate, and left pins at up to 348 ps against the
+  # 320 ps limit at SS with the extracted parasitics (lmx_top/route@bf654c0); so, first, the
+  # driver of each pin over the margin with the extracted parasitics takes a stronger drive, the
+  # margin taken from the cells' Liberty limit of 320 ps (default_max_transition); the pins that
+  # routing leaves over their limit are mended after this stage (flow/eco_slew_route.tcl)
   if {[info exists ::env(LMX_ECO_SLEW_MARGIN)]} {
-    source flow/eco_slew.tcl
-    lmx_eco_slew_drivers $::env(LMX_PLACE_DONT_USE)
+    lmx_eco_slew_drivers [lmx_eco_slew_pins [expr {320.0 * (1.0 - $::env(LMX_ECO_SLEW_MARGIN) / 100.0)}]] \
+      $::env(LMX_PLACE_DONT_USE)
     repair_design -slew_margin $::env(LMX_ECO_SLEW_MARGIN)
   }
 
@@ -130,60 +132,6 @@ if {[info exists ::env(LMX_ECO_HOLD_CELLS)]} {
   # cells beside them in their row: a first run stopped with DRT-1231 (no access point) at the
   # scan enable of a flop beside a new cell, whose net had kept its old wire
   # LMX_ECO_REROUTE_PINS names further pins (instance/pin) whose nets are routed again
-  proc lmx_eco_unroute {block changed} {
-    set nets {}
-    foreach inst $changed {
-      lmx_eco_add_nets nets $inst
-    }
-    set rows {}
-    foreach inst [$block getInsts] {
-      if {[lsearch -exact $changed $inst] < 0 && ![[$inst getMaster] isBlock] &&
-          ![string match FILLER* [[$inst getMaster] getName]]} {
-        set box [$inst getBBox]
-        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-      }
-    }
-    set reach [expr {[[ord::get_db_tech] getDbUnitsPerMicron] / 2}]
-    set neighbours 0
-    foreach inst $changed {
-      set box [$inst getBBox]
-      if {![dict exists $rows [$box yMin]]} {
-        continue
-      }
-      foreach entry [dict get $rows [$box yMin]] {
-        lassign $entry x0 x1 other
-        if {$x1 >= [$box xMin] - $reach && $x0 <= [$box xMax] + $reach} {
-          lmx_eco_add_nets nets $other
-          incr neighbours
-        }
-      }
-    }
-    foreach name [regexp -all -inline {\S+} [expr {[info exists ::env(LMX_ECO_REROUTE_PINS)] ? $::env(LMX_ECO_REROUTE_PINS) : {}}]] {
-      set iterm [$block findITerm $name]
-      if {$iterm ne "NULL"} {
-        lmx_eco_add_nets nets [$iterm getInst]
-      } else {
-        puts "eco hold: pin $name not found"
-      }
-    }
-    puts "eco hold: $neighbours cells beside the [llength $changed] new or changed cells"
-    foreach net [dict values $nets] {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    return [dict size $nets]
-  }
-  proc lmx_eco_add_nets {var inst} {
-    upvar $var nets
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
   set new_cells {}
   foreach inst [$block getInsts] {
     if {![dict exists $masters [$inst getName]] || [[$inst getMaster] getName] ne [dict get $masters [$inst getName]] ||
@@ -197,68 +145,8 @@ if {[info exists ::env(LMX_ECO_HOLD_CELLS)]} {
   global_route -end_incremental -allow_congestion
   detailed_route -output_drc $::env(LMX_DRC_REPORT) -droute_end_iter 64 -verbose 1
 
-  # data slew on the routed result (with LMX_ECO_SLEW_MARGIN): the nets routed again beside the
-  # new cells can take longer ways; one scan flop's net went from 277 to 329 ps at SS, over the
-  # 320 ps limit, in the ECO of lmx_top/route@bf654c0; so the routed database is extracted in the
-  # session, the driver of each pin over its limit takes a stronger drive, and its nets and its
-  # neighbours' are routed again, up to twice
-  if {[info exists ::env(LMX_ECO_SLEW_MARGIN)]} {
-    for {set pass 1} {$pass <= 2} {incr pass} {
-      set spef_file [file rootname $::env(LMX_OUTPUT)]_slew$pass.spef
-      extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-      write_spef $spef_file
-      if {[llength $corners] > 1} {
-        foreach spef_corner $corners {
-          read_spef -corner $spef_corner $spef_file
-        }
-      } else {
-        read_spef $spef_file
-      }
-      set before {}
-      set held {}
-      foreach inst [$block getInsts] {
-        dict set before [$inst getName] [[$inst getMaster] getName]
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-          $inst setPlacementStatus LOCKED
-          lappend held $inst
-        }
-      }
-      global_route -start_incremental
-      set swapped [lmx_eco_slew_drivers $::env(LMX_PLACE_DONT_USE)]
-      set changed {}
-      foreach inst $held {
-        if {[[$inst getMaster] getName] ne [dict get $before [$inst getName]]} {
-          $inst setPlacementStatus PLACED
-          lappend changed $inst
-        }
-      }
-      if {[llength $changed]} {
-        detailed_placement
-      }
-      foreach inst $held {
-        $inst setPlacementStatus PLACED
-      }
-      if {![llength $changed]} {
-        global_route -end_incremental -allow_congestion
-        puts "eco slew: pass $pass, no pin over its limit after routing"
-        break
-      }
-      set unrouted [lmx_eco_unroute $block $changed]
-      puts "eco slew: pass $pass, [llength $changed] cells swapped after routing, $unrouted nets to route again"
-      global_route -end_incremental -allow_congestion
-      detailed_route -output_drc $::env(LMX_DRC_REPORT) -droute_end_iter 64 -verbose 1
-    }
-  }
-
   # fill again
-  set fill_cells {}
-  foreach vt {L R SL} {
-    foreach fill {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-      lappend fill_cells ${fill}_ASAP7_75t_$vt
-    }
-  }
-  filler_placement $fill_cells
-  global_connect
+  lmx_eco_fill
   check_placement -verbose
 }
 write_db $::env(LMX_OUTPUT)
