@@ -41,13 +41,13 @@ The insertion delays below run from the block's clock pin to the latest register
 ================= ============== ============== ============== ==============
 Clock pin         Insertion, SS  Skew, SS       Insertion, FF  Skew, FF
 ================= ============== ============== ============== ==============
-``core_clk``      512.4 ps       71.5 ps        357.5 ps       67.5 ps
-``serdes_tx_clk`` 267.0 ps       70.9 ps        188.2 ps       71.5 ps
-``hclk``          291.9 ps       23.8 ps        194.9 ps       32.6 ps
+``core_clk``      501.2 ps       63.8 ps        341.5 ps       54.8 ps
+``serdes_tx_clk`` 270.2 ps       69.8 ps        190.0 ps       70.3 ps
+``hclk``          279.1 ps       28.3 ps        174.2 ps       16.5 ps
 ``fclk0..3``      250.8 ps       62.6 ps        163.4 ps       43.0 ps
 ================= ============== ============== ============== ==============
 
-The figures come from ``scripts/clock_trees.tcl`` on ``lmx_top/route@bf654c0`` with ``lmx_rxpart/route@eda113d``. ``core_clk`` and ``serdes_tx_clk`` count the SRAM clock pins, so their figures are estimates. The specification's bounds are 595 ps of insertion and 100 ps of skew for ``core_clk`` across both levels, and 350 ps and 80 ps for ``serdes_tx_clk`` and each ``fclkm``.
+The figures come from ``scripts/clock_trees.tcl`` on ``lmx_top/route@413098f`` with ``lmx_rxpart/route@413098f``, the closing ``make signoff`` run. ``core_clk`` and ``serdes_tx_clk`` count the SRAM clock pins, so their figures are estimates. The specification's bounds are 595 ps of insertion and 100 ps of skew for ``core_clk`` across both levels, and 350 ps and 80 ps for ``serdes_tx_clk`` and each ``fclkm``.
 
 ``hclk`` has no skew target. The ``fclkm`` insertion of the UCIe capture registers is given by the per-lane capture tables (``doc/capture``).
 
@@ -101,7 +101,7 @@ Known limits
 * The SRAM has a typical view only. Timing through it uses that view at every corner with 10% on-chip variation, and its power is taken as 3 mW. Figures that rest on it are estimates.
 * The sign-off command checks DRC on a sample of windows of the layout, not on the whole die.
 * Flat timing across both levels is the project's own check. The sign-off runs time the top on the partition's views.
-* Items still open at sign-off are listed in ``signoff/pending`` with their figures. At this hand-off, six partition scan inputs are above the 80 ps input slew limit of the partition's views at SS (worst 154.9 ps), and the top is not yet signed off.
+* Items still open at sign-off are listed in ``signoff/pending`` with their figures. At this hand-off only the surviving mutants stand there (one at the top, two control mutants at the partition, none reachable from the ports); both levels pass sign-off.
 
 Far die
 -------
@@ -112,12 +112,12 @@ Figures
 -------
 
 ====================== ============================== ==============================
-Figure                 ``lmx_rxpart/route@eda113d``   ``lmx_top/route@bf654c0``
+Figure                 ``lmx_rxpart/route@413098f``   ``lmx_top/route@413098f``
 ====================== ============================== ==============================
-Sign-off               SIGNOFF PASS                   SIGNOFF FAIL (input slew)
-Setup / hold           +3.2 / +3.0 ps                 +17.0 / +8.0 ps
-Static drop, VDD/VSS   0.49% / 0.46%                  1.18% / 1.19%
-Power (TT, workload)   18.76 mW                       240.8 mW (estimate)
+Sign-off               SIGNOFF PASS                   SIGNOFF PASS                
+Setup / hold           +3.2 / +3.0 ps                 +22.8 / +7.8 ps
+Static drop, VDD/VSS   0.49% / 0.47%                  1.18% / 1.19%
+Power (TT, workload)   18.76 mW                       240.9 mW (estimate)
 ====================== ============================== ==============================
 
 The drop is the sign-off command's, at TT with ideal supplies at each level's own supply pins. The top's power counts each partition at its own run's figure and each SRAM at 3 mW.

@@ -4,60 +4,66 @@ Rhodonite-LMX is the die-to-SerDes lane-mapping crossbar of a retimer chiplet, b
 
 ![Routed top by unit](runs/lmx_top_units.png)
 
-The routed top (`lmx_top/route@bf654c0`) with the four partitions, the 16 SRAMs in their mirrored pairs and the top's units in colour. Logic and repeaters take the colour of the registers they feed, so the register file's green cells in the band are its wiring out to the partitions. Clock, reset and scan-enable trees are left black.
+The routed top (`lmx_top/route@413098f`) with the four partitions, the 16 SRAMs in their mirrored pairs and the top's units in colour. Logic and repeaters take the colour of the registers they feed, so the register file's green cells in the band are its wiring out to the partitions. Clock, reset and scan-enable trees are left black.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), and the review findings with the runs that cover them are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-This session rebuilt the partition from its placement and the top from its synthesis on the flow of `eda113d` and `bf654c0`, in a checkout whose build folder held the stages of `b85595c`; only the stages whose inputs had changed ran again. It is not the single `make signoff` from an empty build folder that closure asks for, and release 1.0 has not been made.
+**Release 1.0**, made from commit `73034bd` (flow files of `413098f`): `make signoff` from an empty build folder, then `make handoff`, then `signoff run --release` at both levels, each with its own `--out`. Both release runs reported SIGNOFF PASS: `lmx_rxpart` 28 checks passed, `lmx_top` 30 checks passed. No miss is left open by the release bars; the surviving mutants in `signoff/pending` are the project's own rows and are within the mutant limits.
 
-The partition `lmx_rxpart` is signed off: `signoff run signoff/lmx_rxpart.toml -j 4 --record` on `lmx_rxpart/route@eda113d` reported SIGNOFF PASS, 27 checks passed. Setup +3.2 ps, hold +3.0 ps (a UCIe capture input at SS), 18.76 mW, die 9,850.9 um2 against the goal of 10,800 um2, utilization 57.4%.
+Both levels are signed off from one `make signoff` in a clean clone of `413098f` with an empty build folder, on the Makefile's 10 threads, with no stage run or stamped by hand (22:31 to 02:42 UTC, 2026-12-24/25). The clone was moved to `73034bd` before any sign-off began; that commit changes only `signoff/pending` and the run record, which no stage's stamp reads. The runs are `lmx_rxpart/route@413098f` and `lmx_top/route@413098f`.
 
-The top `lmx_top` is not signed off. The full run on `lmx_top/route@bf654c0` (`signoff run signoff/lmx_top.toml -j 9 --record`) reported SIGNOFF FAIL with 27 checks passed (drc, lvs, routing, ir, clocks, power at 240.8 mW, mutants and goals among them). It failed slack only because the hold row of the run before no longer matched a failure ('remove the row'; setup +17.0 ps and hold +8.0 ps), and electrical on six partition scan inputs over the 80 ps input slew limit that the partition's views set since `bf654c0` (worst `u_rxpart2/scan_in[2]`, 154.9 ps at SS). Hold now passes at every corner, and `signoff run --only electrical,slack --out build/signoff/lmx_top.elec` on the same files, with the hold row removed from `signoff/pending` and the slew row added, reported slack passed (42 of 42) and electrical open on that row.
+- The partition `lmx_rxpart`: `signoff run -j 4 signoff/lmx_rxpart.toml --record` reported **SIGNOFF PASS**, 27 checks passed. Setup +3.2 ps, hold +3.0 ps (a UCIe capture input at SS), 18.76 mW, die 9,850.9 um2 against the goal of 10,800 um2. The database equals that of `lmx_rxpart/route@eda113d`.
+- The top `lmx_top`: `signoff run -j 10 signoff/lmx_top.toml --record` reported **SIGNOFF PASS**, 29 checks passed (drc, lvs, routing, ir, clocks, electrical, power at 240.9 mW, mutants and goals among them). Setup +22.8 ps, hold +7.8 ps at FF.
+- Every own check passes on that pair: flat timing at SS and FF in both modes (SS core_clk setup +29.3 ps, worst hold +6.7 ps at FF), the capture tables, the clock trees, scan shift at both levels, the four-state simulation, the SLVT share, the partition's utilization, the unannotated-net check, and the floorplan and scan check.
+- `make handoff` then wrote every hand-off file from the same databases (38 minutes at 2 threads).
 
-Every own check passes on these two runs: flat timing at SS and FF in both modes (SS core_clk setup +15.1 ps, FF hold +6.7 ps), the capture tables (band 30.1 ps at SS and 18.0 ps at FF, limit 50), the clock trees, scan shift at both levels, the four-state simulation, the SLVT share, the partition's utilization, the unannotated-net check (699 drivers, none with a load) and the floorplan and scan check.
+The top's input-slew miss of the run before (`lmx_top/route@bf654c0`) had two causes, both mended in the flow: the hold ECO's cells stood at the partitions' scan-input pins (now ahead of the buffer that drives such a pin), and routing the ECO's nets again lengthened one scan net past the 320 ps limit, which `repair_design`'s own estimate did not see (now a pass on extracted parasitics before and after the ECO's route). See runs/README.rst, "Slew at the partitions' scan inputs and after the ECO's route".
 
 The RTL is frozen at commit cde6978, the last change to `rtl/`. From then on, an RTL change needs a reason from a report, a review finding or a failing test (specification, RTL freeze). The bench passes at both levels with 100% line and branch coverage.
 
 ## Targets and results
 
+All figures come from the closing run above: `lmx_rxpart/route@413098f` and `lmx_top/route@413098f`, made by `make signoff` at `413098f` (sign-off read at `73034bd`), unless a row says otherwise.
+
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Throughput (bench workload) | 1,024 bits per fclk cycle | 1,024 | full sign-off of `lmx_rxpart/route@eda113d` (bench, through the top) |
-| Coverage, lines and branches | 90% | 100% at both levels | full sign-off runs of `lmx_rxpart/route@eda113d` and `lmx_top/route@bf654c0` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 29 / 20, partition 30 / 18 | `signoff --only bench,mutants` on the bench of `4dabbe8` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed | `lmx_rxpart/route@eda113d`, full sign-off |
-| Partition setup, SS / hold | met | +3.2 ps / +3.0 ps | `lmx_rxpart/route@eda113d`, full sign-off |
-| Partition DRC, LVS, routing, IR drop (1.0%) | clean, within | passed | `lmx_rxpart/route@eda113d`, full sign-off |
-| Partition power (workload, TT) | reported | 18.76 mW | `lmx_rxpart/route@eda113d`, full sign-off |
-| Partition utilization | 58% (56 to 64%) | 57.4% (5,406.8 of 9,426.0 um2) | `scripts/partition_utilization.tcl` on `lmx_rxpart/route@eda113d` |
-| Outline | partition at most 10,800 um2, top at most 92,200 um2 | 9,850.9 um2 and 83,132 um2 | goals check of both full runs |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 passed; slack (stale pending row) and electrical (input slew) failed | `lmx_top/route@bf654c0`, full sign-off |
-| Top setup, SS / hold | met | +17.0 ps / +8.0 ps | `lmx_top/route@bf654c0`, full sign-off |
-| Top data slew | within the limits | 6 partition scan inputs over the views' 80 ps input limit, worst 154.9 ps at SS | `lmx_top/route@bf654c0`, full sign-off |
-| Top DRC, LVS, routing, IR drop (1.5%), clock slew, port skew | clean, within | passed (drc on the command's window sample) | `lmx_top/route@bf654c0`, full sign-off |
-| Top power (workload, TT) | reported | 240.8 mW (estimate: 3 mW per SRAM) | `lmx_top/route@bf654c0`, full sign-off |
-| Top global route overflow | none | 0 edges; 0 markers after detailed routing and the ECO | `lmx_top/route@bf654c0` |
-| Flat timing across both levels | met | passes: SS func core_clk setup +15.1 ps, worst hold +6.7 ps at FF; shift mode passes | `scripts/flat_timing.tcl` on `lmx_top/route@bf654c0` with `lmx_rxpart/route@eda113d` |
-| Clock trees across both levels | within the specification's bounds | pass: at SS core_clk 71.5 ps skew and 512.4 ps insertion, serdes_tx_clk 70.9 ps and 267.0 ps, fclk 62.6 ps and 250.8 ps (estimates where the SRAM pins count) | `scripts/clock_trees.tcl`, same runs |
-| UCIe capture (per lane) | spread 15 ps, band 50 ps, setup and hold at SS and FF | pass: spread 5.5 ps, band 30.1 ps at SS and 18.0 ps at FF, hold +22.7 ps at SS; tables in `doc/capture` | `scripts/capture_lanes.tcl`, same runs |
-| Scan shift through every chain | passes | top 44 chains, 36,911 flops; partition 9 chains, 8,147 flops | `make scan-top`, `make scan-rxpart` on the same runs |
-| No unknown control output after reset (four-state) | passes | passes | `make xcheck` at `bf654c0` |
-| SLVT share | at most 32% | partition 9.2% of cells, top 9.0% | `scripts/slvt_share.tcl`, same runs |
-| Unannotated nets in the flat sessions | none with a load | 699 drivers without parasitics, none with a load | `scripts/unannotated_nets.tcl`, same runs |
-| Partition cells | about 23,000, locked limit 46,000 | 31,558 placed, 32,648 routed | `lmx_rxpart/place@11ab7cf`, `lmx_rxpart/route@eda113d` |
-| Top cells | about 19,000, locked limit 38,000 | 34,118 routed | `lmx_top/route@bf654c0` |
+| Throughput (bench workload) | 1,024 bits per fclk cycle | 1,024 | partition sign-off (bench, through the top) |
+| Coverage, lines and branches | 90% | 100% at both levels | both sign-off runs |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 29 of 30 / 20 of 20; partition 30 of 30 / 19 of 20 (2 more proved equivalent) | both sign-off runs |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed | `lmx_rxpart/route@413098f` |
+| Partition setup, SS / hold | met | +3.2 ps / +3.0 ps | same |
+| Partition DRC, LVS, routing, IR drop (1.0%) | clean, within | passed; IR drop 0.49% | same |
+| Partition power (workload, TT) | reported | 18.76 mW | same |
+| Partition utilization | 58% (56 to 64%) | 57.4% of the rows (own check), 57.8% (sign-off's figure) | same |
+| Outline | partition at most 10,800 um2, top at most 92,200 um2 | 9,850.9 um2 and 83,131.7 um2 | goals check of both runs |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | `lmx_top/route@413098f` |
+| Top setup, SS / hold | met | +22.8 ps / +7.8 ps (FF) | same |
+| Top data slew and capacitance | within the limits | passed at SS, TT and FF in both modes | same |
+| Top DRC, LVS, routing, IR drop (1.5%), clock slew, port skew | clean, within | passed (drc on the command's window sample); IR drop 1.19% | same |
+| Top power (workload, TT) | reported | 240.9 mW (estimate: 3 mW per SRAM) | same |
+| Top global route overflow | none | 0 edges; 0 markers after detailed routing, the ECO and the slew pass | same |
+| Flat timing across both levels | met | passes: SS func core_clk setup +29.3 ps, worst hold +6.7 ps at FF (fclk, inside the partitions), +20.2 ps at SS; shift mode passes | `scripts/flat_timing.tcl` on the pair |
+| Clock trees across both levels | within the specification's bounds | pass: at SS core_clk 63.8 ps skew and 501.2 ps insertion, serdes_tx_clk 69.8 ps and 270.2 ps, fclk 62.6 ps and 250.8 ps; at FF 54.8, 70.3 and 43.0 ps of skew (estimates where the SRAM pins count) | `scripts/clock_trees.tcl` on the pair |
+| UCIe capture (per lane) | spread 15 ps, band 50 ps, setup and hold at SS and FF | pass in all 136 lanes and the valids: clock spread 5.5 ps, band 30.2 ps at SS and 18.1 ps at FF, capture hold +22.7 ps at SS and +102.6 ps at FF | `scripts/capture_lanes.tcl` on the pair; tables in `doc/capture` |
+| Scan shift through every chain | passes | top 44 chains, 36,911 flops; partition 9 chains, 8,147 flops | `make scan-top`, `make scan-rxpart` |
+| Floorplan and scan check | passes | passes at both levels: top 407.8 x 203.8 um (2.001:1), channels 10.37 um | `make check` |
+| No unknown control output after reset (four-state) | passes | passes | `make xcheck` |
+| SLVT share | at most 32% | partition 9.2% of cells, top 9.2% | `scripts/slvt_share.tcl` on the pair |
+| Unannotated nets in the flat sessions | none with a load | 691 drivers without parasitics, none with a load | `scripts/unannotated_nets.tcl` on the pair |
+| Partition cells | about 23,000, locked limit 46,000 | 32,648 routed | `lmx_rxpart/route@413098f` |
+| Top cells | about 19,000, locked limit 38,000 | 32,947 routed | `lmx_top/route@413098f` |
 
 Every figure names the run that made it; the runs are described in [runs/README.rst](runs/README.rst). Figures that involve the SRAM rest on its typical-only view and are estimates.
 
 ## Open items
 
-- Top data slew: 6 of the partitions' scan inputs exceed the 80 ps input slew limit that the partition's views set since `bf654c0` (worst `u_rxpart2/scan_in[2]`, 154.9 ps at SS). Why the top's slew repairs left them is not yet examined.
-- The hold ECO's first route attempt stops with DRT-1231 at the same pin on every top run (`u_ebuf_write.sram_write_data[587]$_DFF_P_/SI`); that flop is neither moved nor resized by the ECO. The retry, which routes the flop's nets again, routed clean each time, so it is kept; the cause is not settled.
-- The partition's capture inputs hold at SS by +3.0 ps in its own sign-off (+22.7 ps flat at the top). Hold repair no longer touches them, so their margin rests on the capture trunk's target alone.
 - One mutant at the top and two control mutants at the partition survive; none of them is reachable from the ports (see `signoff/pending`).
-- Not yet made: the single `make signoff` from a clean checkout and empty build folder, `make handoff` on signed-off databases, and release 1.0.
+- The partition's capture inputs hold at SS by +3.0 ps in its own sign-off (+20.2 ps flat at the top). Hold repair does not touch them, so their margin rests on the capture trunk's target alone.
+- The hold ECO's first route attempt stopped with DRT-1231 on earlier top runs; the closing run routed at its first attempt. The scripted retry stays; the cause is not settled.
+- The slew passes name output ports over the 288 ps pre-route margin (`pt_out_data[81]`, `[179]`) as left, since they swap only cell drivers; no port was over its limit at sign-off.
+- `make signoff` took 4 h 11 min on 10 threads; `make handoff` 38 minutes on 2 threads.
 
 ## Tools
 
