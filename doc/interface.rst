@@ -11,18 +11,18 @@ Top-level ports
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
 
-=================== ====== ===== =====================================================================
-Port                Dir    Edge  Description
-=================== ====== ===== =====================================================================
-``core_clk``        in     left  Core clock, 1.0625 GHz (941 ps)
-``core_rst_n``      in     left  Core reset, active low, asynchronous assertion
+=================== ====== ====== =====================================================================
+Port                Dir    Edge   Description
+=================== ====== ====== =====================================================================
+``core_clk``        in     left   Core clock, 1.0625 GHz (941 ps)
+``core_rst_n``      in     left   Core reset, active low, asynchronous assertion
 ``fclk0``..``3``    in     bottom Forwarded clock of module m, 1.0 GHz, under partition m
 ``fclk0_rst_n``..3  in     bottom Reset of the fclk m domain, active low
-``serdes_tx_clk``   in     top   SerDes transmit clock, 1.0 GHz
-``serdes_tx_rst_n`` in     top   Reset of the serdes_tx_clk domain, active low
-``hclk``            in     left  AHB-Lite clock, 250 MHz
-``hresetn``         in     left  AHB-Lite reset, active low, synchronous to ``hclk``
-=================== ====== ===== =====================================================================
+``serdes_tx_clk``   in     top    SerDes transmit clock, 1.0 GHz
+``serdes_tx_rst_n`` in     top    Reset of the serdes_tx_clk domain, active low
+``hclk``            in     left   AHB-Lite clock, 250 MHz
+``hresetn``         in     left   AHB-Lite reset, active low, synchronous to ``hclk``
+=================== ====== ====== =====================================================================
 
 The seven clocks are asynchronous to each other. Minimum reset lengths are given in the specification's section on resets.
 
@@ -228,9 +228,12 @@ Bit    Name               Domain            Event
 5      ``TX_OVERFLOW``    ``core_clk``      A data word was discarded because the elastic buffers were full
 6      ``MARKER_DROP``    ``core_clk``      The bond dropped a marker whose partners did not arrive in time
 7      ``TX_UNDERRUN``    ``serdes_tx_clk`` An idle word was sent after the start because the buffers were empty
+8      ``LOCK_LOST``      ``core_clk``      The bond left the locked state, by a partition's resync or a misalignment (from release 1.1)
 ====== ================== ================= ====================================================================
 
 Events of a domain that is in reset are not recorded. Several events in quick succession set the flag once.
+
+``LOCK_LOST`` is present from release 1.1, and bit 8 reads 0 in release 1.0. It is set whenever the bond leaves the locked state while ``core_clk`` is out of reset, whatever the cause: a partition's resync (a reset of its ``fclk`` domain, or an RX FIFO overflow that reaches ``core_clk``) or a misalignment. A loss of lock of a single core cycle is recorded at any ``hclk`` phase. It is not set by the drop of ``LOCKED`` when ``core_clk`` enters reset, by a resync while the bond is aligning, or by a receive ``UPDATE`` that keeps framing. The flag is set 4 to 5 ``hclk`` cycles after the loss, and at least 2 cycles after ``STATUS.LOCKED`` can first read 0. A loss within 2 ``hclk`` periods plus 2 core cycles before ``core_rst_n`` falls may or may not be recorded, as for every ``core_clk`` event.
 
 PRBS_CTRL and PRBS_COUNT
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -296,6 +299,10 @@ Destination reset while its request is high                 The request is dropp
 ``hresetn`` while a request is high                         The request drops. The destination keeps what it last loaded and shows not applied.
 Map swap request and a marker in the same core cycle        The swap is taken at that marker if the synchronized request rose in an earlier cycle, else at the next
 Error event and a write of 1 to its flag in one cycle       The flag stays set
+``LOCK_LOST`` set and a write of 1 to it at one edge         The flag stays set. A write of 1 whose data phase ends at the edge that sets the flag leaves it set.
+Resync and a misalignment in the same core cycle            ``LOCK_LOST`` is set and ``MISALIGN`` stays clear
+Loss of lock just before ``core_rst_n`` asserts             Recorded if more than 2 ``hclk`` periods plus 2 core cycles before, else either outcome
+``LOCK_LOST`` due at the first edge after ``hresetn``       The flag is set. One due at an edge while ``hresetn`` is low is lost, as for every flag.
 PRBS counter clear and increment in one ``fclk`` cycle      The snapshot takes the count before the clear, and the counter restarts at 1
 PRBS counter at 65,535 and an increment                     The counter stays at 65,535
 Elastic buffer write and read of one address                Cannot occur: the read side reads only words whose write pointer it has seen, which is published after the write

@@ -63,6 +63,8 @@ While locked, in a cycle in which all four partitions show a word:
 * four marker heads are popped together and form a common marker;
 * a mixture of markers and data raises ``MISALIGN`` and returns the bond to aligning, without popping in that cycle.
 
+The bond leaves the locked state on a resync of any partition or on a mixture. From release 1.1 a register follows the locked state one cycle behind, and the cycle in which it is locked while the bond is not raises the ``LOCK_LOST`` event, whatever the cause. A resync in the same cycle as a mixture therefore raises ``LOCK_LOST`` alone, because the resync takes the bond back to aligning whatever the heads show, and ``MISALIGN`` stays clear. A loss of lock of a single cycle (a resync while all four heads are markers, which locks the bond again at once) raises it too. A resync while the bond is aligning raises nothing. The drop of the locked state when ``core_clk`` enters reset raises the event while the event toggle is held in reset, so it is not recorded. A receive ``UPDATE`` that keeps framing raises no ``out_resync``, so it does not unlock the bond.
+
 A lost or a one-sided marker therefore costs one marker period, and markers of different periods are never paired, because the held markers are dropped long before the next marker period. A lost marker on modules that are skewed by 3 ``fclk`` cycles or more can fill the FIFOs of the partitions that hold their markers for the whole window, so ``RX_OVERFLOW`` can be raised with ``MARKER_DROP``. The words lost that way lie in the marker period that is discarded anyway.
 
 Lane maps and crossbar
@@ -257,3 +259,25 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit cde6978, the last change to ``rtl/``. The outline above is derived from that RTL. From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the ``LOCK_LOST`` flag (``ERROR`` bit 8) and nothing else. Software could otherwise see a loss of bond alignment only by polling ``STATUS.LOCKED``, which misses a short loss, and ``MISALIGN`` records only one of the ways out of the locked state. ``LOCK_LOST`` is a ``core_clk`` event like ``MISALIGN`` (see Bond). It crosses to ``hclk`` through its own toggle (held 14 cycles after each flip), a two-flop synchronizer, the delay stage and the edge detector, masked by the ``core_clk`` in-reset level exactly as ``MISALIGN``. A loss of lock of one or two core cycles therefore sets the flag at any ``hclk`` phase, which a flag taken from the synchronized ``LOCKED`` level would not. The flag is set 4 to 5 ``hclk`` cycles after the event, at least 2 cycles after ``STATUS.LOCKED`` can first read 0, so a read of ``STATUS`` followed at once by a read of ``ERROR`` may see ``LOCKED`` at 0 and ``LOCK_LOST`` still at 0. The partition does not change.
+
+Near a ``core_clk`` reset the flag follows the rule of every ``core_clk`` event: the register file ignores an event whose toggle edge it sees while it sees the domain in reset. A loss of lock is always recorded if it happens more than 2 ``hclk`` periods plus 2 core cycles before ``core_rst_n`` falls, or once ``STATUS.CORE_RESET`` has read 0 after the reset. In between, it may or may not be recorded. The 24-cycle in-reset stretch after the reset leaves no time for a lock and its loss before the level falls, since the bond needs a common marker, and markers are at least 256 ``fclk`` cycles apart.
+
+The change is made as an ECO on the released routed top, so that the partition and every other part of the top keep their release 1.0 layout and sign-off. ``rtl/``, ``tb/``, ``constraints/`` and the flow of release 1.0 stay as they are, and the release 1.0 databases rebuild exactly. The RTL and bench change is a patch in ``eco/``, which make applies to a copy under ``build/``.
+
+The ECO stage works on the release's routed top database:
+
+#. The patched copy is synthesized with the release's synthesis script and settings, and its netlist is compared with the release's synthesized netlist. The fan-in cone of each register and each output port, traced back to register outputs, ports and macro pins, is compared by structure and cell type, with register names as the common key. Every register or output port whose cone differs is listed. For this change the list holds the new flops (the toggle's hold counter, pending and toggle flops, the synchronizer, the delay and edge-detect flops and the flag) and the combinational read data ``ahb_hrdata[8]``, which has no output register.
+#. Each listed cone is built in the database from the new netlist's cells, with new names, and its leaves are connected to the nets of the existing registers, ports and partition pins of the same names. The new flops become scan flops of their clock, as in the release. Their clock pins join the leaf net of the nearest register of the same clock and clock gate. ``ahb_hrdata[8]`` is reconnected at the input of its port buffer. Only then are the cells that drive nothing removed, repeatedly, which takes out the release's gates of ``ahb_hrdata[8]``.
+#. The new flops join a scan chain of their clock beside their nearest chain neighbour, except the synchronizer's first stage. No scan port is added, and the chain report is rewritten.
+#. The new and resized cells are placed with every other cell locked, the changed nets are routed incrementally, and the filler is added again.
+#. Hold and slew repair touch only the ECO's own cells, the nets whose loads changed and the new flops' clock leaves. The release flow's whole-design hold and slew passes are not run, since they pick every endpoint within their margins anywhere on the die.
+
+The ECO has its own sign-off configuration with the top's limits. Its design is the patched copy and its synthesized netlist the resynthesized one. Its frozen start is the released routed top: ports, pins, pin order and outline are kept, and no start cell is moved or removed except those that the ECO must touch, each listed with its reason. Its own goals bound the cells added, removed, resized and moved and the nets rerouted, from the size of the patch before the run. Scan is compared in functional mode only.
+
+From the patch (11 flops and about 20 gates of new logic, plus the read-data cone of ``ahb_hrdata[8]``), the bounds are set by the compare step's counts before the ECO runs, and are stated with the ECO's configuration.
+

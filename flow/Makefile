@@ -78,7 +78,7 @@ CORNERS := SS TT FF
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth-rxpart floorplan-rxpart place-rxpart views-rxpart synth-top floorplan-top place-top \
+.PHONY: eco-source all synth-rxpart floorplan-rxpart place-rxpart views-rxpart synth-top floorplan-top place-top \
   check-rxpart check-top early-rxpart early-top ci gds-rxpart gds-top pictures FORCE
 all: gds-rxpart views-rxpart place-top gds-top check-rxpart check-top
 
@@ -343,6 +343,22 @@ handoff:
 	  $(TOP_MACROS) LMX_CORNERS='SS FF' LMX_MODE=$$mode LMX_SDC=constraints/lmx_top.sdc LMX_INPUT=$(TOP)/6_final.odb LMX_SPEF=$(TOP)/6_final.spef \
 	    LMX_OUTPUT=$(HANDOFF)/lmx_top/lmx_top_$$mode.sdc $(OPENROAD) flow/handoff_sdc.tcl > $(HANDOFF)/logs/lmx_top_$$mode.log 2>&1 || exit 1; \
 	done
+
+# release 1.1: the late change as an ECO on the released top
+# the patched copy of the sources, from eco/lock_lost.patch
+ECO_SRC := build/eco/src
+ECO := $(BUILD)/lmx_top_eco
+ECO_SOURCES := $(RTL) $(sort $(wildcard tb/*.sv model/*.sv sim/*.sv sim/*.v)) design.json eco/lock_lost.patch flow/eco_design.py
+$(ECO_SRC).inputs: FORCE $(ECO_SOURCES)
+	$(stamp)
+$(ECO_SRC)/design.json: $(ECO_SRC).inputs
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model sim design.json $(ECO_SRC)/
+	patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < eco/lock_lost.patch
+	python3 flow/eco_design.py $@ $(ECO_SRC) > $@.new
+	mv $@.new $@
+eco-source: $(ECO_SRC)/design.json
 
 # project's own checks of the routed levels, one corner and mode a session
 # every session runs, so that one failure does not hide another; one SPEF serves both corners,
