@@ -78,7 +78,7 @@ CORNERS := SS TT FF
 
 .DELETE_ON_ERROR:
 
-.PHONY: eco-source all synth-rxpart floorplan-rxpart place-rxpart views-rxpart synth-top floorplan-top place-top \
+.PHONY: eco-source synth-eco gds-eco check-eco slack-eco all synth-rxpart floorplan-rxpart place-rxpart views-rxpart synth-top floorplan-top place-top \
   check-rxpart check-top early-rxpart early-top ci gds-rxpart gds-top pictures FORCE
 all: gds-rxpart views-rxpart place-top gds-top check-rxpart check-top
 
@@ -313,8 +313,10 @@ pictures: $(PART)/6_final.odb $(TOP)/6_final.odb $(TOP)/6_2_groute.odb
 
 # hand-off files of both levels, from the final databases as they stand
 # no stage is rebuilt here, so a missing input stops the target
+# release 1.1: the top's files are the ECO's
 HANDOFF := build/handoff
-HANDOFF_INPUTS := $(foreach level,$(PART) $(TOP),$(addprefix $(level)/,6_final.odb 6_final.v 6_final.spef 6_final.gds)) \
+HANDOFF_TOP ?= $(ECO)
+HANDOFF_INPUTS = $(foreach level,$(PART) $(HANDOFF_TOP),$(addprefix $(level)/,6_final.odb 6_final.v 6_final.spef 6_final.gds)) \
   $(PART)/lmx_rxpart.lef $(foreach corner,$(CORNERS),$(PART)/lmx_rxpart_$(corner).lib)
 .PHONY: handoff
 handoff:
@@ -324,15 +326,15 @@ handoff:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/lmx_rxpart $(HANDOFF)/lmx_top $(HANDOFF)/logs
 
-	for level in lmx_rxpart lmx_top; do \
-	  for type in gds v spef; do cp $(BUILD)/$$level/6_final.$$type $(HANDOFF)/$$level/$$level.$$type || exit 1; done; \
+	for level in lmx_rxpart:$(PART) lmx_top:$(HANDOFF_TOP); do \
+	  for type in gds v spef; do cp $${level#*:}/6_final.$$type $(HANDOFF)/$${level%%:*}/$${level%%:*}.$$type || exit 1; done; \
 	done
 	cp $(PART)/lmx_rxpart.lef $(foreach corner,$(CORNERS),$(PART)/lmx_rxpart_$(corner).lib) $(HANDOFF)/lmx_rxpart/
 
 	pids=''; for corner in $(CORNERS); do \
 	  lef=$$([ $$corner = SS ] && echo LMX_OUTPUT_LEF=$(HANDOFF)/lmx_top/lmx_top.lef); \
-	  env $$lef $(TOP_MACROS) LMX_CORNER=$$corner LMX_MODE=func LMX_SDC=constraints/lmx_top.sdc LMX_INPUT=$(TOP)/6_final.odb \
-	    LMX_SPEF=$(TOP)/6_final.spef LMX_OUTPUT_LIB=$(HANDOFF)/lmx_top/lmx_top_$$corner.lib $(VIEW_SETTINGS) \
+	  env $$lef $(TOP_MACROS) LMX_CORNER=$$corner LMX_MODE=func LMX_SDC=constraints/lmx_top.sdc LMX_INPUT=$(HANDOFF_TOP)/6_final.odb \
+	    LMX_SPEF=$(HANDOFF_TOP)/6_final.spef LMX_OUTPUT_LIB=$(HANDOFF)/lmx_top/lmx_top_$$corner.lib $(VIEW_SETTINGS) \
 	    $(OPENROAD) flow/abstract.tcl > $(HANDOFF)/logs/lmx_top_views_$$corner.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
@@ -340,7 +342,7 @@ handoff:
 	for mode in func shift; do \
 	  LMX_CORNERS='SS FF' LMX_MODE=$$mode LMX_SDC=constraints/lmx_rxpart.sdc LMX_INPUT=$(PART)/6_final.odb LMX_SPEF=$(PART)/6_final.spef \
 	    LMX_OUTPUT=$(HANDOFF)/lmx_rxpart/lmx_rxpart_$$mode.sdc $(OPENROAD) flow/handoff_sdc.tcl > $(HANDOFF)/logs/lmx_rxpart_$$mode.log 2>&1 || exit 1; \
-	  $(TOP_MACROS) LMX_CORNERS='SS FF' LMX_MODE=$$mode LMX_SDC=constraints/lmx_top.sdc LMX_INPUT=$(TOP)/6_final.odb LMX_SPEF=$(TOP)/6_final.spef \
+	  $(TOP_MACROS) LMX_CORNERS='SS FF' LMX_MODE=$$mode LMX_SDC=constraints/lmx_top.sdc LMX_INPUT=$(HANDOFF_TOP)/6_final.odb LMX_SPEF=$(HANDOFF_TOP)/6_final.spef \
 	    LMX_OUTPUT=$(HANDOFF)/lmx_top/lmx_top_$$mode.sdc $(OPENROAD) flow/handoff_sdc.tcl > $(HANDOFF)/logs/lmx_top_$$mode.log 2>&1 || exit 1; \
 	done
 
@@ -360,17 +362,104 @@ $(ECO_SRC)/design.json: $(ECO_SRC).inputs
 	mv $@.new $@
 eco-source: $(ECO_SRC)/design.json
 
+# the patched copy's synthesis, with the release's script and settings
+$(ECO)/synth.inputs: FORCE $(ECO_SRC).inputs $(ECO_SRC)/design.json constraints/lmx_top.sdc flow/lmx_top.mk flow/lmx_top_eco.mk flow/synth.tcl
+	$(call stamp,$(DONT_USE))
+$(ECO)/1_synth.v: $(ECO)/synth.inputs
+	rm -f $(BUILD)/results/asap7/lmx_top/eco/1_*
+	$(ORFS) DESIGN_CONFIG=flow/lmx_top_eco.mk FLOW_VARIANT=eco $(BUILD)/results/asap7/lmx_top/eco/1_2_yosys.v > $(ECO)/1_synth.log 2>&1
+	cp $(BUILD)/results/asap7/lmx_top/eco/1_2_yosys.v $@
+	cp $(BUILD)/reports/asap7/lmx_top/eco/synth_stat.txt $(ECO)/synth_stat.txt
+synth-eco: $(ECO)/1_synth.v
+
+# registers, ports and macro inputs whose logic differs from the release's synthesis, and the cells
+# that build them
+CELL_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_TT_nldm_211120.lib.gz INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+  OA_$(vt)_TT_nldm_211120.lib.gz SIMPLE_$(vt)_TT_nldm_211120.lib.gz,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
+$(ECO)/cones.inputs: FORCE $(ECO)/1_synth.v $(TOP)/1_synth.v $(PART)/lmx_rxpart_SS.lib flow/eco_cones.py
+	$(stamp)
+$(ECO)/cones.txt: $(ECO)/cones.inputs
+	python3 flow/eco_cones.py --old $(TOP)/1_synth.v --new $(ECO)/1_synth.v --output $@ \
+	  --macro-lib $(PART)/lmx_rxpart_SS.lib --macro-lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+	  $(addprefix --cell-lib ,$(CELL_LIBS)) > $(ECO)/cones.log 2>&1 || { cat $(ECO)/cones.log; exit 1; }
+	head -1 $(ECO)/cones.log
+
+# the database edit and its incremental route, on a thread count of its own, so that the ECO runs
+# beside the top's sign-off; the edit again, up to twice, with the pins that its router found
+# without access (DRT-1231)
+ECO_THREADS := 4
+ECO_OPENROAD = TMPDIR=/tmp openroad -no_init -threads $(ECO_THREADS) -exit
+ECO_ROUTE := LMX_SIGNAL_LAYERS=M2-M7 LMX_CLOCK_LAYERS=M4-M7
+$(ECO)/change.inputs: FORCE $(ECO)/cones.txt $(TOP)/6_final.odb $(TOP)/scan_chains.txt flow/eco_change.tcl flow/eco_slew.tcl flow/libraries.tcl
+	$(call stamp,$(ECO_ROUTE) $(ECO_THREADS))
+$(ECO)/6_1_change.odb: $(ECO)/change.inputs
+	pins=''; for attempt in 1 2 3; do \
+	  LMX_ECO_REROUTE_PINS="$$pins" $(TOP_MACROS) $(ECO_ROUTE) LMX_INPUT=$(TOP)/6_final.odb LMX_ECO_CONES=$(ECO)/cones.txt \
+	    LMX_ECO_REPORT=$(ECO)/eco_change.txt LMX_ECO_SCOPE=$(ECO)/eco_scope.txt LMX_SCAN_REPORT=$(TOP)/scan_chains.txt \
+	    LMX_SCAN_REPORT_OUT=$(ECO)/scan_chains.txt LMX_PLACED_OUTPUT=$(ECO)/6_1_place.odb LMX_OUTPUT=$@ \
+	    LMX_DRC_REPORT=$(ECO)/eco_change_drc.rpt $(ECO_OPENROAD) flow/eco_change.tcl > $(ECO)/6_1_change.log 2>&1 && break; \
+	  cp $(ECO)/6_1_change.log $(ECO)/6_1_change_$$attempt.log; \
+	  found=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO)/6_1_change.log); \
+	  if [ -z "$$found" ] || [ $$attempt -eq 3 ]; then exit 1; fi; \
+	  pins="$$pins $$found"; \
+	done
+
+# hold and slew repair of the ECO's own scope, on its extraction
+ECO_REPAIR := LMX_ECO_HOLD_CELLS='BUFx2_ASAP7_75t_R 10 25 8' LMX_ECO_SLEW_MARGIN=10 LMX_CORNERS='SS FF'
+$(ECO)/repair.inputs: FORCE $(ECO)/6_1_change.odb flow/extract.tcl flow/eco_repair.tcl flow/eco_slew.tcl flow/hold_cells.tcl constraints/lmx_top.sdc
+	$(call stamp,$(ECO_ROUTE) $(ECO_REPAIR) $(LMX_PLACE_DONT_USE) $(ECO_THREADS))
+$(ECO)/6_2_repair.odb: $(ECO)/repair.inputs
+	$(TOP_MACROS) LMX_INPUT=$(ECO)/6_1_change.odb LMX_OUTPUT=$(ECO)/6_1_change.spef $(ECO_OPENROAD) flow/extract.tcl > $(ECO)/6_2_extract.log 2>&1
+	$(TOP_MACROS) $(ECO_ROUTE) $(ECO_REPAIR) LMX_MODE=func LMX_SDC=constraints/lmx_top.sdc LMX_INPUT=$(ECO)/6_1_change.odb \
+	  LMX_SPEF=$(ECO)/6_1_change.spef LMX_ECO_SCOPE=$(ECO)/eco_scope.txt LMX_ECO_REPORT=$(ECO)/eco_repair.txt \
+	  LMX_OUTPUT=$@ LMX_DRC_REPORT=$(ECO)/eco_repair_drc.rpt $(ECO_OPENROAD) flow/eco_repair.tcl > $(ECO)/6_2_repair.log 2>&1
+
+$(ECO)/final.inputs: FORCE $(ECO)/6_2_repair.odb flow/final.tcl
+	$(call stamp,$(ECO_THREADS))
+$(ECO)/6_final.odb $(ECO)/6_final.def $(ECO)/6_final.v $(ECO)/6_final.spef &: $(ECO)/final.inputs
+	$(TOP_MACROS) LMX_MODE=func LMX_SDC=constraints/lmx_top.sdc LMX_INPUT=$(ECO)/6_2_repair.odb LMX_OUTPUT_PREFIX=$(ECO)/6_final \
+	  LMX_TIMING_REPORT=$(ECO)/final_timing.txt LMX_PATH_REPORT=$(ECO)/final_paths.txt \
+	  $(ECO_OPENROAD) flow/final.tcl > $(ECO)/6_final.log 2>&1
+$(ECO)/6_final.gds: $(ECO)/6_final.def $(PART)/6_final.gds
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $(ECO)/klayout.lyt \
+	  --lef-files $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PART)/lmx_rxpart.lef --reference-dir $(ECO)
+	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=lmx_top -rd in_def=$< -rd in_files='$(CELL_GDS) $(PART)/6_final.gds' \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(ECO)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(ECO)/6_gds.log 2>&1
+gds-eco: $(ECO)/6_final.gds
+
+# floorplan and scan targets of the ECO database
+check-eco: $(ECO)/6_final.odb
+	$(TOP_MACROS) $(TOP_PLACE) LMX_LEVEL=top LMX_INPUT=$< LMX_SCAN_CHAINS='$(TOP_CHAINS)' \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+# every endpoint's slack after the ECO against the release's, flat, at each corner and mode
+slack-eco: $(ECO)/6_final.odb $(TOP)/6_final.odb $(PART)/6_final.odb
+	@mkdir -p build/checks_eco
+	@status=0; for corner in SS FF; do for mode in func shift; do \
+	  for level in release:$(TOP) eco:$(ECO); do \
+	    table=build/checks_eco/slack_$${level%%:*}_$${corner}_$$mode; \
+	    LMX_TOP_NETLIST=$${level#*:}/6_final.v LMX_PARTITION_NETLIST=$(PART)/6_final.v LMX_TOP_SPEF=$${level#*:}/6_final.spef \
+	      LMX_PARTITION_SPEF=$(PART)/6_final.spef LMX_CORNER=$$corner LMX_MODE=$$mode LMX_REPORT=$$table.txt LMX_SLACK_TABLE=$$table.tsv \
+	      $(STA) scripts/endpoint_slack.tcl > $$table.log 2>&1 || { status=1; tail -3 $$table.log; }; \
+	  done; \
+	  python3 scripts/slack_compare.py --release build/checks_eco/slack_release_$${corner}_$$mode.tsv \
+	    --eco build/checks_eco/slack_eco_$${corner}_$$mode.tsv --label "$$corner $$mode" \
+	    --report build/checks_eco/slack_compare_$${corner}_$$mode.txt | grep '^PASS\|^FAIL\|^CHECK' || status=1; \
+	done; done; exit $$status
+
 # project's own checks of the routed levels, one corner and mode a session
 # every session runs, so that one failure does not hide another; one SPEF serves both corners,
 # since ASAP7 has a single extraction rule set
-CHECKS := build/checks
+# CHECK_TOP names the top's folder (the ECO's for release 1.1) and CHECKS the reports' folder
+CHECK_TOP ?= $(TOP)
+CHECKS ?= build/checks
 STA = TMPDIR=/tmp sta -no_init -threads $(THREADS) -exit
-FLAT_INPUTS = LMX_TOP_NETLIST=$(TOP)/6_final.v LMX_PARTITION_NETLIST=$(PART)/6_final.v \
-  LMX_TOP_SPEF=$(TOP)/6_final.spef LMX_PARTITION_SPEF=$(PART)/6_final.spef
+FLAT_INPUTS = LMX_TOP_NETLIST=$(CHECK_TOP)/6_final.v LMX_PARTITION_NETLIST=$(PART)/6_final.v \
+  LMX_TOP_SPEF=$(CHECK_TOP)/6_final.spef LMX_PARTITION_SPEF=$(PART)/6_final.spef
 
 .PHONY: flat-timing clock-trees capture-lanes capture-tables slvt-share utilization-rxpart unannotated-nets own-checks cell-classes
 
-flat-timing: $(TOP)/6_final.odb $(PART)/6_final.odb
+flat-timing: $(CHECK_TOP)/6_final.odb $(PART)/6_final.odb
 	@mkdir -p $(CHECKS)
 	@status=0; for corner in SS FF; do for mode in func shift; do \
 	  report=$(CHECKS)/flat_timing_$${corner}_$$mode; rm -f $$report.txt; \
@@ -379,7 +468,7 @@ flat-timing: $(TOP)/6_final.odb $(PART)/6_final.odb
 	  grep '^PASS\|^FAIL\|^INFO\|^CHECK' $$report.txt 2>/dev/null || tail -3 $$report.log; \
 	done; done; exit $$status
 
-clock-trees: $(TOP)/6_final.odb $(PART)/6_final.odb
+clock-trees: $(CHECK_TOP)/6_final.odb $(PART)/6_final.odb
 	@mkdir -p $(CHECKS)
 	@status=0; for corner in SS FF; do \
 	  report=$(CHECKS)/clock_trees_$$corner; rm -f $$report.txt; \
@@ -389,7 +478,7 @@ clock-trees: $(TOP)/6_final.odb $(PART)/6_final.odb
 	done; exit $$status
 
 # the per-lane capture tables of the hand-off
-capture-lanes: $(TOP)/6_final.odb $(PART)/6_final.odb
+capture-lanes: $(CHECK_TOP)/6_final.odb $(PART)/6_final.odb
 	@mkdir -p $(CHECKS)
 	@status=0; for corner in SS FF; do \
 	  report=$(CHECKS)/capture_lanes_$$corner; rm -f $$report.txt; \
@@ -417,9 +506,9 @@ capture-tables:
 	  grep '^PASS\|^FAIL\|^INFO\|^CHECK' $$table; \
 	done; exit $$status
 
-slvt-share: $(TOP)/6_final.odb $(PART)/6_final.odb
+slvt-share: $(CHECK_TOP)/6_final.odb $(PART)/6_final.odb
 	@mkdir -p $(CHECKS)
-	@status=0; for level in partition:$(PART) top:$(TOP); do \
+	@status=0; for level in partition:$(PART) top:$(CHECK_TOP); do \
 	  report=$(CHECKS)/slvt_$${level%%:*}; rm -f $$report.txt; \
 	  LMX_LEVEL=$${level%%:*} LMX_INPUT=$${level#*:}/6_final.odb LMX_REPORT=$$report.txt \
 	    $(OPENROAD) scripts/slvt_share.tcl > $$report.log 2>&1 || status=1; \
@@ -433,7 +522,7 @@ utilization-rxpart: $(PART)/6_final.odb
 	  grep '^PASS\|^FAIL\|^CHECK' $$report.txt 2>/dev/null || tail -3 $$report.log; exit $$status
 
 # drivers that the flat session reads without parasitics must have no load
-unannotated-nets: $(TOP)/6_final.odb $(PART)/6_final.odb
+unannotated-nets: $(CHECK_TOP)/6_final.odb $(PART)/6_final.odb
 	@mkdir -p $(CHECKS)
 	@report=$(CHECKS)/unannotated_nets; rm -f $$report.txt; \
 	  $(FLAT_INPUTS) LMX_CORNER=SS LMX_MODE=func LMX_REPORT=$$report.txt \

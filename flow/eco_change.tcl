@@ -7,7 +7,6 @@ source flow/eco_slew.tcl
 read_db $::env(LMX_INPUT)
 source $platform/setRC.tcl
 set_routing_layers -signal $::env(LMX_SIGNAL_LAYERS) -clock $::env(LMX_CLOCK_LAYERS)
-remove_fillers
 global_route -start_incremental
 
 set db [ord::get_db]
@@ -317,6 +316,18 @@ for {set round 0} {$round < 20} {incr round} {
     }
   }
 }
+# a new bit of a register vector starts at the centroid of its release siblings instead, so that
+# a synchronizer's first stage stays with the other bits in the destination domain
+dict for {name register} $registers {
+  set pattern [regsub -all {\\\[\d+\\\]} [db_name $name] {\\\\\\[*\\\\\\]}]
+  set siblings [lmap inst [$block getInsts] { expr {[string match $pattern [$inst getName]] && [lsearch -exact $created $inst] < 0 ? $inst : [continue]} }]
+  if {![llength $siblings]} continue
+  set points [lmap inst $siblings { center $inst }]
+  set x [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 1}]] / [llength $points]}]
+  dict set place [dict get $flops $name] [list $x $y]
+  note "$name starts among [llength $siblings] siblings"
+}
 foreach inst $created {
   if {![dict exists $place $inst]} {
     error "eco: no location for [$inst getName]"
@@ -382,20 +393,19 @@ proc chain_successor {net} {
   }
   return ""
 }
-set chains {}
+set chain_clock {}
+set chain_members {}
 set chain_order {}
 set chain_of {}
 set input [open $::env(LMX_SCAN_REPORT)]
 while {[gets $input line] >= 0} {
-  if {[regexp {^chain (\d+) (\S+) (\d+) flops$} $line -> number clock count]} {
-    set chain $number
+  if {[regexp {^chain (\d+) (\S+) (\d+) flops$} $line -> chain clock count]} {
     lappend chain_order $chain
-    dict set chains $chain [dict create clock $clock flops {}]
-  } elseif {[regexp {^\s+(\S+)$} $line -> flop]} {
-    dict with chains $chain {
-      lappend flops $flop
-    }
-    dict set chain_of $flop $chain
+    dict set chain_clock $chain $clock
+    dict set chain_members $chain {}
+  } elseif {[regexp {^\s+(\S+)$} $line -> member]} {
+    dict lappend chain_members $chain $member
+    dict set chain_of $member $chain
   }
 }
 close $input
@@ -421,7 +431,7 @@ dict for {name register} $registers {
   # the flop goes after the chain's last new flop behind best, so that several keep their order
   set previous $best
   set chain [dict get $chain_of [$best getName]]
-  set members [dict get $chains $chain flops]
+  set members [dict get $chain_members $chain]
   set position [lsearch -exact $members [$best getName]]
   while {$position + 1 < [llength $members] && [string match eco_new:* [lindex $members [expr {$position + 1}]]]} {
     incr position
@@ -441,20 +451,39 @@ dict for {name register} $registers {
   $successor connect $out_net
   [$flop findITerm SI] connect $from
   [$flop findITerm SE] connect [[$previous findITerm SE] getNet]
-  dict set chains $chain flops [linsert $members [expr {$position + 1}] "eco_new:[$flop getName]"]
+  dict set chain_members $chain [linsert $members [expr {$position + 1}] "eco_new:[$flop getName]"]
   dict set chain_of "eco_new:[$flop getName]" $chain
   note "scan: $name in chain $chain after [$previous getName]"
 }
 # chain report
 set output [open $::env(LMX_SCAN_REPORT_OUT) w]
 foreach chain $chain_order {
-  set members [lmap flop [dict get $chains $chain flops] { string map {eco_new: ""} $flop }]
-  puts $output [format "chain %d %s %d flops" $chain [dict get $chains $chain clock] [llength $members]]
-  foreach flop $members {
-    puts $output "  $flop"
+  set members [lmap member [dict get $chain_members $chain] { string map {eco_new: ""} $member }]
+  puts $output [format "chain %d %s %d flops" $chain [dict get $chain_clock $chain] [llength $members]]
+  foreach member $members {
+    puts $output "  $member"
   }
 }
 close $output
+
+# the fill goes only around the new cells, so that the rest of the die keeps its cells
+set reach_x [expr {4 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set reach_y [expr {[[ord::get_db_tech] getDbUnitsPerMicron]}]
+set fill_removed 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match FILLER* $master] && ![string match DECAP* $master]} continue
+  lassign [center $inst] fx fy
+  foreach new_inst $created {
+    lassign [dict get $place $new_inst] x y
+    if {abs($fx - $x) <= $reach_x && abs($fy - $y) <= $reach_y} {
+      odb::dbInst_destroy $inst
+      incr fill_removed
+      break
+    }
+  }
+}
+note "$fill_removed fill cells removed around the new cells"
 
 # supplies, then only the new cells are legalized
 global_connect
@@ -479,15 +508,47 @@ note "[llength $created] cells placed, the farthest [format %.1f [expr {$moved /
 check_placement -verbose
 write_db $::env(LMX_PLACED_OUTPUT)
 
-# route: the nets of the new cells, of their row neighbours and of the removed cells' inputs
-foreach name [lsort -unique $unloaded] {
+# route: the nets of the new cells and of the removed cells' inputs; LMX_ECO_REROUTE_PINS
+# (instance/pin) adds the nets of cells whose pins the router found without access (DRT-1231)
+foreach inst $created {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      lappend unloaded [[$iterm getNet] getName]
+    }
+  }
+}
+foreach name [regexp -all -inline {\S+} [expr {[info exists ::env(LMX_ECO_REROUTE_PINS)] ? $::env(LMX_ECO_REROUTE_PINS) : {}}]] {
+  set iterm [$block findITerm $name]
+  if {$iterm eq "NULL"} {
+    note "pin $name not found"
+    continue
+  }
+  foreach other [[$iterm getInst] getITerms] {
+    if {[$other getNet] ne "NULL" && ![[$other getNet] isSpecial]} {
+      lappend unloaded [[$other getNet] getName]
+    }
+  }
+}
+set unloaded [lsort -unique $unloaded]
+
+# the ECO's own cells and the nets it touched, for the repair after routing (flow/eco_repair.tcl)
+set scope [open $::env(LMX_ECO_SCOPE) w]
+foreach inst $created {
+  puts $scope "cell [$inst getName]"
+}
+foreach name $unloaded {
+  if {[$block findNet $name] ne "NULL"} {
+    puts $scope "net $name"
+  }
+}
+close $scope
+foreach name $unloaded {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set unrouted [lmx_eco_unroute $block $created]
-note "[expr {$unrouted + [llength $unloaded]}] nets to route again"
+note "[llength $unloaded] nets to route again"
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(LMX_DRC_REPORT) -droute_end_iter 64 -verbose 1
 lmx_eco_fill
