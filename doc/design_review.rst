@@ -118,3 +118,73 @@ Second review
      - moderate
      - The pass-through flops have no reset. The minimum core reset length includes two edges with a known ``pt_in_valid`` to flush them.
      - bench ``test=workload`` and ``test=resets`` (pass-through compared in every cycle, also during and just after ``core_rst_n``)
+
+Release 1.1 review
+------------------
+
+The late change of release 1.1 (the ``LOCK_LOST`` flag, made as an ECO on the released top) was reviewed before its patch was written, against the requirements, by a reviewer with no part in it. E1 to E5 come from the review of the change request, and F1 to F6 from that review. A scratch copy of the RTL change existed while the review ran, to develop the cone compare; the patch in ``eco/`` was written after the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Copying only the cones of changed registers leaves ``ahb_hrdata[8]`` on its release gates, so the new flag drives nothing, is swept as dead, and equivalence fails on the read data.
+     - serious
+     - The compare lists output ports and macro inputs with the registers. ``ahb_hrdata[8]`` is listed, its cone is built, and the port buffer's input is reconnected to it before anything is removed.
+     - ECO stage (``eco_change.txt``: port ``ahb_hrdata[8]`` reconnected), sign-off ``equiv`` on the ECO top
+   * - E2
+     - Rerunning the release's whole-design hold and slew passes repairs endpoints far from the change (the released top ends at +4.5 ps of hold in the flow's own timing, within its 8 ps margin), which breaks the frozen bounds.
+     - serious
+     - The ECO's repair (``flow/eco_repair.tcl``) reads only the ECO's cells, the nets that it touched and the new flops' clock leaves.
+     - sign-off ``frozen`` and its goals, ``make -f flow/Makefile slack-eco``
+   * - E3
+     - New flops left out of the scan chains fail the floorplan and scan check, which counts every flop but a synchronizer's first stage.
+     - moderate
+     - Each new flop but the synchronizer's first stage becomes a scan flop and joins a chain of its clock after its nearest chained neighbour. The chain report is rewritten.
+     - ``make -f flow/Makefile check-eco``, ``make scan-eco``
+   * - E4
+     - A receive ``UPDATE`` raises no resync, and the tests first planned would pass a flag taken from the synchronized ``LOCKED``, which misses a two-cycle loss about half the time.
+     - serious
+     - The flag comes from a ``core_clk`` event and its own toggle. The bench sets it by a loss of one and two core cycles at several ``hclk`` phases, and checks that an ``UPDATE`` that keeps framing sets nothing.
+     - bench ``test=lock_lost``, fault ``lock_lost_from_locked_sync``
+   * - E5
+     - With the ECO outside ``make signoff``, and mutants run only on the release 1.0 top in CI, nothing rebuilds or tests the 1.1 design as a whole.
+     - moderate
+     - ``make signoff`` runs the ECO, its sign-off and the own checks on the ECO database after the release stages. CI runs mutants and coverage on the patched copy.
+     - ``make signoff``, ``make ci`` (``bench-eco``)
+   * - F1
+     - A compare by structure and cell type finds about 1,950 endpoints changed, because ABC maps logic of unchanged function differently when any part of the netlist changes, and goals taken from that compare would let the bloat pass.
+     - serious
+     - The compare is by function: every net of both netlists is simulated on 4,096 patterns seeded by the leaves' names, and a net of the new netlist with the value of a release net is a cut point that takes the release net. 25 endpoints then differ (24 of them new), with 40 cells to build. The goals are bounded from the patch's size before the ECO runs, and sign-off's ``equiv`` proves the result.
+     - ``cones.log`` of the ECO stage, sign-off ``equiv`` and ``frozen`` goals
+   * - F2
+     - The event ``locked_q & (any_resync | mixed)`` copies a cone whose leaves are partition output nets on the top's worst path (partition 3's ``out_resync`` through the bond to ``pop``), and the plan checked no setup.
+     - moderate
+     - The event is taken from a register one cycle behind the locked state (``locked_last_q & ~locked_q``), so the new logic reads only the locked register. The repair reports setup and hold over its scope, and every endpoint's slack is compared with the release's.
+     - ``eco_repair.txt``, ``make -f flow/Makefile slack-eco``
+   * - F3
+     - New flops given new names escape every check that finds registers by name: the SDC bounds crossings only at ``*meta_q*`` flops, the scan check spares only those, and the crossings check lists the toggles by name.
+     - moderate
+     - New registers keep the resynthesized names, and only gates and nets are renamed. The ECO configuration lists ``u_lock_lost_toggle.toggle`` with the other error toggles.
+     - sign-off ``crossings`` and ``timing`` on the ECO top
+   * - F4
+     - Choosing the nearest clock leaf and scan neighbour before the new cells have a place takes those nearest the die's corner, where new cells start.
+     - moderate
+     - Each new cell is given a location first (the mean of the release pins on its nets, and a new bit of a register vector among its sibling bits), then its clock leaf and chain neighbour are chosen, then it is legalized.
+     - ``eco_change.txt`` (leaf and neighbour distances)
+   * - F5
+     - A loss of lock shortly before ``core_rst_n`` falls is masked when the in-reset level reaches ``hclk`` before the toggle's edge, though the interface promised the flag whenever ``core_clk`` is out of reset.
+     - moderate
+     - The specification and the interface state the window (2 ``hclk`` periods plus 2 core cycles before the reset), in which either outcome is allowed, as for every ``core_clk`` event.
+     - the bench checks no expectation inside the window
+   * - F6
+     - The order of ``STATUS.LOCKED`` and ``ERROR.LOCK_LOST`` was unstated (the flag comes 2 ``hclk`` cycles later), a one-cycle loss was unspecified, and the coincident-clear row named no observable cycle.
+     - minor
+     - The specification states the lag and the one-cycle case, and the row is defined by the ``hclk`` edge that sets the flag.
+     - bench ``test=lock_lost``

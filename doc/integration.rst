@@ -101,7 +101,7 @@ Known limits
 * The SRAM has a typical view only. Timing through it uses that view at every corner with 10% on-chip variation, and its power is taken as 3 mW. Figures that rest on it are estimates.
 * The sign-off command checks DRC on a sample of windows of the layout, not on the whole die.
 * Flat timing across both levels is the project's own check. The sign-off runs time the top on the partition's views.
-* Items still open at sign-off are listed in ``signoff/pending`` with their figures. At this hand-off only the surviving mutants stand there (one at the top, two control mutants at the partition, none reachable from the ports); both levels pass sign-off.
+* Items still open at sign-off are listed in ``signoff/pending`` with their figures. At this hand-off only the surviving mutants stand there (one at the top and one control mutant at the partition, where 19 of 20 are caught and 2 more were proved equivalent; none reachable from the ports); both levels pass sign-off.
 
 Far die
 -------

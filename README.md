@@ -59,7 +59,7 @@ Every figure names the run that made it; the runs are described in [runs/README.
 
 ## Open items
 
-- One mutant at the top and two control mutants at the partition survive; none of them is reachable from the ports (see `signoff/pending`).
+- One mutant at the top and one control mutant at the partition survive (the partition's other control mutants: 19 of 20 caught, 2 more proved equivalent and replaced); none of the survivors is reachable from the ports (see `signoff/pending`).
 - The partition's capture inputs hold at SS by +3.0 ps in its own sign-off (+20.2 ps flat at the top). Hold repair does not touch them, so their margin rests on the capture trunk's target alone.
 - The hold ECO's first route attempt stopped with DRT-1231 on earlier top runs; the closing run routed at its first attempt. The scripted retry stays; the cause is not settled.
 - The slew passes name output ports over the 288 ps pre-route margin (`pt_out_data[81]`, `[179]`) as left, since they swap only cell drivers; no port was over its limit at sign-off.
