@@ -271,7 +271,7 @@ The change is made as an ECO on the released routed top, so that the partition a
 
 The ECO stage works on the release's routed top database:
 
-#. The patched copy is synthesized with the release's synthesis script and settings, and its netlist is compared with the release's synthesized netlist. The fan-in cone of each register and each output port, traced back to register outputs, ports and macro pins, is compared by structure and cell type, with register names as the common key. Every register or output port whose cone differs is listed. For this change the list holds the new flops (the toggle's hold counter, pending and toggle flops, the synchronizer, the delay and edge-detect flops and the flag) and the combinational read data ``ahb_hrdata[8]``, which has no output register.
+#. The patched copy is synthesized with the release's synthesis script and settings, and its netlist is compared with the release's synthesized netlist. The fan-in cone of each register and each output port, traced back to register outputs, ports and macro pins, is compared by structure and cell type, with register names as the common key. Every register or output port whose cone differs is listed. For this change the list holds the 12 new flops (the bond's register of the locked state one cycle behind, the toggle's hold counter, pending and toggle flops, the synchronizer, the delay and edge-detect flops and the flag) and the combinational read data ``ahb_hrdata[8]``, which has no output register.
 #. Each listed cone is built in the database from the new netlist's cells, with new names, and its leaves are connected to the nets of the existing registers, ports and partition pins of the same names. The new flops become scan flops of their clock, as in the release. Their clock pins join the leaf net of the nearest register of the same clock and clock gate. ``ahb_hrdata[8]`` is reconnected at the input of its port buffer. Only then are the cells that drive nothing removed, repeatedly, which takes out the release's gates of ``ahb_hrdata[8]``.
 #. The new flops join a scan chain of their clock beside their nearest chain neighbour, except the synchronizer's first stage. No scan port is added, and the chain report is rewritten.
 #. The new and resized cells are placed with every other cell locked, the changed nets are routed incrementally, and the filler is added again.
@@ -279,5 +279,5 @@ The ECO stage works on the release's routed top database:
 
 The ECO has its own sign-off configuration with the top's limits. Its design is the patched copy and its synthesized netlist the resynthesized one. Its frozen start is the released routed top: ports, pins, pin order and outline are kept, and no start cell is moved or removed except those that the ECO must touch, each listed with its reason. Its own goals bound the cells added, removed, resized and moved and the nets rerouted, from the size of the patch before the run. Scan is compared in functional mode only.
 
-From the patch (11 flops and about 20 gates of new logic, plus the read-data cone of ``ahb_hrdata[8]``), the bounds are set by the compare step's counts before the ECO runs, and are stated with the ECO's configuration.
+The compare of the synthesized patch with the release lists 12 new flops and 40 cells to build, which read release nets at 14 cut points. The goals of the ECO's configuration are bounded from those counts before the ECO runs.
 

@@ -552,6 +552,12 @@ note "[llength $unloaded] nets to route again"
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(LMX_DRC_REPORT) -droute_end_iter 64 -verbose 1
 lmx_eco_fill
-check_placement -verbose
-close $report
 write_db $::env(LMX_OUTPUT)
+
+# the legality check comes after the write, since a first run lost its route to an error there
+if {[catch {check_placement -verbose} message]} {
+  note "check_placement: $message"
+  close $report
+  exit 1
+}
+close $report

@@ -158,3 +158,48 @@ reason = "scan flops, chains and the clock gates' test enables are added by the 
 what = "unread_input"
 names = ["ahb_hburst*", "ahb_hprot*", "ahb_htrans[0]"]
 reason = "AHB-Lite inputs that the interface leaves unused; a transfer is active on htrans[1] alone"
+
+# the released routed top is the start; only the ECO's own cells are placed, and the fill is
+# placed again around them
+[frozen]
+start = "build/flow/lmx_top/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["FILLER*", "DECAP*"]
+reason = "the fill is removed and placed again around the new cells, which take the sites"
+
+# bounds from the patch's size before the ECO ran: the compare lists 12 new flops and 40 cells
+# (flow/eco_cones.py on the patched copy), with up to two delay cells for each new flop; the
+# release cells left without loads lie in the old cone of ahb_hrdata[8]; repair may swap the
+# drivers of the nets that gained a load; no release cell moves; the new cells have about 115
+# nets, and the router may take as many again
+[[goal]]
+figure = "cells_added"
+max = 76
+
+[[goal]]
+figure = "cells_removed"
+max = 15
+
+[[goal]]
+figure = "cells_resized"
+max = 10
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 300
+
+# wrong implementations of LOCK_LOST that the bench must catch; each is planted in the patched
+# copy, from its own folder, since patch refuses a path through a linked build folder
+[[fault]]
+name = "lock_lost_from_locked_sync"
+build = "patch -s -p4 -d build/eco/src < eco/faults/lock_lost_from_locked_sync.patch"
+fails = "bench"
+
+[[fault]]
+name = "lock_lost_any_resync"
+build = "patch -s -p4 -d build/eco/src < eco/faults/lock_lost_any_resync.patch"
+fails = "bench"
