@@ -390,11 +390,13 @@ $(ECO)/cones.txt: $(ECO)/cones.inputs
 ECO_THREADS := 4
 ECO_OPENROAD = TMPDIR=/tmp openroad -no_init -threads $(ECO_THREADS) -exit
 ECO_ROUTE := LMX_SIGNAL_LAYERS=M2-M7 LMX_CLOCK_LAYERS=M4-M7
-$(ECO)/change.inputs: FORCE $(ECO)/cones.txt $(TOP)/6_final.odb $(TOP)/scan_chains.txt flow/eco_change.tcl flow/eco_slew.tcl flow/libraries.tcl
-	$(call stamp,$(ECO_ROUTE) $(ECO_THREADS))
+ECO_CHANGE := LMX_MODE=func LMX_SDC=constraints/lmx_top.sdc LMX_ECO_SLEW_MARGIN=10
+$(ECO)/change.inputs: FORCE $(ECO)/cones.txt $(TOP)/6_final.odb $(TOP)/scan_chains.txt flow/eco_change.tcl flow/eco_slew.tcl \
+  flow/libraries.tcl flow/constraints.tcl constraints/lmx_top.sdc
+	$(call stamp,$(ECO_ROUTE) $(ECO_CHANGE) $(LMX_PLACE_DONT_USE) $(ECO_THREADS))
 $(ECO)/6_1_change.odb: $(ECO)/change.inputs
 	pins=''; for attempt in 1 2 3; do \
-	  LMX_ECO_REROUTE_PINS="$$pins" $(TOP_MACROS) $(ECO_ROUTE) LMX_INPUT=$(TOP)/6_final.odb LMX_ECO_CONES=$(ECO)/cones.txt \
+	  LMX_ECO_REROUTE_PINS="$$pins" $(TOP_MACROS) $(ECO_ROUTE) $(ECO_CHANGE) LMX_INPUT=$(TOP)/6_final.odb LMX_ECO_CONES=$(ECO)/cones.txt \
 	    LMX_ECO_REPORT=$(ECO)/eco_change.txt LMX_ECO_SCOPE=$(ECO)/eco_scope.txt LMX_SCAN_REPORT=$(TOP)/scan_chains.txt \
 	    LMX_SCAN_REPORT_OUT=$(ECO)/scan_chains.txt LMX_PLACED_OUTPUT=$(ECO)/6_1_place.odb LMX_OUTPUT=$@ \
 	    LMX_DRC_REPORT=$(ECO)/eco_change_drc.rpt $(ECO_OPENROAD) flow/eco_change.tcl > $(ECO)/6_1_change.log 2>&1 && break; \

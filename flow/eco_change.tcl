@@ -495,6 +495,26 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+
+# drivers of new nets over the slew margin with the placement estimate take a stronger drive now,
+# so that the repair after the route has nothing to route again: the toggle's inverter drove the
+# crossing into hclk over 320 ps with a single drive (a whole-die detailed route for two nets)
+set ::clock_tree_built 1
+source flow/constraints.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(LMX_PLACE_DONT_USE)
+estimate_parasitics -placement
+set drivers {}
+dict for {name driver} [lmx_eco_slew_pins [expr {320.0 * (1.0 - $::env(LMX_ECO_SLEW_MARGIN) / 100.0)}]] {
+  if {[lsearch -exact $created [[sta::sta_to_db_pin $driver] getInst]] >= 0} {
+    dict set drivers $name $driver
+  }
+}
+if {[lmx_eco_slew_drivers $drivers $::env(LMX_PLACE_DONT_USE)]} {
+  detailed_placement
+}
+note "[dict size $drivers] new drivers over the slew margin before the route"
+
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }

@@ -188,15 +188,6 @@ note "[dict size $plan] endpoints below the hold margin of $margin ps, [dict siz
 
 set changed {}
 if {[dict size $plan] || [dict size $drivers]} {
-  set before {}
-  set held {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
   # the fill goes around the pins that get cells and the drivers that are swapped
   set reach_x [expr {4 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
   set reach_y [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -224,6 +215,15 @@ if {[dict size $plan] || [dict size $drivers]} {
     }
   }
   note "$fill_removed fill cells removed"
+  set before {}
+  set held {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
   global_route -start_incremental
   lmx_eco_slew_drivers $drivers $::env(LMX_PLACE_DONT_USE)
   detailed_placement
