@@ -106,14 +106,15 @@ proc release_net {reference} {
   error "eco: no net in the release for '$reference'"
 }
 
-# new nets keep the new netlist's names where the release has none of that name
+# new nets keep the new netlist's names where the release has no net or instance of that name;
+# the tool's numbered names take a prefix, since a net named as a release cell breaks the netlist
 set new_nets {}
 proc new_net {name} {
   if {[dict exists $::new_nets $name]} {
     return [dict get $::new_nets $name]
   }
   set db_name [db_name $name]
-  if {[$::block findNet $db_name] ne "NULL"} {
+  if {[regexp {^_\d+_$} $name] || [$::block findNet $db_name] ne "NULL" || [$::block findInst $db_name] ne "NULL"} {
     set db_name "eco_$db_name"
   }
   set net [odb::dbNet_create $::block $db_name]
