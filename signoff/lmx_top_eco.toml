@@ -159,13 +159,14 @@ what = "unread_input"
 names = ["ahb_hburst*", "ahb_hprot*", "ahb_htrans[0]"]
 reason = "AHB-Lite inputs that the interface leaves unused; a transfer is active on htrans[1] alone"
 
-# the released routed top is the start; only the ECO's own cells are placed, and the fill is
-# placed again around them
+# the released routed top is the start; only the ECO's own cells are placed; the cells that the
+# ECO removes are the release's gates of ahb_hrdata[8] and two repeaters on their nets, which
+# drive nothing once the port's buffer takes the new cone (flow/eco_change.tcl)
 [frozen]
 start = "build/flow/lmx_top/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER*", "DECAP*"]
-reason = "the fill is removed and placed again around the new cells, which take the sites"
+except = ["_29783_", "_29771_", "_29770_", "_29764_", "_29759_", "_29758_", "wire8968", "wire8969"]
+reason = "the release's read-data gates of ahb_hrdata[8] and their repeaters, left without loads by the new cone"
 
 # bounds from the patch's size before the ECO ran: the compare lists 12 new flops and 40 cells
 # (flow/eco_cones.py on the patched copy), with up to two delay cells for each new flop; the
