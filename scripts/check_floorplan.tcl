@@ -242,7 +242,8 @@ proc clock_root {iterm} {
   return ""
 }
 
-# the next flop of a chain: the SI pin on this net, through port and repair buffers
+# the next flop of a chain: the SI pin on this net, through port and repair buffers and, on a
+# routed database, the hold repair's delay cells
 proc next_flop {net} {
   set seen {}
   set queue [list $net]
@@ -255,7 +256,8 @@ proc next_flop {net} {
       if {$pin eq "SI"} {
         return [list flop $inst]
       }
-      if {[string match BUF* [[$inst getMaster] getName]] && $pin eq "A"} {
+      set master [[$inst getMaster] getName]
+      if {([string match BUF* $master] || [string match HB* $master]) && $pin eq "A"} {
         lappend queue [[$inst findITerm Y] getNet]
       }
     }
