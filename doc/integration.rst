@@ -3,6 +3,18 @@ Integration notes
 
 These notes are for the chip team that places ``lmx_top`` on the retimer die. Ports and registers are listed in the interface document, and the sizes, clocks and budgets are derived in the specification. Figures name the run that gave them.
 
+Releases
+--------
+
+=========== ========================================================================================================
+Release     Contents
+=========== ========================================================================================================
+1.0         Both levels built and signed off from the RTL (``lmx_rxpart/route@413098f``, ``lmx_top/route@413098f``)
+1.1         ``ERROR.LOCK_LOST`` (bit 8), made as an ECO on the release 1.0 top (``lmx_top_eco/eco@@@COMMIT@@``). The partition is that of release 1.0.
+=========== ========================================================================================================
+
+Release 1.1 keeps the outline, the pins and their order, the supplies and the partition of release 1.0, and moves no release cell of the top. Its top adds 52 cells and removes 8, and its hand-off views of the top replace those of release 1.0. The partition's views are the same files in both releases. Figures below are of release 1.1 unless a table names release 1.0.
+
 Outline and pins
 ----------------
 

@@ -435,11 +435,13 @@ check-eco: $(ECO)/6_final.odb
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
 # every endpoint's slack after the ECO against the release's, flat, at each corner and mode
+# the release's tables are kept while they are newer than its SPEF and passed
 slack-eco: $(ECO)/6_final.odb $(TOP)/6_final.odb $(PART)/6_final.odb
 	@mkdir -p build/checks_eco
 	@status=0; for corner in SS FF; do for mode in func shift; do \
 	  for level in release:$(TOP) eco:$(ECO); do \
 	    table=build/checks_eco/slack_$${level%%:*}_$${corner}_$$mode; \
+	    if [ $${level%%:*} = release ] && [ $$table.tsv -nt $(TOP)/6_final.spef ] && grep -q '^CHECK PASSED' $$table.txt; then continue; fi; \
 	    LMX_TOP_NETLIST=$${level#*:}/6_final.v LMX_PARTITION_NETLIST=$(PART)/6_final.v LMX_TOP_SPEF=$${level#*:}/6_final.spef \
 	      LMX_PARTITION_SPEF=$(PART)/6_final.spef LMX_CORNER=$$corner LMX_MODE=$$mode LMX_REPORT=$$table.txt LMX_SLACK_TABLE=$$table.tsv \
 	      $(STA) scripts/endpoint_slack.tcl > $$table.log 2>&1 || { status=1; tail -3 $$table.log; }; \
