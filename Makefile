@@ -126,7 +126,8 @@ signoff-side:
 	$(MAKE) -k signoff-rxpart xcheck scan-rxpart SIGNOFF='signoff run -j $(PART_SIDE_JOBS)'
 layout-top:
 	$(FLOW) -j 1 gds-top
-# the ECO runs on its own four cores beside the release top's sign-off and checks (flow/Makefile)
+# the ECO's change stage runs on its own four cores beside the release top's sign-off and checks,
+# and its later stages on eleven once those have ended (flow/Makefile)
 signoff-top-side:
 	$(MAKE) -k signoff-top scan-top check own-checks
 signoff:

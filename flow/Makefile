@@ -387,8 +387,13 @@ $(ECO)/cones.txt: $(ECO)/cones.inputs
 # the database edit and its incremental route, on a thread count of its own, so that the ECO runs
 # beside the top's sign-off; the edit again, up to twice, with the pins that its router found
 # without access (DRT-1231)
+# the change stage runs on four cores beside the release top's sign-off; the repair and final
+# stages come after that has ended and take eleven; each count is fixed, since the router's
+# result depends on it
 ECO_THREADS := 4
+ECO_LATE_THREADS := 11
 ECO_OPENROAD = TMPDIR=/tmp openroad -no_init -threads $(ECO_THREADS) -exit
+ECO_LATE_OPENROAD = TMPDIR=/tmp openroad -no_init -threads $(ECO_LATE_THREADS) -exit
 ECO_ROUTE := LMX_SIGNAL_LAYERS=M2-M7 LMX_CLOCK_LAYERS=M4-M7
 ECO_CHANGE := LMX_MODE=func LMX_SDC=constraints/lmx_top.sdc LMX_ECO_SLEW_MARGIN=10
 $(ECO)/change.inputs: FORCE $(ECO)/cones.txt $(TOP)/6_final.odb $(TOP)/scan_chains.txt flow/eco_change.tcl flow/eco_slew.tcl \
@@ -409,19 +414,19 @@ $(ECO)/6_1_change.odb: $(ECO)/change.inputs
 # hold and slew repair of the ECO's own scope, on its extraction
 ECO_REPAIR := LMX_ECO_HOLD_CELLS='BUFx2_ASAP7_75t_R 10 25 8' LMX_ECO_SLEW_MARGIN=10 LMX_CORNERS='SS FF'
 $(ECO)/repair.inputs: FORCE $(ECO)/6_1_change.odb flow/extract.tcl flow/eco_repair.tcl flow/eco_slew.tcl flow/hold_cells.tcl constraints/lmx_top.sdc
-	$(call stamp,$(ECO_ROUTE) $(ECO_REPAIR) $(LMX_PLACE_DONT_USE) $(ECO_THREADS))
+	$(call stamp,$(ECO_ROUTE) $(ECO_REPAIR) $(LMX_PLACE_DONT_USE) $(ECO_LATE_THREADS))
 $(ECO)/6_2_repair.odb: $(ECO)/repair.inputs
-	$(TOP_MACROS) LMX_INPUT=$(ECO)/6_1_change.odb LMX_OUTPUT=$(ECO)/6_1_change.spef $(ECO_OPENROAD) flow/extract.tcl > $(ECO)/6_2_extract.log 2>&1
+	$(TOP_MACROS) LMX_INPUT=$(ECO)/6_1_change.odb LMX_OUTPUT=$(ECO)/6_1_change.spef $(ECO_LATE_OPENROAD) flow/extract.tcl > $(ECO)/6_2_extract.log 2>&1
 	$(TOP_MACROS) $(ECO_ROUTE) $(ECO_REPAIR) LMX_MODE=func LMX_SDC=constraints/lmx_top.sdc LMX_INPUT=$(ECO)/6_1_change.odb \
 	  LMX_SPEF=$(ECO)/6_1_change.spef LMX_ECO_SCOPE=$(ECO)/eco_scope.txt LMX_ECO_REPORT=$(ECO)/eco_repair.txt \
-	  LMX_OUTPUT=$@ LMX_DRC_REPORT=$(ECO)/eco_repair_drc.rpt $(ECO_OPENROAD) flow/eco_repair.tcl > $(ECO)/6_2_repair.log 2>&1
+	  LMX_OUTPUT=$@ LMX_DRC_REPORT=$(ECO)/eco_repair_drc.rpt $(ECO_LATE_OPENROAD) flow/eco_repair.tcl > $(ECO)/6_2_repair.log 2>&1
 
 $(ECO)/final.inputs: FORCE $(ECO)/6_2_repair.odb flow/final.tcl
-	$(call stamp,$(ECO_THREADS))
+	$(call stamp,$(ECO_LATE_THREADS))
 $(ECO)/6_final.odb $(ECO)/6_final.def $(ECO)/6_final.v $(ECO)/6_final.spef &: $(ECO)/final.inputs
 	$(TOP_MACROS) LMX_MODE=func LMX_SDC=constraints/lmx_top.sdc LMX_INPUT=$(ECO)/6_2_repair.odb LMX_OUTPUT_PREFIX=$(ECO)/6_final \
 	  LMX_TIMING_REPORT=$(ECO)/final_timing.txt LMX_PATH_REPORT=$(ECO)/final_paths.txt \
-	  $(ECO_OPENROAD) flow/final.tcl > $(ECO)/6_final.log 2>&1
+	  $(ECO_LATE_OPENROAD) flow/final.tcl > $(ECO)/6_final.log 2>&1
 $(ECO)/6_final.gds: $(ECO)/6_final.def $(PART)/6_final.gds
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $(ECO)/klayout.lyt \
 	  --lef-files $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PART)/lmx_rxpart.lef --reference-dir $(ECO)
