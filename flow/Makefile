@@ -78,7 +78,7 @@ CORNERS := SS TT FF
 
 .DELETE_ON_ERROR:
 
-.PHONY: eco-source synth-eco gds-eco check-eco slack-eco all synth-rxpart floorplan-rxpart place-rxpart views-rxpart synth-top floorplan-top place-top \
+.PHONY: eco-source synth-eco gds-eco check-eco slack-eco picture-eco all synth-rxpart floorplan-rxpart place-rxpart views-rxpart synth-top floorplan-top place-top \
   check-rxpart check-top early-rxpart early-top ci gds-rxpart gds-top pictures FORCE
 all: gds-rxpart views-rxpart place-top gds-top check-rxpart check-top
 
@@ -310,6 +310,13 @@ pictures: $(PART)/6_final.odb $(TOP)/6_final.odb $(TOP)/6_2_groute.odb
 	  convert $(BUILD)/$$picture.png -resize 600x -colors 64 runs/$$picture.png || exit 1; \
 	done
 	convert $(BUILD)/lmx_top_units.png -level 0%,40% -resize 600x -colors 64 runs/lmx_top_units.png
+
+# picture of the ECO top with its own cells marked (flow/picture_eco.tcl)
+picture-eco: $(ECO)/6_final.odb
+	$(TOP_MACROS) QT_QPA_PLATFORM=offscreen LMX_INPUT=$(ECO)/6_final.odb LMX_ECO_SCOPE=$(ECO)/eco_scope.txt \
+	  LMX_IMAGE=$(BUILD)/lmx_top_eco.png LMX_IMAGE_WIDTH=800 \
+	  TMPDIR=/tmp openroad -no_init -gui -threads $(THREADS) flow/picture_eco.tcl > $(ECO)/picture.log 2>&1
+	convert $(BUILD)/lmx_top_eco.png -resize 600x -colors 64 runs/lmx_top_eco.png
 
 # hand-off files of both levels, from the final databases as they stand
 # no stage is rebuilt here, so a missing input stops the target
