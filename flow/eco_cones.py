@@ -2,11 +2,13 @@
 """Registers, output ports and macro inputs whose logic differs between two synthesized netlists
 of one design, and the cells of the new netlist that build them.
 
-Each net is given a structural signature: a register's or a macro's output is named by its
-instance and pin, a port by its name, and a gate's output by its cell kind, its pin and the
-signatures of its inputs. Nets whose signature also occurs in the old netlist are cut points,
-where the new logic takes the old net; everything behind the changed endpoints up to the cut
-points is listed as cells to build. The listing is read by flow/eco.tcl.
+The compare is by function: every net of both netlists is simulated on the same 4,096 random
+patterns, with register and macro outputs and input ports as leaves whose patterns are seeded by
+their names. An endpoint (a register or macro input, or an output port) whose value differs, or
+that is new, is listed as changed. A net of the new netlist whose value equals that of a net of
+the old one is a cut point, where the new logic takes the old net; everything behind the changed
+endpoints up to the cut points is listed as cells to build. The listing is read by
+flow/eco_change.tcl, and sign-off's equivalence check proves the edited database.
 """
 
 import argparse
@@ -311,7 +313,8 @@ def main():
                                {key.split()[1] for key in new_endpoints if key.startswith("pin")})
 
     # the cone of each changed endpoint, back to leaves and cut points
-    # a new register's clock pin goes by its clock's signature, which flow/eco.tcl matches to a leaf
+    # a new register's clock pin is matched by its clock's value to a release register on the same
+    # clock, whose leaf flow/eco_change.tcl then finds
     cells = {}
     references = {}
     clocks = {}
