@@ -271,7 +271,7 @@ The change is made as an ECO on the released routed top, so that the partition a
 
 The ECO stage works on the release's routed top database:
 
-#. The patched copy is synthesized with the release's synthesis script and settings, and its netlist is compared with the release's synthesized netlist. The fan-in cone of each register and each output port, traced back to register outputs, ports and macro pins, is compared by structure and cell type, with register names as the common key. Every register or output port whose cone differs is listed. For this change the list holds the 12 new flops (the bond's register of the locked state one cycle behind, the toggle's hold counter, pending and toggle flops, the synchronizer, the delay and edge-detect flops and the flag) and the combinational read data ``ahb_hrdata[8]``, which has no output register.
+#. The patched copy is synthesized with the release's synthesis script and settings, and its netlist is compared with the release's synthesized netlist. The logic of each register input, macro input and output port is compared by function, with register names as the common key: every net of both netlists is simulated on the same 4,096 random patterns, whose leaves (register and macro outputs and input ports) are seeded by their names. Every register, macro input or output port whose value differs, or which is new, is listed, and a new net with the value of a release net is a cut point where the new logic takes the release net. A compare by structure and cell type would list about 1,950 endpoints, since synthesis maps unchanged logic differently once any part of the netlist changes (design review, F1); sign-off's equivalence check proves the edited database. For this change the list holds the 12 new flops (the bond's register of the locked state one cycle behind, the toggle's hold counter, pending and toggle flops, the synchronizer, the delay and edge-detect flops and the flag) and the combinational read data ``ahb_hrdata[8]``, which has no output register.
 #. Each listed cone is built in the database from the new netlist's cells, with new names, and its leaves are connected to the nets of the existing registers, ports and partition pins of the same names. The new flops become scan flops of their clock, as in the release. Their clock pins join the leaf net of the nearest register of the same clock and clock gate. ``ahb_hrdata[8]`` is reconnected at the input of its port buffer. Only then are the cells that drive nothing removed, repeatedly, which takes out the release's gates of ``ahb_hrdata[8]``.
 #. The new flops join a scan chain of their clock beside their nearest chain neighbour, except the synchronizer's first stage. No scan port is added, and the chain report is rewritten.
 #. The new and resized cells are placed with every other cell locked, the changed nets are routed incrementally, and the filler is added again.
