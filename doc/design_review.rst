@@ -188,3 +188,5 @@ The late change of release 1.1 (the ``LOCK_LOST`` flag, made as an ECO on the re
      - minor
      - The specification states the lag and the one-cycle case, and the row is defined by the ``hclk`` edge that sets the flag.
      - bench ``test=lock_lost``
+
+The runs named in the last column for the ECO database (sign-off on the ECO top, ``eco_change.txt``, ``eco_repair.txt``, ``check-eco``, ``scan-eco``, ``slack-eco``) have been made only on the ECO trial, whose repair stage did not finish, and not yet on a closing run of release 1.1; the bench, fault, mutant and coverage runs on the patched copy have been made (Runs, "Release 1.1: ECO trial and clean rebuild"). No result of ``slack-eco`` is recorded yet.

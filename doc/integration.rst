@@ -10,10 +10,10 @@ Releases
 Release     Contents
 =========== ========================================================================================================
 1.0         Both levels built and signed off from the RTL (``lmx_rxpart/route@413098f``, ``lmx_top/route@413098f``)
-1.1         ``ERROR.LOCK_LOST`` (bit 8), made as an ECO on the release 1.0 top (``lmx_top_eco/eco@@@COMMIT@@``). The partition is that of release 1.0.
+1.1         ``ERROR.LOCK_LOST`` (bit 8), made as an ECO on the release 1.0 top. Not released: the ECO has not been run to sign-off
 =========== ========================================================================================================
 
-Release 1.1 keeps the outline, the pins and their order, the supplies and the partition of release 1.0, and moves no release cell of the top. Its top adds 52 cells and removes 8, and its hand-off views of the top replace those of release 1.0. The partition's views are the same files in both releases. Figures below are of release 1.1 unless a table names release 1.0.
+Release 1.1 is to keep the outline, the pins and their order, the supplies and the partition of release 1.0, and to move no release cell of the top; its top's hand-off views are to replace those of release 1.0, and the partition's views are the same files in both releases. It has not been signed off, so every figure and view in these notes is of release 1.0, from ``lmx_rxpart/route@413098f`` and ``lmx_top/route@413098f``. The figures of the ECO's trial and of its rebuild so far are in Runs, "Release 1.1: ECO trial and clean rebuild".
 
 Outline and pins
 ----------------
@@ -92,7 +92,7 @@ Test
 Views
 -----
 
-``make handoff`` writes the views below into ``build/handoff``, from the final databases of both levels.
+``make handoff`` writes the views below into ``build/handoff``, from the final databases of both levels. From release 1.1 on it takes the top's files from the ECO top (``build/flow/lmx_top_eco``) and stops if that database has not been built; ``make -f flow/Makefile handoff HANDOFF_TOP=build/flow/lmx_top`` writes the release 1.0 views, which are the ones delivered so far. The partition's files are the same in both releases.
 
 ============================ =========================================================================================
 File                         How it is made
@@ -113,7 +113,7 @@ Known limits
 * The SRAM has a typical view only. Timing through it uses that view at every corner with 10% on-chip variation, and its power is taken as 3 mW. Figures that rest on it are estimates.
 * The sign-off command checks DRC on a sample of windows of the layout, not on the whole die.
 * Flat timing across both levels is the project's own check. The sign-off runs time the top on the partition's views.
-* Items still open at sign-off are listed in ``signoff/pending`` with their figures. At this hand-off only the surviving mutants stand there (one at the top and one control mutant at the partition, where 19 of 20 are caught and 2 more were proved equivalent; none reachable from the ports); both levels pass sign-off.
+* Items still open at sign-off are listed in ``signoff/pending`` with their figures. At the release 1.0 hand-off only the surviving mutants stood there (one at the top and one control mutant at the partition, where 19 of 20 are caught and 2 more were proved equivalent; none reachable from the ports); both levels pass sign-off. The release 1.1 rows (the patched copy's surviving mutant and the ECO trial's rerouted nets over their goal) belong to the ECO, which has not been signed off.
 
 Far die
 -------

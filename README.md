@@ -8,7 +8,22 @@ The routed top (`lmx_top/route@413098f`) with the four partitions, the 16 SRAMs 
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), and the review findings with the runs that cover them are in [doc/design_review.rst](doc/design_review.rst).
 
+## Releases
+
+| Release | Commit | Change | Sign-off runs |
+|---|---|---|---|
+| 1.0 | `73034bd` (flow files of `413098f`) | Both levels built from the RTL | `lmx_rxpart/route@413098f` and `lmx_top/route@413098f`: SIGNOFF PASS, also with `--release` (28 and 30 checks passed) |
+| 1.1 | not released | `ERROR.LOCK_LOST` (bit 8), made as an ECO on the release 1.0 top; the partition is that of release 1.0 | none yet: the ECO has not been run to sign-off from a clean checkout (see Status) |
+
 ## Status
+
+**Release 1.1 is not released.** It adds the `LOCK_LOST` error flag (interface document, `ERROR`) as a functional ECO on the routed database of the release 1.0 top, as the specification's section on late changes asks, and its parts are in: the specification and interface changes, the design review of the change (doc/design_review.rst, "Release 1.1 review"), the RTL and bench patch `eco/lock_lost.patch`, which make applies to a copy under `build/eco/src`, two fault patches, the ECO stages (`flow/eco_cones.py`, `flow/eco_change.tcl`, `flow/eco_repair.tcl`), the ECO's sign-off configuration `signoff/lmx_top_eco.toml` with its `[frozen]` table and goals, and the own checks on the ECO database. `rtl/`, `tb/`, `constraints/` and the release flow are those of release 1.0.
+
+What has run on release 1.1 (runs/README.rst, "Release 1.1: ECO trial and clean rebuild"):
+
+- `make ci` on this machine from a clean clone of `1618668`: on the patched copy the bench (21 items) passed, coverage 100% of lines and branches, mutants 29 of 30 and 20 of 20 control mutants caught.
+- An ECO trial on a rebuild of `lmx_top/route@413098f`, on the machine before this one (stages of `da2f8bc`): sign-off's `equiv`, `crossings` and `structure` passed on the routed change; `frozen` read ports, pins, pin order and outline unchanged, 52 cells added, 8 removed, none resized or moved, and 364 nets rerouted, over the goal of 300; scan shift (44 chains, 36,922 flops), `xcheck-eco` and the floorplan and scan check passed on it. Its repair stage did not finish.
+- The machine was then replaced, with an empty build cache, and runs the flow about half as fast. A clean `make signoff` (from `1618668`, fast-forwarded to `08d3348`) rebuilt the partition and signed it off again with release 1.0's figures to the last digit (SIGNOFF PASS, 27 checks), and reached the release top's ECO with every figure equal to release 1.0's run, before the session had to end it. The stages that it finished are kept in the build cache.
 
 **Release 1.0**, made from commit `73034bd` (flow files of `413098f`): `make signoff` from an empty build folder, then `make handoff`, then `signoff run --release` at both levels, each with its own `--out`. Both release runs reported SIGNOFF PASS: `lmx_rxpart` 28 checks passed, `lmx_top` 30 checks passed. No miss is left open by the release bars; the surviving mutants in `signoff/pending` are the project's own rows and are within the mutant limits.
 
@@ -25,7 +40,7 @@ The RTL is frozen at commit cde6978, the last change to `rtl/`. From then on, an
 
 ## Targets and results
 
-All figures come from the closing run above: `lmx_rxpart/route@413098f` and `lmx_top/route@413098f`, made by `make signoff` at `413098f` (sign-off read at `73034bd`), unless a row says otherwise.
+The table is release 1.0's, since release 1.1 has no signed-off figures yet. All figures come from the closing run above: `lmx_rxpart/route@413098f` and `lmx_top/route@413098f`, made by `make signoff` at `413098f` (sign-off read at `73034bd`), unless a row says otherwise.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -59,11 +74,15 @@ Every figure names the run that made it; the runs are described in [runs/README.
 
 ## Open items
 
+- Release 1.1 is not signed off: the ECO has not run to its sign-off from a clean checkout, so there is no 1.1 database, sign-off run, hand-off or release run yet. The targets table above is release 1.0's. The clean `make signoff` with the ECO takes about nine hours on this machine, longer than a session, and goes on from the build cache (runs/README.rst, "Release 1.1: ECO trial and clean rebuild").
+- The ECO's goal on rerouted nets was missed on the trial: 364 nets against the bound of 300 set before the run (row `lmx_top_eco:goals:nets_rerouted` in `signoff/pending`). The detailed router reroutes neighbour nets to clear its markers after the incremental route.
+- The ECO's repair stage has not yet finished on any database: on the trial its slew pass swapped the synchronizer flop `meta_q[8]` and its second detailed route was cut off when the machine was replaced.
+- On the patched copy one mutant survives (the inverted toggle delay flop of partition 1's `RX_OVERFLOW` flag, as at the release 1.0 top), row `lmx_top_eco_surviving_mutants`.
 - One mutant at the top and one control mutant at the partition survive (the partition's other control mutants: 19 of 20 caught, 2 more proved equivalent and replaced); none of the survivors is reachable from the ports (see `signoff/pending`).
 - The partition's capture inputs hold at SS by +3.0 ps in its own sign-off (+20.2 ps flat at the top). Hold repair does not touch them, so their margin rests on the capture trunk's target alone.
 - The hold ECO's first route attempt stopped with DRT-1231 on earlier top runs; the closing run routed at its first attempt. The scripted retry stays; the cause is not settled.
 - The slew passes name output ports over the 288 ps pre-route margin (`pt_out_data[81]`, `[179]`) as left, since they swap only cell drivers; no port was over its limit at sign-off.
-- `make signoff` took 4 h 11 min on 10 threads; `make handoff` 38 minutes on 2 threads.
+- Release 1.0's `make signoff` took 4 h 11 min on 10 threads and `make handoff` 38 minutes on 2 threads, on the machine of that release; the present machine runs the flow about half as fast.
 
 ## Tools
 
@@ -73,14 +92,20 @@ The project needs these installed tools: the `signoff` command (the project's si
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lint, sign-off's lock, design, bench, mutants and coverage checks at both levels, the partition through global placement with its constraint checks, `signoff --early` at both levels, and the floorplan and scan check |
-| `make bench` | Sign-off's function checks at both levels |
+| `make ci` | The test command: lint, sign-off's lock, design, bench, mutants and coverage checks of the partition and of the release 1.1 patched copy, lock, design and bench of the release 1.0 top, the partition through global placement with its constraint checks, `signoff --early` at both levels, and the floorplan and scan check |
+| `make bench` | Sign-off's function checks at both levels and on the patched copy (`bench-rxpart`, `bench-top`, `bench-eco`) |
+| `make bench-eco` | The patched copy of release 1.1 (`build/eco/src`), then sign-off's lock, design, bench, mutants and coverage checks on it, faults included |
 | `make synth place` | Synthesis and placement of the partition, its views, then the top |
 | `make check` | Floorplan and scan targets of the placed levels |
 | `make layout` | Both levels to GDS, partition first, with the partition's views |
-| `make signoff` | Both levels to GDS, then the sign-off command at both levels and the project's own checks (`xcheck`, `scan-rxpart`, `scan-top`, `check`, `own-checks`); the top's synthesis runs beside the partition's layout, and the partition's sign-off (on `PART_SIDE_JOBS` = 4 cores), its scan shift and `xcheck` beside the top's layout; the full runs record their figures in `runs/signoff.csv` |
-| `make handoff` | GDS, netlist, SPEF, SDC of each mode, LEF and Liberty at SS, TT and FF of both levels, into `build/handoff` (about 40 minutes, mostly the top's views) |
+| `make signoff` | Both levels of release 1.0 to GDS, the ECO of release 1.1 on the released top, the sign-off command on the partition, the release 1.0 top and the ECO top, and the project's own checks on both tops (`xcheck`, `scan-rxpart`, `scan-top`, `check`, `own-checks`, then `scan-eco`, `xcheck-eco`, `own-checks-eco`); the top's synthesis runs beside the partition's layout, the partition's sign-off (on `PART_SIDE_JOBS` = 4 cores), its scan shift and `xcheck` beside the top's layout, and the ECO's change stage (4 threads) beside the release top's sign-off; the full runs record their figures in `runs/signoff.csv` |
+| `make eco` | Release 1.1: the patched copy, its synthesis, and the ECO on the released top (`build/flow/lmx_top_eco`), through its repair, fill and final files; it needs the release top's final database |
+| `make signoff-eco` | `signoff run signoff/lmx_top_eco.toml --record` on the ECO top |
+| `make own-checks-eco` | The own checks on the ECO top with the partition: flat timing, clock trees, capture tables, SLVT share, the partition's utilization, unannotated nets (`build/checks_eco`), the floorplan and scan check on the ECO database (`check-eco`), and every endpoint's slack against release 1.0 (`slack-eco`) |
+| `make scan-eco`, `make xcheck-eco` | Scan shift through every chain of the ECO top's netlist; the four-state simulation of the patched copy |
+| `make handoff` | Release 1.1's hand-off files: GDS, netlist, SPEF, SDC of each mode, LEF and Liberty at SS, TT and FF of the partition (release 1.0's) and of the ECO top, into `build/handoff`; it stops if the ECO top has not been built. `make -f flow/Makefile handoff HANDOFF_TOP=build/flow/lmx_top` writes release 1.0's |
+| `make -f flow/Makefile picture-eco` | The picture of the ECO top with its new cells ringed, `runs/lmx_top_eco.png` |
 | `make -f flow/Makefile capture-tables LMX_RUN_NAME=...` | The per-lane capture tables in `doc/capture`, headed by the run they come from |
 | `make -f flow/Makefile cell-classes` | The cells that each level gained after placement, by cause (`scripts/post_place_cells.tcl`) |
 
-Built files go to `build/`, which may be a link to a cache folder. Every make target runs on 10 threads unless `THREADS` is given; the signed-off runs used 10, and the routers' results depend on the count.
+Built files go to `build/`, which may be a link to a cache folder. Every make target runs on 10 threads unless `THREADS` is given; the signed-off runs used 10, and the routers' results depend on the count. The ECO's stages have fixed counts of their own whatever `THREADS` says: 4 for the change stage, 11 for the repair and final stages.
