@@ -77,6 +77,7 @@ Every figure names the run that made it; the runs are described in [runs/README.
 - Release 1.1 is not signed off: the ECO has not run to its sign-off from a clean checkout, so there is no 1.1 database, sign-off run, hand-off or release run yet. The targets table above is release 1.0's. The clean `make signoff` with the ECO takes about nine hours on this machine, longer than a session, and goes on from the build cache (runs/README.rst, "Release 1.1: ECO trial and clean rebuild").
 - The ECO's goal on rerouted nets was missed on the trial: 364 nets against the bound of 300 set before the run (row `lmx_top_eco:goals:nets_rerouted` in `signoff/pending`). The detailed router reroutes neighbour nets to clear its markers after the incremental route.
 - The ECO's repair stage has not yet finished on any database: on the trial its slew pass swapped the synchronizer flop `meta_q[8]` and its second detailed route was cut off when the machine was replaced.
+- `make -f flow/Makefile picture-eco` has not run, since no ECO database exists on this machine; `runs/lmx_top_eco.png` does not exist yet.
 - On the patched copy one mutant survives (the inverted toggle delay flop of partition 1's `RX_OVERFLOW` flag, as at the release 1.0 top), row `lmx_top_eco_surviving_mutants`.
 - One mutant at the top and one control mutant at the partition survive (the partition's other control mutants: 19 of 20 caught, 2 more proved equivalent and replaced); none of the survivors is reachable from the ports (see `signoff/pending`).
 - The partition's capture inputs hold at SS by +3.0 ps in its own sign-off (+20.2 ps flat at the top). Hold repair does not touch them, so their margin rests on the capture trunk's target alone.
