@@ -5,7 +5,7 @@ FLOW := $(MAKE) --no-print-directory -f flow/Makefile THREADS=$(THREADS)
 SIGNOFF := signoff run -j $(THREADS)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: help lint xcheck xcheck-eco scan-rxpart scan-top scan-eco eco bench-eco ci-bench-top signoff-eco own-checks-eco signoff-top-side own-checks layout layout-top signoff signoff-side signoff-rxpart signoff-top bench bench-rxpart bench-top synth place views early check ci ci-flow ci-early-rxpart ci-early-top ci-check handoff
+.PHONY: help lint xcheck xcheck-eco scan-rxpart scan-top scan-eco eco bench-eco ci-bench-top signoff-eco own-checks-eco signoff-top-side own-checks layout layout-top signoff signoff-side signoff-rxpart signoff-top bench bench-rxpart bench-top synth place views early check ci ci-bench-side ci-flow-side ci-flow ci-early-rxpart ci-early-top ci-check handoff
 
 help:
 	@echo "lint          verilator lint of the RTL"
@@ -60,7 +60,16 @@ ci-early-top:
 	$(FLOW) early-top
 ci-check:
 	$(FLOW) check-rxpart
-ci: lint bench-rxpart ci-bench-top bench-eco ci-flow ci-early-rxpart ci-early-top ci-check
+# two sides side by side: the function checks on THREADS cores, and the flow through placement
+# with its checks on CI_FLOW_THREADS, so that CI keeps within its 20-minute aim on a 2 GHz machine;
+# the sides share no target or folder, and each keeps its own order
+CI_FLOW_THREADS ?= 4
+ci:
+	$(MAKE) -j 2 -k --output-sync=line ci-bench-side ci-flow-side
+ci-bench-side:
+	$(MAKE) -k lint bench-rxpart ci-bench-top bench-eco
+ci-flow-side:
+	$(MAKE) -k ci-flow ci-early-rxpart ci-early-top ci-check THREADS=$(CI_FLOW_THREADS)
 
 # four-state simulation of the RTL: no control output unknown after the minimum resets
 xcheck:
