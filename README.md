@@ -93,7 +93,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lint, sign-off's lock, design, bench, mutants and coverage checks of the partition and of the release 1.1 patched copy, lock, design and bench of the release 1.0 top, the partition through global placement with its constraint checks, `signoff --early` at both levels, and the floorplan and scan check |
+| `make ci` | The test command: lint, sign-off's lock, design, bench, mutants and coverage checks of the partition and of the release 1.1 patched copy, lock, design and bench of the release 1.0 top, the partition through global placement with its constraint checks, `signoff --early` at both levels, and the floorplan and scan check; the function checks (on `THREADS`) and the flow checks (on `CI_FLOW_THREADS`, 4) run side by side |
 | `make bench` | Sign-off's function checks at both levels and on the patched copy (`bench-rxpart`, `bench-top`, `bench-eco`) |
 | `make bench-eco` | The patched copy of release 1.1 (`build/eco/src`), then sign-off's lock, design, bench, mutants and coverage checks on it, faults included |
 | `make synth place` | Synthesis and placement of the partition, its views, then the top |
