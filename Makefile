@@ -5,7 +5,7 @@ FLOW := $(MAKE) --no-print-directory -f flow/Makefile THREADS=$(THREADS)
 SIGNOFF := signoff run -j $(THREADS)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: help lint xcheck xcheck-eco scan-rxpart scan-top scan-eco eco bench-eco ci-bench-top signoff-eco own-checks-eco signoff-top-side own-checks layout layout-top signoff signoff-side signoff-rxpart signoff-top bench bench-rxpart bench-top synth place views early check ci ci-bench-side ci-flow-side ci-flow ci-early-rxpart ci-early-top ci-check handoff
+.PHONY: help lint xcheck xcheck-eco scan-rxpart scan-top scan-eco eco bench-eco ci-bench-top signoff-eco own-checks-eco signoff-top-side eco-checks own-checks layout layout-top signoff signoff-side signoff-rxpart signoff-top bench bench-rxpart bench-top synth place views early check ci ci-bench-side ci-flow-side ci-flow ci-early-rxpart ci-early-top ci-check handoff
 
 help:
 	@echo "lint          verilator lint of the RTL"
@@ -139,8 +139,11 @@ layout-top:
 # and its later stages on eleven once those have ended (flow/Makefile)
 signoff-top-side:
 	$(MAKE) -k signoff-top scan-top check own-checks
+# the ECO's own checks, one session at a time, beside its sign-off on THREADS
+eco-checks:
+	$(MAKE) -k scan-eco xcheck-eco own-checks-eco
 signoff:
 	$(FLOW) -j 2 gds-rxpart views-rxpart synth-top
 	status=0; $(MAKE) -j 2 -k signoff-side layout-top || status=1; \
 	  $(MAKE) -j 2 -k signoff-top-side eco || status=1; \
-	  $(MAKE) -k signoff-eco scan-eco xcheck-eco own-checks-eco || status=1; exit $$status
+	  $(MAKE) -j 2 -k signoff-eco eco-checks || status=1; exit $$status
