@@ -135,10 +135,11 @@ signoff-side:
 	$(MAKE) -k signoff-rxpart xcheck scan-rxpart SIGNOFF='signoff run -j $(PART_SIDE_JOBS)'
 layout-top:
 	$(FLOW) -j 1 gds-top
-# the ECO's change stage runs on its own four cores beside the release top's sign-off and checks,
-# and its later stages on eleven once those have ended (flow/Makefile)
+# the ECO's change stage runs on its own eight cores beside the release top's sign-off (on
+# TOP_SIDE_JOBS) and checks, and its later stages on eleven once those have ended (flow/Makefile)
+TOP_SIDE_JOBS ?= 6
 signoff-top-side:
-	$(MAKE) -k signoff-top scan-top check own-checks
+	$(MAKE) -k signoff-top scan-top check own-checks SIGNOFF='signoff run -j $(TOP_SIDE_JOBS)'
 # the ECO's own checks, one session at a time, beside its sign-off on THREADS
 eco-checks:
 	$(MAKE) -k scan-eco xcheck-eco own-checks-eco

@@ -394,10 +394,10 @@ $(ECO)/cones.txt: $(ECO)/cones.inputs
 # the database edit and its incremental route, on a thread count of its own, so that the ECO runs
 # beside the top's sign-off; the edit again, up to twice, with the pins that its router found
 # without access (DRT-1231)
-# the change stage runs on four cores beside the release top's sign-off; the repair and final
-# stages come after that has ended and take eleven; each count is fixed, since the router's
-# result depends on it
-ECO_THREADS := 4
+# the change stage runs on eight cores beside the release top's sign-off (on six, see the
+# Makefile); the repair and final stages come after that has ended and take eleven; each count is
+# fixed, since the router's result depends on it
+ECO_THREADS := 8
 ECO_LATE_THREADS := 11
 ECO_OPENROAD = TMPDIR=/tmp openroad -no_init -threads $(ECO_THREADS) -exit
 ECO_LATE_OPENROAD = TMPDIR=/tmp openroad -no_init -threads $(ECO_LATE_THREADS) -exit

@@ -260,8 +260,12 @@ proc clock_root {iterm} {
   }
 }
 
-# locations: each new cell starts at the mean of the release pins on its nets, and cells with
-# only new neighbours at the mean of those, a few rounds
+# locations: a new bit of a register vector starts at the centroid of its release siblings, so
+# that a synchronizer's stages stay with the other bits in the destination domain; such a flop is
+# an anchor. Every other new cell starts at the mean of the release pins and anchors on its nets,
+# and cells with only new neighbours at the mean of those, a few rounds. The anchors come first:
+# a cell between two anchored flops (a synchronizer's inverter) must follow them, not the
+# flops' pin mean, which for a first stage lies at the source domain's toggle
 proc pin_point {iterm} {
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock]} {
@@ -270,6 +274,19 @@ proc pin_point {iterm} {
   }
   return [center $inst]
 }
+set place {}
+set anchors {}
+dict for {name register} $registers {
+  set pattern [regsub -all {\\\[\d+\\\]} [db_name $name] {\\\\\\[*\\\\\\]}]
+  set siblings [lmap inst [$block getInsts] { expr {[string match $pattern [$inst getName]] && [lsearch -exact $created $inst] < 0 ? $inst : [continue]} }]
+  if {![llength $siblings]} continue
+  set points [lmap inst $siblings { center $inst }]
+  set x [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 1}]] / [llength $points]}]
+  dict set place [dict get $flops $name] [list $x $y]
+  lappend anchors [dict get $flops $name]
+  note "$name starts among [llength $siblings] siblings"
+}
 set fixed_points {}
 foreach inst $created {
   set points {}
@@ -277,8 +294,11 @@ foreach inst $created {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
     foreach other [$net getITerms] {
-      if {[lsearch -exact $created [$other getInst]] < 0} {
+      set neighbour [$other getInst]
+      if {[lsearch -exact $created $neighbour] < 0} {
         lappend points [pin_point $other]
+      } elseif {$neighbour ne $inst && [lsearch -exact $anchors $neighbour] >= 0} {
+        lappend points [dict get $place $neighbour]
       }
     }
     foreach bterm [$net getBTerms] {
@@ -288,8 +308,8 @@ foreach inst $created {
   }
   dict set fixed_points $inst $points
 }
-set place {}
 foreach inst $created {
+  if {[lsearch -exact $anchors $inst] >= 0} continue
   set points [dict get $fixed_points $inst]
   if {[llength $points]} {
     set x [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 0}]] / [llength $points]}]
@@ -299,13 +319,14 @@ foreach inst $created {
 }
 for {set round 0} {$round < 20} {incr round} {
   foreach inst $created {
+    if {[lsearch -exact $anchors $inst] >= 0} continue
     set points [dict get $fixed_points $inst]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial]} continue
       foreach other [$net getITerms] {
         set neighbour [$other getInst]
-        if {$neighbour ne $inst && [dict exists $place $neighbour]} {
+        if {$neighbour ne $inst && [dict exists $place $neighbour] && [lsearch -exact $anchors $neighbour] < 0} {
           lappend points [dict get $place $neighbour]
         }
       }
@@ -316,18 +337,6 @@ for {set round 0} {$round < 20} {incr round} {
       dict set place $inst [list $x $y]
     }
   }
-}
-# a new bit of a register vector starts at the centroid of its release siblings instead, so that
-# a synchronizer's first stage stays with the other bits in the destination domain
-dict for {name register} $registers {
-  set pattern [regsub -all {\\\[\d+\\\]} [db_name $name] {\\\\\\[*\\\\\\]}]
-  set siblings [lmap inst [$block getInsts] { expr {[string match $pattern [$inst getName]] && [lsearch -exact $created $inst] < 0 ? $inst : [continue]} }]
-  if {![llength $siblings]} continue
-  set points [lmap inst $siblings { center $inst }]
-  set x [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 0}]] / [llength $points]}]
-  set y [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 1}]] / [llength $points]}]
-  dict set place [dict get $flops $name] [list $x $y]
-  note "$name starts among [llength $siblings] siblings"
 }
 foreach inst $created {
   if {![dict exists $place $inst]} {
