@@ -151,6 +151,8 @@ error event toggles, lock, domain in reset   ``hclk``                           
 
 Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of at most the faster clock's period, with ``set_false_path -hold``. Gray pointers are bounded to less than one destination period, so that only one bit changes between samples.
 
+A synchronizer's two stages stand close together, so that its first stage's output, which may be metastable, reaches the second stage over little wire and keeps nearly the whole period to resolve. The floorplan and scan check sums the bounding boxes (cell centres) of the nets from each first stage through its inverters and buffers to the next flops, and allows at most 50 um. The bound catches a stage placed across the die; it is not a tight figure. Release 1.0's layouts measure at most 48.7 um (the partition's PRBS request synchronizer) and 32.3 um (the top).
+
 Configuration transfers
 ~~~~~~~~~~~~~~~~~~~~~~~
 

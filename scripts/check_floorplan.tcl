@@ -323,6 +323,66 @@ verdict [expr {![llength $scan_faults]}] "scan chains: [dict size $::env(LMX_SCA
 verdict [expr {$missing == 0}] "scan chains: $missing flops outside every chain, synchronizer first stages aside"
 verdict [expr {$synchronizers == 0}] "scan chains: $synchronizers synchronizer flops in a chain"
 
+# synchronizer stages: from each first stage (meta_q) through inverters and buffers to the next
+# flops, the nets' bounding boxes (half perimeter, cell centres) summed, so that a stage placed
+# across the die is caught; the bound is the specification's (floorplan)
+proc net_spread {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {[llength $xs] < 2} {
+    return 0
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+set sync_bound 50.0
+set sync_count 0
+set sync_over {}
+set sync_worst 0
+set sync_worst_name none
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![string match *meta_q* $name] || !([string match DFF* $master] || [string match SDF* $master])} continue
+  incr sync_count
+  set output [$inst findITerm QN]
+  if {$output eq "NULL"} {
+    set output [$inst findITerm Q]
+  }
+  set net [$output getNet]
+  set spread 0
+  set reached 0
+  for {set depth 0} {$net ne "NULL" && $depth < 4} {incr depth} {
+    set spread [expr {$spread + [net_spread $net]}]
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [[[$iterm getInst] getMaster] getName]
+      if {[string match INV* $load] || [string match BUF* $load] || [string match HB* $load]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "D"} {
+        set reached 1
+      }
+    }
+    set net $next
+  }
+  set spread [um $spread]
+  if {!$reached} {
+    lappend sync_over "$name reaches no flop"
+  } elseif {$spread > $sync_bound} {
+    lappend sync_over "$name [format %.1f $spread] um"
+  }
+  if {$spread > $sync_worst} {
+    set sync_worst $spread
+    set sync_worst_name $name
+  }
+}
+verdict [expr {$sync_count > 0 && ![llength $sync_over]}] "synchronizers: $sync_count first stages, widest [format %.1f $sync_worst] um to the next stage ($sync_worst_name), at most [format %.0f $sync_bound] um; [llength $sync_over] over [lrange $sync_over 0 3]"
+
 if {$failures} {
   puts "CHECK FAILED: $failures"
   exit 1
