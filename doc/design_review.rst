@@ -122,7 +122,7 @@ Second review
 Release 1.1 review
 ------------------
 
-The late change of release 1.1 (the ``LOCK_LOST`` flag, made as an ECO on the released top) was reviewed before its patch was written, against the requirements, by a reviewer with no part in it. E1 to E5 come from the review of the change request, and F1 to F6 from that review. A scratch copy of the RTL change existed while the review ran, to develop the cone compare; the patch in ``eco/`` was written after the review.
+The late change of release 1.1 (the ``LOCK_LOST`` flag, made as an ECO on the released top) was reviewed before its patch was written, against the requirements, by a reviewer with no part in it. E1 to E5 come from the review of the change request, and F1 to F6 from that review; F7 was found later on a run. A scratch copy of the RTL change existed while the review ran, to develop the cone compare; the patch in ``eco/`` was written after the review.
 
 .. list-table::
    :header-rows: 1
@@ -188,5 +188,10 @@ The late change of release 1.1 (the ``LOCK_LOST`` flag, made as an ECO on the re
      - minor
      - The specification states the lag and the one-cycle case, and the row is defined by the ``hclk`` edge that sets the flag.
      - bench ``test=lock_lost``
+   * - F7
+     - Found on the ECO's change database of the clean rebuild, not by the review: the inverter between ``LOCK_LOST``'s ``hclk`` synchronizer stages (``meta_q[8]`` to ``q[8]``) was placed about 100 um away from both, since the change stage computed the new combinational cells' starts before it moved the new flops among their release siblings, and so from the first stage's pin mean, which lies at the ``core_clk`` toggle. The first stage's output then drove 20.3 fF with a 271 ps slew and reached the second stage at 291 ps, against 79 ps for bits 0 to 7 (flow's session, SS), which takes about 210 ps of resolution time, and the repair stage's slew pass had to size the first stage up. On the trial, made by the same change stage, the repair stage sized up the same flop, and sign-off's ``crossings`` check passed on the trial's change database.
+     - major
+     - The change stage places the sibling-anchored flops first and starts every other new cell from the release pins and those anchors (``flow/eco_change.tcl``); the inverter now starts between the two stages. The floorplan and scan check bounds each synchronizer's stage-to-stage wire at 50 um (specification, Crossings); it fails on the faulty database (197.8 um) and passes on release 1.0.
+     - ``check-eco``, ``eco_change.txt``
 
 The runs named in the last column for the ECO database (sign-off on the ECO top, ``eco_change.txt``, ``eco_repair.txt``, ``check-eco``, ``scan-eco``, ``slack-eco``) have been made only on the ECO trial, whose repair stage did not finish, and not yet on a closing run of release 1.1; the bench, fault, mutant and coverage runs on the patched copy have been made (Runs, "Release 1.1: ECO trial and clean rebuild"). No result of ``slack-eco`` is recorded yet.
