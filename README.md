@@ -24,6 +24,7 @@ What has run on release 1.1 (runs/README.rst, "Release 1.1: ECO trial and clean 
 - `make ci` on this machine from a clean clone of `1618668`: on the patched copy the bench (21 items) passed, coverage 100% of lines and branches, mutants 29 of 30 and 20 of 20 control mutants caught.
 - An ECO trial on a rebuild of `lmx_top/route@413098f`, on the machine before this one (stages of `da2f8bc`): sign-off's `equiv`, `crossings` and `structure` passed on the routed change; `frozen` read ports, pins, pin order and outline unchanged, 52 cells added, 8 removed, none resized or moved, and 364 nets rerouted, over the goal of 300; scan shift (44 chains, 36,922 flops), `xcheck-eco` and the floorplan and scan check passed on it. Its repair stage did not finish.
 - The machine was then replaced, with an empty build cache, and runs the flow about half as fast. A clean `make signoff` (from `1618668`, fast-forwarded to `08d3348`) rebuilt the partition and signed it off again with release 1.0's figures to the last digit (SIGNOFF PASS, 27 checks), and reached the release top's ECO with every figure equal to release 1.0's run, before the session had to end it. The stages that it finished are kept in the build cache.
+- The next session went on from that cache (`make signoff` from `dd12488`): the release top's ECO, final files and GDS gave release 1.0's figures again, its sign-off reported SIGNOFF PASS (29 checks, the same figures), and scan shift, the floorplan and scan check and every own check on the release pair passed. The ECO's change stage then ran, and its repair stage found the new synchronizer's first stage over the slew margin. The cause was the change stage's placement of the inverter between the synchronizer's stages, about 100 um from both (design review, F7). The change stage is fixed, the floorplan and scan check now bounds every synchronizer's stage-to-stage wire, and the ECO was started again from its change stage.
 
 **Release 1.0**, made from commit `73034bd` (flow files of `413098f`): `make signoff` from an empty build folder, then `make handoff`, then `signoff run --release` at both levels, each with its own `--out`. Both release runs reported SIGNOFF PASS: `lmx_rxpart` 28 checks passed, `lmx_top` 30 checks passed. No miss is left open by the release bars; the surviving mutants in `signoff/pending` are the project's own rows and are within the mutant limits.
 
@@ -76,10 +77,10 @@ Every figure names the run that made it; the runs are described in [runs/README.
 
 - Release 1.1 is not signed off: the ECO has not run to its sign-off from a clean checkout, so there is no 1.1 database, sign-off run, hand-off or release run yet. The targets table above is release 1.0's. The clean `make signoff` with the ECO takes about nine hours on this machine, longer than a session, and goes on from the build cache (runs/README.rst, "Release 1.1: ECO trial and clean rebuild").
 - The ECO's goal on rerouted nets was missed on the trial: 364 nets against the bound of 300 set before the run (row `lmx_top_eco:goals:nets_rerouted` in `signoff/pending`). The detailed router reroutes neighbour nets to clear its markers after the incremental route.
-- The ECO's repair stage has not yet finished on any database: on the trial its slew pass swapped the synchronizer flop `meta_q[8]` and its second detailed route was cut off when the machine was replaced.
+- The ECO's repair stage has not yet finished on any database. On the trial and on the first change database of the rebuild, its slew pass found the synchronizer's first stage `meta_q[8]` over the slew margin, which came from the inverter placement fixed as F7; the fixed change stage places no driver over the margin before its route.
 - `make -f flow/Makefile picture-eco` has not run, since no ECO database exists on this machine; `runs/lmx_top_eco.png` does not exist yet.
 - On the patched copy one mutant survives (the inverted toggle delay flop of partition 1's `RX_OVERFLOW` flag, as at the release 1.0 top), row `lmx_top_eco_surviving_mutants`.
-- One mutant at the top and one control mutant at the partition survive (the partition's other control mutants: 19 of 20 caught, 2 more proved equivalent and replaced); none of the survivors is reachable from the ports (see `signoff/pending`).
+- One mutant at the top and one control mutant at the partition survive (the partition's other control mutants: 19 of 20 caught, 2 more proved equivalent and replaced); none of the survivors is reachable from the ports (see `signoff/pending`). In CI's partition run the tool's proof of control mutant 94 sometimes stops undecided at its frame limit, and 94 then counts as a second survivor (18 of 20, still above the bar of 14); runs/README.rst, "Continuation from the build cache".
 - The partition's capture inputs hold at SS by +3.0 ps in its own sign-off (+20.2 ps flat at the top). Hold repair does not touch them, so their margin rests on the capture trunk's target alone.
 - The hold ECO's first route attempt stopped with DRT-1231 on earlier top runs; the closing run routed at its first attempt. The scripted retry stays; the cause is not settled.
 - The slew passes name output ports over the 288 ps pre-route margin (`pt_out_data[81]`, `[179]`) as left, since they swap only cell drivers; no port was over its limit at sign-off.
