@@ -77,7 +77,7 @@ Every figure names the run that made it; the runs are described in [runs/README.
 
 - Release 1.1 is not signed off: the ECO has not run to its sign-off from a clean checkout, so there is no 1.1 database, sign-off run, hand-off or release run yet. The build cache holds the release stages and their passed sign-off, and the ECO through its fixed change stage (runs/README.rst, "Continuation from the build cache"). The targets table above is release 1.0's. The clean `make signoff` with the ECO takes about nine hours on this machine, longer than a session, and goes on from the build cache (runs/README.rst, "Release 1.1: ECO trial and clean rebuild").
 - The ECO's goal on rerouted nets was missed on the trial: 364 nets against the bound of 300 set before the run (row `lmx_top_eco:goals:nets_rerouted` in `signoff/pending`). The detailed router reroutes neighbour nets to clear its markers after the incremental route.
-- The ECO's repair stage has not yet finished on any database. On the trial and on the first change database of the rebuild, its slew pass found the synchronizer's first stage `meta_q[8]` over the slew margin, which came from the inverter placement fixed as F7. On the fixed change database it found no endpoint to repair and no driver to swap (one release buffer, already the strongest, stays over the 10% margin), yet it still runs the incremental global and detailed route, which reported 24 markers part-way through its first pass when the session ended it. Whether the stage should skip the route when it changed nothing, and what those markers are, is open.
+- The ECO's repair stage has not yet finished on any database. On the trial and on the first change database of the rebuild, its slew pass found the synchronizer's first stage `meta_q[8]` over the slew margin, which came from the inverter placement fixed as F7. On the fixed change database it found no endpoint to repair and no driver to swap (one release buffer, already the strongest, stays over the 10% margin), yet it still runs the incremental global and detailed route, which reported 84 markers after its first pass (00:36) and was ended in its second. Whether the stage should skip the route when it changed nothing, and what those markers are, is open.
 - `make -f flow/Makefile picture-eco` has not run, since no ECO database exists on this machine; `runs/lmx_top_eco.png` does not exist yet.
 - On the patched copy one mutant survives (the inverted toggle delay flop of partition 1's `RX_OVERFLOW` flag, as at the release 1.0 top), row `lmx_top_eco_surviving_mutants`.
 - One mutant at the top and one control mutant at the partition survive (the partition's other control mutants: 19 of 20 caught, 2 more proved equivalent and replaced); none of the survivors is reachable from the ports (see `signoff/pending`). In CI's partition run the tool's proof of control mutant 94 sometimes stops undecided at its frame limit, and 94 then counts as a second survivor (18 of 20, still above the bar of 14); runs/README.rst, "Continuation from the build cache".
