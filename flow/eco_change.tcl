@@ -97,9 +97,30 @@ proc release_net {reference} {
         return [$iterm getNet]
       }
       port {
+        # an input port's logic hangs after the port's input buffer, never on the port's own
+        # net (sign-off's electrical check, port buffers), so the new logic reads the buffer's
+        # output
         set bterm [$::block findBTerm [lindex $words 1]]
         if {$bterm eq "NULL"} continue
-        return [$bterm getNet]
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT"} {
+          return $net
+        }
+        set buffers {}
+        foreach iterm [$net getITerms] {
+          set master [[$iterm getInst] getMaster]
+          if {[string match BUF* [$master getName]] || [string match HB* [$master getName]]} {
+            lappend buffers [$iterm getInst]
+          }
+        }
+        if {[llength $buffers] != 1} {
+          error "eco: input port [lindex $words 1] has [llength $buffers] buffers on its net, which this script does not handle"
+        }
+        set output [[lindex $buffers 0] findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+          error "eco: the buffer of input port [lindex $words 1] drives no net"
+        }
+        return [$output getNet]
       }
     }
   }
