@@ -122,7 +122,7 @@ Second review
 Release 1.1 review
 ------------------
 
-The late change of release 1.1 (the ``LOCK_LOST`` flag, made as an ECO on the released top) was reviewed before its patch was written, against the requirements, by a reviewer with no part in it. E1 to E5 come from the review of the change request, and F1 to F6 from that review; F7 was found later on a run. A scratch copy of the RTL change existed while the review ran, to develop the cone compare; the patch in ``eco/`` was written after the review.
+The late change of release 1.1 (the ``LOCK_LOST`` flag, made as an ECO on the released top) was reviewed before its patch was written, against the requirements, by a reviewer with no part in it. E1 to E5 come from the review of the change request, and F1 to F6 from that review; F7 and F8 were found later on runs. A scratch copy of the RTL change existed while the review ran, to develop the cone compare; the patch in ``eco/`` was written after the review.
 
 .. list-table::
    :header-rows: 1
@@ -193,5 +193,10 @@ The late change of release 1.1 (the ``LOCK_LOST`` flag, made as an ECO on the re
      - major
      - The change stage places the sibling-anchored flops first and starts every other new cell from the release pins and those anchors (``flow/eco_change.tcl``); the inverter now starts between the two stages. The floorplan and scan check bounds each synchronizer's stage-to-stage wire at 50 um (specification, Crossings); it fails on the faulty database (197.8 um) and passes on release 1.0.
      - ``check-eco``, ``eco_change.txt``
+   * - F8
+     - Found by the ECO's first sign-off on the rebuild, not by the review: the new write-1-to-clear gate of the flag (``_30427_``, an ``AO21``) read ``ahb_hwdata[8]`` on the port's own net, beside the release's input buffer ``input47``, since the change stage resolved a port leaf of the cone to the port's net. Sign-off's ``electrical`` check failed on it (``port_buffers``: the port meets logic with no buffer between). The trial had the same connection; sign-off on the trial ran ``equiv``, ``crossings``, ``structure`` and ``frozen`` only, and did not read ``electrical``.
+     - moderate
+     - The change stage takes an input port's leaf from the output of the port's only buffer, and stops with an error if the port has none or several (``flow/eco_change.tcl``).
+     - sign-off ``electrical`` on the ECO top
 
 The runs named in the last column for the ECO database (sign-off on the ECO top, ``eco_change.txt``, ``eco_repair.txt``, ``check-eco``, ``scan-eco``, ``slack-eco``) have been made only on the ECO trial, whose repair stage did not finish, and not yet on a closing run of release 1.1; the bench, fault, mutant and coverage runs on the patched copy have been made (Runs, "Release 1.1: ECO trial and clean rebuild"). No result of ``slack-eco`` is recorded yet.
