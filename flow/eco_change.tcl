@@ -4,6 +4,7 @@
 # placed, and their nets are routed incrementally
 source flow/libraries.tcl
 source flow/eco_slew.tcl
+source flow/eco_freeze.tcl
 read_db $::env(LMX_INPUT)
 source $platform/setRC.tcl
 set_routing_layers -signal $::env(LMX_SIGNAL_LAYERS) -clock $::env(LMX_CLOCK_LAYERS)
@@ -601,7 +602,7 @@ foreach name $unloaded {
 }
 note "[llength $unloaded] nets to route again"
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $::env(LMX_DRC_REPORT) -droute_end_iter 64 -verbose 1
+lmx_eco_route $::env(LMX_DRC_REPORT)
 lmx_eco_fill
 write_db $::env(LMX_OUTPUT)
 

@@ -5,6 +5,7 @@
 # LMX_ECO_HOLD_CELLS: delay cell, its hold step and setup cost, and the hold margin (ps)
 source flow/libraries.tcl
 source flow/eco_slew.tcl
+source flow/eco_freeze.tcl
 source flow/hold_cells.tcl
 read_db $::env(LMX_INPUT)
 source $platform/setRC.tcl
@@ -273,7 +274,7 @@ if {[dict size $plan] || [dict size $drivers]} {
   note "$inserted delay cells, [llength $changed] cells new or resized, [dict size $reroute] nets to route again"
   global_route -end_incremental -allow_congestion
   if {[llength $changed]} {
-    detailed_route -output_drc $::env(LMX_DRC_REPORT) -droute_end_iter 64 -verbose 1
+    lmx_eco_route $::env(LMX_DRC_REPORT)
   } else {
     # no cell changed and no wire was removed: the change stage's routing stands as it is, and
     # the router is not run over the whole die again (run so on the rebuild's change database,
