@@ -130,11 +130,14 @@ proc lmx_eco_markers {file} {
 
 # the ECO's detailed route: first with every release net that the ECO did not unroute held
 # FIXED, then with every net ROUTED again; markers left by the first (where only a release net's
-# move can clear them) go to a second route in which every net is free
+# move can clear them) go to a second route in which every net is free. The held route stops
+# after its fifth pass (passes 0 to 4): on the rebuild's change database the held passes left
+# 928, 262, 195, 66, 30, 44 and 25 markers, and the eighth pass had run 20 minutes without an
+# end when it was stopped, since the markers that need a release net to move stay
 proc lmx_eco_route {drc_report} {
   lassign [lmx_eco_freeze {}] frozen left
   note "[expr {[llength $frozen] / 2}] release nets held FIXED for the route, $left left free (wire operations that the rewrite does not cover)"
-  detailed_route -output_drc $drc_report -droute_end_iter 32 -verbose 1
+  detailed_route -output_drc $drc_report -droute_end_iter 4 -verbose 1
   set differ [lmx_eco_thaw $frozen]
   set markers [lmx_eco_markers $drc_report]
   # a held net that differs is counted, not stopped on: sign-off's frozen figures count every
