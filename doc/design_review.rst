@@ -199,4 +199,4 @@ The late change of release 1.1 (the ``LOCK_LOST`` flag, made as an ECO on the re
      - The change stage takes an input port's leaf from the output of the port's only buffer, and stops with an error if the port has none or several (``flow/eco_change.tcl``).
      - sign-off ``electrical`` on the ECO top
 
-The runs named in the last column for the ECO database (sign-off on the ECO top, ``eco_change.txt``, ``eco_repair.txt``, ``check-eco``, ``scan-eco``, ``slack-eco``) have been made only on the ECO trial, whose repair stage did not finish, and not yet on a closing run of release 1.1; the bench, fault, mutant and coverage runs on the patched copy have been made (Runs, "Release 1.1: ECO trial and clean rebuild"). No result of ``slack-eco`` is recorded yet.
+The runs named in the last column for the ECO database have been made on the ECO trial (sign-off's ``equiv``, ``crossings``, ``structure`` and ``frozen`` only, ``eco_change.txt``, ``check-eco``, ``scan-eco``) and on the rebuild's first ECO database, which F8 supersedes: the full sign-off (``frozen`` and its goals, ``equiv``, ``crossings``, ``electrical``, which found F8, and the rest), ``eco_change.txt``, ``eco_repair.txt``, ``scan-eco`` and ``xcheck-eco``. ``check-eco`` and ``slack-eco`` did not run on it, since the own checks were ended for the fix; no result of ``slack-eco`` is recorded yet, and no closing run of release 1.1 has been made. The bench, fault, mutant and coverage runs on the patched copy have been made (Runs, "Release 1.1: ECO trial and clean rebuild").

@@ -113,7 +113,7 @@ Known limits
 * The SRAM has a typical view only. Timing through it uses that view at every corner with 10% on-chip variation, and its power is taken as 3 mW. Figures that rest on it are estimates.
 * The sign-off command checks DRC on a sample of windows of the layout, not on the whole die.
 * Flat timing across both levels is the project's own check. The sign-off runs time the top on the partition's views.
-* Items still open at sign-off are listed in ``signoff/pending`` with their figures. At the release 1.0 hand-off only the surviving mutants stood there (one at the top and one control mutant at the partition, where 19 of 20 are caught and 2 more were proved equivalent; none reachable from the ports); both levels pass sign-off. The release 1.1 rows (the patched copy's surviving mutant and the ECO trial's rerouted nets over their goal) belong to the ECO, which has not been signed off.
+* Items still open at sign-off are listed in ``signoff/pending`` with their figures. At the release 1.0 hand-off only the surviving mutants stood there (one at the top and one control mutant at the partition, where 19 of 20 are caught and 2 more were proved equivalent; none reachable from the ports); both levels pass sign-off. The release 1.1 rows (the patched copy's surviving mutant, and the ECO's rerouted nets over their goal: 313 on the rebuild's first ECO database, 364 on the trial) belong to the ECO, which has not been signed off.
 
 Far die
 -------
