@@ -76,7 +76,7 @@ Every figure names the run that made it; the runs are described in [runs/README.
 
 ## Open items
 
-- Release 1.1 is not signed off: the ECO has not run to its sign-off from a clean checkout, so there is no 1.1 database, sign-off run, hand-off or release run yet. The build cache holds the release stages and their passed sign-off, and the ECO through its fixed change stage (runs/README.rst, "Continuation from the build cache"). The targets table above is release 1.0's. The clean `make signoff` with the ECO takes about nine hours on this machine, longer than a session, and goes on from the build cache (runs/README.rst, "Release 1.1: ECO trial and clean rebuild").
+- Release 1.1 is not signed off: the ECO has not run to its sign-off from a clean checkout, so there is no 1.1 database, sign-off run, hand-off or release run yet. The build cache holds the release stages and their passed sign-off; the ECO's change stage runs again with the fixes of this session (runs/README.rst, "Second continuation"). The targets table above is release 1.0's. The clean `make signoff` with the ECO takes about nine hours on this machine, longer than a session, and goes on from the build cache (runs/README.rst, "Release 1.1: ECO trial and clean rebuild").
 - The ECO's goal on rerouted nets is missed so far: 364 nets on the trial and 313 on the rebuild's first ECO database, against the bound of 300 set before any run (row `lmx_top_eco:goals:nets_rerouted` in `signoff/pending`). The detailed router rips up the new cells' neighbours (all within 50 um of a new cell) to clear its markers. The change stage now holds the release's nets as FIXED wiring for its first five route passes and frees them only for what is left (`cc93a63`); that form has not finished a run yet (runs/README.rst, "Second continuation").
 - The ECO database that sign-off read (`lmx_top_eco`, 00:58 to 02:10) failed `electrical` at `ahb_hwdata[8]` (design review, F8), fixed in `16eadc7`; no ECO database with that fix has been signed off. Its worst hold, +1.2 ps at FF on the same path, was not seen by the repair stage's own timing (+14.7 ps over its scope); why the two differ for a path from an input port is not settled.
 - `make -f flow/Makefile picture-eco` has not run on an ECO database that stands; `runs/lmx_top_eco.png` does not exist yet.
