@@ -25,7 +25,7 @@ What has run on release 1.1 (runs/README.rst, "Release 1.1: ECO trial and clean 
 - An ECO trial on a rebuild of `lmx_top/route@413098f`, on the machine before this one (stages of `da2f8bc`): sign-off's `equiv`, `crossings` and `structure` passed on the routed change; `frozen` read ports, pins, pin order and outline unchanged, 52 cells added, 8 removed, none resized or moved, and 364 nets rerouted, over the goal of 300; scan shift (44 chains, 36,922 flops), `xcheck-eco` and the floorplan and scan check passed on it. Its repair stage did not finish.
 - The machine was then replaced, with an empty build cache, and runs the flow about half as fast. A clean `make signoff` (from `1618668`, fast-forwarded to `08d3348`) rebuilt the partition and signed it off again with release 1.0's figures to the last digit (SIGNOFF PASS, 27 checks), and reached the release top's ECO with every figure equal to release 1.0's run, before the session had to end it. The stages that it finished are kept in the build cache.
 - The next session went on from that cache (`make signoff` from `dd12488`): the release top's ECO, final files and GDS gave release 1.0's figures again, its sign-off reported SIGNOFF PASS (29 checks, the same figures), and scan shift, the floorplan and scan check and every own check on the release pair passed. The ECO's change stage then ran, and its repair stage found the new synchronizer's first stage over the slew margin. The cause was the change stage's placement of the inverter between the synchronizer's stages, about 100 um from both (design review, F7). The change stage is fixed, the floorplan and scan check now bounds every synchronizer's stage-to-stage wire, and the ECO was started again from its change stage.
-- The session after that (runs/README.rst, "Second continuation") finished the fixed ECO (its repair stage now skips the router when it changes nothing) and ran the ECO's sign-off for the first time: `signoff run -j 10 signoff/lmx_top_eco.toml --record` reported **SIGNOFF FAIL** with 29 checks passed. `electrical` failed on one item: the new flag's write-1-to-clear gate read `ahb_hwdata[8]` on the port's own net, beside its input buffer (design review, F8). `goals` was open on 313 rerouted nets (goal 300). `frozen`, `equiv`, `crossings`, `bench`, `mutants`, `drc`, `lvs`, `slack` at every corner and mode (setup +22.8 ps; hold +1.2 ps at FF, on the path of F8) and the rest passed, as did `scan-eco` and `xcheck-eco`. The change stage now takes such a port's buffer output, and holds the release's nets as FIXED wiring for its first five route passes (928 down to 30 markers, with no held net moved); its run with both fixes was in the route with every net free (60 markers after three passes) when the session had to land, and it wrote no database.
+- The session after that (runs/README.rst, "Second continuation") finished the fixed ECO (its repair stage now skips the router when it changes nothing) and ran the ECO's sign-off for the first time: `signoff run -j 10 signoff/lmx_top_eco.toml --record` reported **SIGNOFF FAIL** with 29 checks passed. `electrical` failed on one item: the new flag's write-1-to-clear gate read `ahb_hwdata[8]` on the port's own net, beside its input buffer (design review, F8). `goals` was open on 313 rerouted nets (goal 300). `frozen`, `equiv`, `crossings`, `bench`, `mutants`, `drc`, `lvs`, `slack` at every corner and mode (setup +22.8 ps; hold +1.2 ps at FF, on the path of F8) and the rest passed, as did `scan-eco` and `xcheck-eco`. The change stage now takes such a port's buffer output, and holds the release's nets as FIXED wiring for its first five route passes (928 down to 30 markers, with no held net moved); its run with both fixes was in the route with every net free (60, 60, 60, 74 and 55 markers after five passes) when the session had to land, and it wrote no database.
 
 **Release 1.0**, made from commit `73034bd` (flow files of `413098f`): `make signoff` from an empty build folder, then `make handoff`, then `signoff run --release` at both levels, each with its own `--out`. Both release runs reported SIGNOFF PASS: `lmx_rxpart` 28 checks passed, `lmx_top` 30 checks passed. No miss is left open by the release bars; the surviving mutants in `signoff/pending` are the project's own rows and are within the mutant limits.
 
