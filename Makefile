@@ -135,9 +135,10 @@ signoff-side:
 	$(MAKE) -k signoff-rxpart xcheck scan-rxpart SIGNOFF='signoff run -j $(PART_SIDE_JOBS)'
 layout-top:
 	$(FLOW) -j 1 gds-top
-# the ECO's change stage runs on its own eight cores beside the release top's sign-off (on
-# TOP_SIDE_JOBS) and checks, and its later stages on eleven once those have ended (flow/Makefile)
-TOP_SIDE_JOBS ?= 6
+# the ECO's change stage runs on its own cores beside the release top's sign-off (on
+# TOP_SIDE_JOBS) and checks: its edit on eight, its route rounds and later stages on eleven
+# (flow/Makefile)
+TOP_SIDE_JOBS ?= 4
 signoff-top-side:
 	$(MAKE) -k signoff-top scan-top check own-checks SIGNOFF='signoff run -j $(TOP_SIDE_JOBS)'
 # the ECO's own checks, one session at a time, beside its sign-off on THREADS

@@ -403,35 +403,43 @@ ECO_OPENROAD = TMPDIR=/tmp openroad -no_init -threads $(ECO_THREADS) -exit
 ECO_LATE_OPENROAD = TMPDIR=/tmp openroad -no_init -threads $(ECO_LATE_THREADS) -exit
 ECO_ROUTE := LMX_SIGNAL_LAYERS=M2-M7 LMX_CLOCK_LAYERS=M4-M7
 ECO_CHANGE := LMX_MODE=func LMX_SDC=constraints/lmx_top.sdc LMX_ECO_SLEW_MARGIN=10
-$(ECO)/change.inputs: FORCE $(ECO)/cones.txt $(TOP)/6_final.odb $(TOP)/scan_chains.txt flow/eco_change.tcl flow/eco_slew.tcl flow/eco_freeze.tcl \
-  flow/libraries.tcl flow/constraints.tcl constraints/lmx_top.sdc
-	$(call stamp,$(ECO_ROUTE) $(ECO_CHANGE) $(LMX_PLACE_DONT_USE) $(ECO_THREADS))
+$(ECO)/change.inputs: FORCE $(ECO)/cones.txt $(TOP)/6_final.odb $(TOP)/scan_chains.txt flow/eco_change.tcl flow/eco_slew.tcl \
+  flow/eco_route.sh flow/eco_route.tcl flow/eco_freeze.tcl flow/libraries.tcl flow/constraints.tcl constraints/lmx_top.sdc
+	$(call stamp,$(ECO_ROUTE) $(ECO_CHANGE) $(LMX_PLACE_DONT_USE) $(ECO_THREADS) $(ECO_LATE_THREADS))
+# the change on ECO_THREADS, then its detailed route in rounds with the release's nets held
+# (flow/eco_route.sh) on ECO_LATE_THREADS
 $(ECO)/6_1_change.odb: $(ECO)/change.inputs
-	pins=''; for attempt in 1 2 3; do \
-	  LMX_ECO_REROUTE_PINS="$$pins" $(TOP_MACROS) $(ECO_ROUTE) $(ECO_CHANGE) LMX_INPUT=$(TOP)/6_final.odb LMX_ECO_CONES=$(ECO)/cones.txt \
-	    LMX_ECO_REPORT=$(ECO)/eco_change.txt LMX_ECO_SCOPE=$(ECO)/eco_scope.txt LMX_SCAN_REPORT=$(TOP)/scan_chains.txt \
-	    LMX_SCAN_REPORT_OUT=$(ECO)/scan_chains.txt LMX_PLACED_OUTPUT=$(ECO)/6_1_place.odb LMX_OUTPUT=$@ \
-	    LMX_DRC_REPORT=$(ECO)/eco_change_drc.rpt $(ECO_OPENROAD) flow/eco_change.tcl > $(ECO)/6_1_change.log 2>&1 && break; \
-	  cp $(ECO)/6_1_change.log $(ECO)/6_1_change_$$attempt.log; \
-	  found=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO)/6_1_change.log); \
-	  if [ -z "$$found" ] || [ $$attempt -eq 3 ]; then exit 1; fi; \
-	  pins="$$pins $$found"; \
-	done
+	$(TOP_MACROS) $(ECO_ROUTE) $(ECO_CHANGE) LMX_INPUT=$(TOP)/6_final.odb LMX_ECO_CONES=$(ECO)/cones.txt \
+	  LMX_ECO_REPORT=$(ECO)/eco_change.txt LMX_ECO_SCOPE=$(ECO)/eco_scope.txt LMX_SCAN_REPORT=$(TOP)/scan_chains.txt \
+	  LMX_SCAN_REPORT_OUT=$(ECO)/scan_chains.txt LMX_PLACED_OUTPUT=$(ECO)/6_1_place.odb LMX_OUTPUT=$(ECO)/6_1_groute.odb \
+	  LMX_ECO_FREE_OUT=$(ECO)/6_1_route.free $(ECO_OPENROAD) flow/eco_change.tcl > $(ECO)/6_1_change.log 2>&1
+	grep '^cell ' $(ECO)/eco_scope.txt > $(ECO)/6_1_route.cells
+	$(TOP_MACROS) $(ECO_ROUTE) LMX_OPENROAD='$(ECO_LATE_OPENROAD)' LMX_ECO_REPORT=$(ECO)/eco_change.txt \
+	  flow/eco_route.sh $(ECO)/6_1_groute.odb $@ $(ECO)/6_1_route > $(ECO)/6_1_route.log 2>&1
 
 # hold and slew repair of the ECO's own scope, on its extraction
 ECO_REPAIR := LMX_ECO_HOLD_CELLS='BUFx2_ASAP7_75t_R 10 25 8' LMX_ECO_SLEW_MARGIN=10 LMX_CORNERS='SS FF'
-$(ECO)/repair.inputs: FORCE $(ECO)/6_1_change.odb flow/extract.tcl flow/eco_repair.tcl flow/eco_slew.tcl flow/eco_freeze.tcl flow/hold_cells.tcl constraints/lmx_top.sdc
+$(ECO)/repair.inputs: FORCE $(ECO)/6_1_change.odb flow/extract.tcl flow/eco_repair.tcl flow/eco_slew.tcl flow/hold_cells.tcl \
+  flow/eco_route.sh flow/eco_route.tcl flow/eco_freeze.tcl constraints/lmx_top.sdc
 	$(call stamp,$(ECO_ROUTE) $(ECO_REPAIR) $(LMX_PLACE_DONT_USE) $(ECO_LATE_THREADS))
+# a repair that changes cells leaves its database to the route in rounds
 $(ECO)/6_2_repair.odb: $(ECO)/repair.inputs
+	rm -f $(ECO)/6_2_route.free $(ECO)/6_2_route.cells $(ECO)/6_2_groute.odb
 	$(TOP_MACROS) LMX_INPUT=$(ECO)/6_1_change.odb LMX_OUTPUT=$(ECO)/6_1_change.spef $(ECO_LATE_OPENROAD) flow/extract.tcl > $(ECO)/6_2_extract.log 2>&1
 	$(TOP_MACROS) $(ECO_ROUTE) $(ECO_REPAIR) LMX_MODE=func LMX_SDC=constraints/lmx_top.sdc LMX_INPUT=$(ECO)/6_1_change.odb \
 	  LMX_SPEF=$(ECO)/6_1_change.spef LMX_ECO_SCOPE=$(ECO)/eco_scope.txt LMX_ECO_REPORT=$(ECO)/eco_repair.txt \
-	  LMX_OUTPUT=$@ LMX_DRC_REPORT=$(ECO)/eco_repair_drc.rpt $(ECO_LATE_OPENROAD) flow/eco_repair.tcl > $(ECO)/6_2_repair.log 2>&1
+	  LMX_OUTPUT=$@ LMX_ECO_ROUTE_OUT=$(ECO)/6_2_groute.odb LMX_ECO_FREE_OUT=$(ECO)/6_2_route.free LMX_ECO_CELLS_OUT=$(ECO)/6_2_route.cells \
+	  LMX_DRC_REPORT=$(ECO)/eco_repair_drc.rpt $(ECO_LATE_OPENROAD) flow/eco_repair.tcl > $(ECO)/6_2_repair.log 2>&1
+	if [ -e $(ECO)/6_2_route.free ]; then \
+	  $(TOP_MACROS) $(ECO_ROUTE) LMX_OPENROAD='$(ECO_LATE_OPENROAD)' LMX_ECO_REPORT=$(ECO)/eco_repair.txt \
+	    flow/eco_route.sh $(ECO)/6_2_groute.odb $@ $(ECO)/6_2_route > $(ECO)/6_2_route.log 2>&1; fi
 
+# the final report at SS and FF, as the release's
+ECO_FINAL := LMX_CORNERS='SS FF'
 $(ECO)/final.inputs: FORCE $(ECO)/6_2_repair.odb flow/final.tcl
-	$(call stamp,$(ECO_LATE_THREADS))
+	$(call stamp,$(ECO_FINAL) $(ECO_LATE_THREADS))
 $(ECO)/6_final.odb $(ECO)/6_final.def $(ECO)/6_final.v $(ECO)/6_final.spef &: $(ECO)/final.inputs
-	$(TOP_MACROS) LMX_MODE=func LMX_SDC=constraints/lmx_top.sdc LMX_INPUT=$(ECO)/6_2_repair.odb LMX_OUTPUT_PREFIX=$(ECO)/6_final \
+	$(TOP_MACROS) $(ECO_FINAL) LMX_MODE=func LMX_SDC=constraints/lmx_top.sdc LMX_INPUT=$(ECO)/6_2_repair.odb LMX_OUTPUT_PREFIX=$(ECO)/6_final \
 	  LMX_TIMING_REPORT=$(ECO)/final_timing.txt LMX_PATH_REPORT=$(ECO)/final_paths.txt \
 	  $(ECO_LATE_OPENROAD) flow/final.tcl > $(ECO)/6_final.log 2>&1
 $(ECO)/6_final.gds: $(ECO)/6_final.def $(PART)/6_final.gds

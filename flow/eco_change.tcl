@@ -1,10 +1,9 @@
 # functional ECO on the released routed top: the cones that flow/eco_cones.py lists are built from
 # the new netlist's cells, the changed outputs are reconnected, the logic left without loads is
 # removed, the new flops join their clock's leaves and scan chains, only the new cells are
-# placed, and their nets are routed incrementally
+# placed, and their nets are routed globally; the detailed route is flow/eco_route.sh
 source flow/libraries.tcl
 source flow/eco_slew.tcl
-source flow/eco_freeze.tcl
 read_db $::env(LMX_INPUT)
 source $platform/setRC.tcl
 set_routing_layers -signal $::env(LMX_SIGNAL_LAYERS) -clock $::env(LMX_CLOCK_LAYERS)
@@ -602,8 +601,15 @@ foreach name $unloaded {
 }
 note "[llength $unloaded] nets to route again"
 global_route -end_incremental -allow_congestion
-lmx_eco_route $::env(LMX_DRC_REPORT)
-lmx_eco_fill
+# the detailed route follows in rounds of its own (flow/eco_route.sh), from this database and
+# the list of the nets that it routes
+set free [open $::env(LMX_ECO_FREE_OUT) w]
+foreach name $unloaded {
+  if {[$block findNet $name] ne "NULL"} {
+    puts $free $name
+  }
+}
+close $free
 write_db $::env(LMX_OUTPUT)
 
 # the legality check comes after the write, since a first run lost its route to an error there

@@ -1,53 +1,14 @@
-# the release's routing as FIXED wiring while the ECO's nets are routed: the detailed router
-# takes a net whose wire begins with a FIXED path as fixed and never rips it up, so that only the
-# ECO's nets are routed and the release's nets keep their wires; each wire is decoded and encoded
-# again with the same paths, points, vias, patches and terminals and only the paths' wire type
-# changed, and a wire with an operation outside that set is left as it is and counted
+# the release's routing held while the ECO's nets are routed (flow/eco_route.tcl)
+#
+# A held net becomes a special net whose wiring is a copy of its routed shapes: the detailed
+# router never routes a special net and treats its shapes as fixed, so it routes only the free
+# nets (the ECO's own and those freed after a marker) and leaves every held wire as it was. The
+# routed wire itself is detached from its net meanwhile and attached again afterwards, so that
+# it comes back unchanged, whatever operations it holds. An earlier form held the nets as
+# FIXED wiring: the router then took 8 to 26 minutes a pass over the whole top, and its passes
+# stopped clearing the last markers.
 
-# the operations of a wire, or an empty list for a wire that this procedure does not rewrite
-proc lmx_eco_wire_ops {wire} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set ops {}
-  set points 0
-  while {1} {
-    set op [$decoder next]
-    switch -- $op {
-      0 {
-        lappend ops [list path [$decoder getLayer]]
-        set points 0
-      }
-      4 {
-        if {$points > 0 && [$decoder getProperty] != 0} {
-          return {}
-        }
-        lappend ops [list point {*}[$decoder getPoint]]
-        incr points
-      }
-      5 {
-        if {$points > 0 && [$decoder getProperty] != 0} {
-          return {}
-        }
-        lappend ops [list point_ext {*}[$decoder getPoint_ext]]
-        incr points
-      }
-      6 { lappend ops [list via [$decoder getVia]] }
-      7 { lappend ops [list tech_via [$decoder getTechVia]] }
-      8 {
-        # the patch's four offsets follow the operation in the wire's data
-        set at [$decoder getJunctionId]
-        lappend ops [list rect [$wire getData $at] [$wire getData [expr {$at + 1}]] \
-          [$wire getData [expr {$at + 2}]] [$wire getData [expr {$at + 3}]]]
-      }
-      9 { lappend ops [list iterm [$decoder getITerm]] }
-      10 { lappend ops [list bterm [$decoder getBTerm]] }
-      12 { return $ops }
-      default { return {} }
-    }
-  }
-}
-
-# the raw operations of a wire, to compare an encoding with its source
+# the raw operations of a wire, to show that a held wire comes back as it was
 proc lmx_eco_wire_raw {wire} {
   set raw {}
   set count [$wire length]
@@ -57,66 +18,197 @@ proc lmx_eco_wire_raw {wire} {
   return $raw
 }
 
-proc lmx_eco_wire_encode {wire ops type} {
-  set encoder [odb::dbWireEncoder]
-  $encoder begin $wire
-  foreach op $ops {
-    set args [lrange $op 1 end]
-    switch -- [lindex $op 0] {
-      path { $encoder newPath [lindex $args 0] $type }
-      point { $encoder addPoint {*}$args }
-      point_ext { $encoder addPoint {*}$args }
-      via { $encoder addVia {*}$args }
-      tech_via { $encoder addTechVia {*}$args }
-      rect { $encoder addRect {*}$args }
-      iterm { $encoder addITerm {*}$args }
-      bterm { $encoder addBTerm {*}$args }
+# the shapes of a routed wire: {layer x1 y1 x2 y2} for a segment, {via VIA x y} or
+# {tech_via VIA x y} for a via
+proc lmx_eco_wire_shapes {wire} {
+  set shapes {}
+  set itr [odb::dbWirePathItr]
+  $itr begin $wire
+  set path [odb::dbWirePath]
+  set pshape [odb::dbWirePathShape]
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $pshape]} {
+      set shape [$pshape cget -shape]
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        if {[$shape getTechVia] ne "NULL"} {
+          lappend shapes [list tech_via [$shape getTechVia] $x $y]
+        } else {
+          lappend shapes [list via [$shape getVia] $x $y]
+        }
+      } else {
+        set box [$shape getBox]
+        lappend shapes [list [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
     }
   }
-  $encoder end
+  return $shapes
 }
 
-# every routed signal net of the block but those named in keep becomes FIXED; the nets that it
-# made FIXED are returned, with their raw operations as they were
-proc lmx_eco_freeze {keep} {
-  set frozen {}
-  set left 0
+# whether a wire has a shape within one of the boxes {x1 y1 x2 y2} (database units)
+proc lmx_eco_shapes_near {shapes boxes} {
+  foreach shape $shapes {
+    if {[lindex $shape 0] in {via tech_via}} {
+      lassign $shape kind via x y
+      set sx1 $x; set sy1 $y; set sx2 $x; set sy2 $y
+    } else {
+      lassign $shape layer sx1 sy1 sx2 sy2
+    }
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      if {$sx2 >= $x1 && $sx1 <= $x2 && $sy2 >= $y1 && $sy1 <= $y2} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# every routed signal net but those named in free, and but those with a shape within one of the
+# near boxes, is held; returns the held nets with what their release needs, and the nets that
+# the near boxes freed
+proc lmx_eco_hold {free near} {
+  set held {}
+  set freed {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [dict exists $keep [$net getName]]} continue
+    if {[$net isSpecial] || [dict exists $free [$net getName]]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    set ops [lmx_eco_wire_ops $wire]
-    if {![llength $ops]} {
-      incr left
+    set shapes [lmx_eco_wire_shapes $wire]
+    if {[llength $near] && [lmx_eco_shapes_near $shapes $near]} {
+      lappend freed [$net getName]
       continue
     }
     set raw [lmx_eco_wire_raw $wire]
-    lmx_eco_wire_encode $wire $ops FIXED
-    lappend frozen $net $raw
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape $shapes {
+      switch -- [lindex $shape 0] {
+        via - tech_via {
+          lassign $shape kind via x y
+          odb::dbSBox_create $swire $via $x $y NONE
+        }
+        default {
+          lassign $shape layer x1 y1 x2 y2
+          odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+        }
+      }
+    }
+    # the router reads guides of special nets as an error (DRT-0218): they are kept aside
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    $net clearGuides
+    $wire detach
+    $net setSpecial
+    foreach iterm [$net getITerms] {
+      $iterm setSpecial
+    }
+    lappend held $net [list $wire $raw $guides]
   }
-  return [list $frozen $left]
+  return [list $held $freed]
 }
 
-# the frozen nets ROUTED again; each wire must come back to its raw operations exactly, and the
-# count of those that do not is returned
-proc lmx_eco_thaw {frozen} {
+# the held nets as they were: signal nets again, with their own wires and guides; returns the
+# count of wires whose operations differ from before (none is expected)
+proc lmx_eco_release {held} {
   set differ 0
-  foreach {net raw} $frozen {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      incr differ
-      continue
+  foreach {net saved} $held {
+    lassign $saved wire raw guides
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
     }
-    lmx_eco_wire_encode $wire [lmx_eco_wire_ops $wire] ROUTED
+    $net clearSpecial
+    foreach iterm [$net getITerms] {
+      $iterm clearSpecial
+    }
+    if {[$net getWire] ne "NULL"} {
+      # the router gave a held net a wire of its own
+      incr differ
+    }
+    $wire attach $net
     if {[lmx_eco_wire_raw $wire] ne $raw} {
       incr differ
+    }
+    # the guide list reads newest first
+    foreach entry [lreverse $guides] {
+      lassign $entry layer via x1 y1 x2 y2 congested term jumper
+      set guide [odb::dbGuide_create $net $layer $via [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+      $guide setIsConnectedToTerm $term
+      $guide setIsJumper $jumper
     }
   }
   return $differ
 }
 
-# markers in a detailed route's report: an empty report has none, and a report whose markers
-# cannot be read stops the stage
+# the release's pin access is cleared, so that the router computes every instance's access
+# again: with special nets present and the release's access points kept beside the new cells'
+# unset ones, the router stopped with a segmentation fault when it wrote the access points back
+proc lmx_eco_clear_access {} {
+  set block [ord::get_db_block]
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [[$inst getMaster] getName] [$inst getMaster]
+    $inst setPinAccessIdx -1
+  }
+  dict for {name master} $masters {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        for {set k 0} {$k < 16} {incr k} {
+          $mpin clearPinAccess $k
+        }
+      }
+    }
+  }
+  foreach ap [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $ap
+  }
+}
+
+# a net freed after a held route gets guides over the box of its pins and wire, grown by a
+# margin, on each routing layer: its release guides may miss the pin access computed again
+# (DRT-0218 on a test block)
+proc lmx_eco_box_guides {net layers margin} {
+  set tech [ord::get_db_tech]
+  set xs {}
+  set ys {}
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set box [$term getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  if {[$net getWire] ne "NULL"} {
+    foreach shape [lmx_eco_wire_shapes [$net getWire]] {
+      if {[lindex $shape 0] in {via tech_via}} {
+        lappend xs [lindex $shape 2]
+        lappend ys [lindex $shape 3]
+      } else {
+        lappend xs [lindex $shape 1] [lindex $shape 3]
+        lappend ys [lindex $shape 2] [lindex $shape 4]
+      }
+    }
+  }
+  set die [[ord::get_db_block] getDieArea]
+  set box [odb::new_Rect [expr {max([$die xMin], [tcl::mathfunc::min {*}$xs] - $margin)}] \
+    [expr {max([$die yMin], [tcl::mathfunc::min {*}$ys] - $margin)}] \
+    [expr {min([$die xMax], [tcl::mathfunc::max {*}$xs] + $margin)}] \
+    [expr {min([$die yMax], [tcl::mathfunc::max {*}$ys] + $margin)}]]
+  $net clearGuides
+  foreach name $layers {
+    set layer [$tech findLayer $name]
+    if {[$layer getRoutingLevel] == 1} {
+      set guide [odb::dbGuide_create $net $layer [$layer getUpperLayer] $box 0]
+      $guide setIsConnectedToTerm 1
+    } else {
+      odb::dbGuide_create $net $layer $layer $box 0
+    }
+  }
+}
+
+# markers in a router's or checker's report: an empty report has none, and a report whose
+# markers cannot be read stops the stage
 proc lmx_eco_markers {file} {
   set input [open $file]
   set text [read $input]
@@ -128,23 +220,37 @@ proc lmx_eco_markers {file} {
   return $count
 }
 
-# the ECO's detailed route: first with every release net that the ECO did not unroute held
-# FIXED, then with every net ROUTED again; markers left by the first (where only a release net's
-# move can clear them) go to a second route in which every net is free. The held route stops
-# after its fifth pass (passes 0 to 4): on the rebuild's change database the held passes left
-# 928, 262, 195, 66, 30, 44 and 25 markers, and the eighth pass had run 20 minutes without an
-# end when it was stopped, since the markers that need a release net to move stay
-proc lmx_eco_route {drc_report} {
-  lassign [lmx_eco_freeze {}] frozen left
-  note "[expr {[llength $frozen] / 2}] release nets held FIXED for the route, $left left free (wire operations that the rewrite does not cover)"
-  detailed_route -output_drc $drc_report -droute_end_iter 4 -verbose 1
-  set differ [lmx_eco_thaw $frozen]
-  set markers [lmx_eco_markers $drc_report]
-  # a held net that differs is counted, not stopped on: sign-off's frozen figures count every
-  # release net whose wire changed
-  note "route with the release nets held: $markers markers; $differ held nets differ after it"
-  if {$markers > 0} {
-    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-    note "route with every net free: [lmx_eco_markers $drc_report] markers"
+# each marker of a report as {nets box}: the nets among its sources and its box in database
+# units; a marker whose sources or box cannot be read stops the stage
+proc lmx_eco_marker_list {file} {
+  set input [open $file]
+  set text [read $input]
+  close $input
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set markers {}
+  set number {([-0-9.]+)}
+  foreach block [lrange [regexp -all -inline -indices -line {^\s*violation type:} $text] 0 end] {
+    set start [lindex $block 0]
+    set end [string first "violation type:" $text [expr {[lindex $block 1] + 1}]]
+    if {$end < 0} {
+      set end [string length $text]
+    }
+    set entry [string range $text $start $end]
+    if {![regexp -line {^\s*srcs:(.*)$} $entry -> srcs]
+        || ![regexp "bbox = \\( *$number, *$number *\\) - \\( *$number, *$number *\\)" $entry -> x1 y1 x2 y2]} {
+      error "eco: a marker of $file is not understood: [string trim $entry]"
+    }
+    set nets {}
+    foreach src [regexp -all -inline {\S+} $srcs] {
+      if {[string match net:* $src]} {
+        lappend nets [string range $src 4 end]
+      }
+    }
+    lappend markers [list $nets [list [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+      [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]]
   }
+  if {[llength $markers] != [lmx_eco_markers $file]} {
+    error "eco: [llength $markers] markers read of [lmx_eco_markers $file] in $file"
+  }
+  return $markers
 }

@@ -5,7 +5,6 @@
 # LMX_ECO_HOLD_CELLS: delay cell, its hold step and setup cost, and the hold margin (ps)
 source flow/libraries.tcl
 source flow/eco_slew.tcl
-source flow/eco_freeze.tcl
 source flow/hold_cells.tcl
 read_db $::env(LMX_INPUT)
 source $platform/setRC.tcl
@@ -274,7 +273,19 @@ if {[dict size $plan] || [dict size $drivers]} {
   note "$inserted delay cells, [llength $changed] cells new or resized, [dict size $reroute] nets to route again"
   global_route -end_incremental -allow_congestion
   if {[llength $changed]} {
-    lmx_eco_route $::env(LMX_DRC_REPORT)
+    # the detailed route and the fill follow in rounds of their own (flow/eco_route.sh), from
+    # this database and the list of the nets that it routes
+    set free [open $::env(LMX_ECO_FREE_OUT) w]
+    puts $free [join [dict keys $reroute] "\n"]
+    close $free
+    set cells [open $::env(LMX_ECO_CELLS_OUT) w]
+    foreach inst $changed {
+      puts $cells "cell [$inst getName]"
+    }
+    close $cells
+    close $report
+    write_db $::env(LMX_ECO_ROUTE_OUT)
+    exit
   } else {
     # no cell changed and no wire was removed: the change stage's routing stands as it is, and
     # the router is not run over the whole die again (run so on the rebuild's change database,

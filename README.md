@@ -101,7 +101,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `make synth place` | Synthesis and placement of the partition, its views, then the top |
 | `make check` | Floorplan and scan targets of the placed levels |
 | `make layout` | Both levels to GDS, partition first, with the partition's views |
-| `make signoff` | Both levels of release 1.0 to GDS, the ECO of release 1.1 on the released top, the sign-off command on the partition, the release 1.0 top and the ECO top, and the project's own checks on both tops (`xcheck`, `scan-rxpart`, `scan-top`, `check`, `own-checks`, then `scan-eco`, `xcheck-eco`, `own-checks-eco`); the top's synthesis runs beside the partition's layout, the partition's sign-off (on `PART_SIDE_JOBS` = 4 cores), its scan shift and `xcheck` beside the top's layout, and the ECO's change stage (8 threads) beside the release top's sign-off (on `TOP_SIDE_JOBS` = 6 cores); the full runs record their figures in `runs/signoff.csv` |
+| `make signoff` | Both levels of release 1.0 to GDS, the ECO of release 1.1 on the released top, the sign-off command on the partition, the release 1.0 top and the ECO top, and the project's own checks on both tops (`xcheck`, `scan-rxpart`, `scan-top`, `check`, `own-checks`, then `scan-eco`, `xcheck-eco`, `own-checks-eco`); the top's synthesis runs beside the partition's layout, the partition's sign-off (on `PART_SIDE_JOBS` = 4 cores), its scan shift and `xcheck` beside the top's layout, and the ECO's change stage (its edit on 8 threads, its route rounds on 11) beside the release top's sign-off (on `TOP_SIDE_JOBS` = 4 cores); the full runs record their figures in `runs/signoff.csv` |
 | `make eco` | Release 1.1: the patched copy, its synthesis, and the ECO on the released top (`build/flow/lmx_top_eco`), through its repair, fill and final files; it needs the release top's final database |
 | `make signoff-eco` | `signoff run signoff/lmx_top_eco.toml --record` on the ECO top |
 | `make own-checks-eco` | The own checks on the ECO top with the partition: flat timing, clock trees, capture tables, SLVT share, the partition's utilization, unannotated nets (`build/checks_eco`), the floorplan and scan check on the ECO database (`check-eco`), and every endpoint's slack against release 1.0 (`slack-eco`) |
@@ -111,4 +111,4 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `make -f flow/Makefile capture-tables LMX_RUN_NAME=...` | The per-lane capture tables in `doc/capture`, headed by the run they come from |
 | `make -f flow/Makefile cell-classes` | The cells that each level gained after placement, by cause (`scripts/post_place_cells.tcl`) |
 
-Built files go to `build/`, which may be a link to a cache folder. Every make target runs on 10 threads unless `THREADS` is given; the signed-off runs used 10, and the routers' results depend on the count. The ECO's stages have fixed counts of their own whatever `THREADS` says: 8 for the change stage, 11 for the repair and final stages.
+Built files go to `build/`, which may be a link to a cache folder. Every make target runs on 10 threads unless `THREADS` is given; the signed-off runs used 10, and the routers' results depend on the count. The ECO's stages have fixed counts of their own whatever `THREADS` says: 8 for the change stage's edit, 11 for its route rounds and for the repair and final stages.
