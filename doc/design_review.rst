@@ -122,7 +122,7 @@ Second review
 Release 1.1 review
 ------------------
 
-The late change of release 1.1 (the ``LOCK_LOST`` flag, made as an ECO on the released top) was reviewed before its patch was written, against the requirements, by a reviewer with no part in it. E1 to E5 come from the review of the change request, and F1 to F6 from that review; F7 and F8 were found later on runs. A scratch copy of the RTL change existed while the review ran, to develop the cone compare; the patch in ``eco/`` was written after the review.
+The late change of release 1.1 (the ``LOCK_LOST`` flag, made as an ECO on the released top) was reviewed before its patch was written, against the requirements, by a reviewer with no part in it. E1 to E5 come from the review of the change request, and F1 to F6 from that review; F7 to F9 were found later on runs. A scratch copy of the RTL change existed while the review ran, to develop the cone compare; the patch in ``eco/`` was written after the review.
 
 .. list-table::
    :header-rows: 1
@@ -198,5 +198,10 @@ The late change of release 1.1 (the ``LOCK_LOST`` flag, made as an ECO on the re
      - moderate
      - The change stage takes an input port's leaf from the output of the port's only buffer, and stops with an error if the port has none or several (``flow/eco_change.tcl``).
      - sign-off ``electrical`` on the ECO top
+   * - F9
+     - Found on runs, not by the review: the ECO's detailed route moved release nets that the ECO had not touched. With every net free, the router ripped up 210 release nets around the new cells (all within 50 um of one) to clear its markers, and sign-off counted 313 nets rerouted against the goal of 300 set before any run. Holding the release nets as FIXED wiring kept them, but the router then took 8 to 26 minutes a pass over the whole top and stopped clearing markers (30 after five passes, 20 after eight), and a route with every net free after it did not converge (60, 60, 60, 74 and 55 markers after five passes).
+     - moderate
+     - The ECO's route runs in rounds (``flow/eco_route.sh``, ``flow/eco_route.tcl``): in each, every release net not yet freed is held as special wiring, a copy of its routed shapes, so that the router routes only the free nets; the held wires come back unchanged. The router's own checker then reads a box around each new cell, where a held wire against a new cell is between two fixed objects and not checked by the route. The release nets named at a marker are freed for the next round, and a marker without one frees the release nets with a shape within half a micron. A route with every net free from the start is the last resort after five rounds.
+     - sign-off ``frozen`` and ``goals`` on the ECO top, ``eco_change.txt``
 
 The runs named in the last column for the ECO database have been made on the ECO trial (sign-off's ``equiv``, ``crossings``, ``structure`` and ``frozen`` only, ``eco_change.txt``, ``check-eco``, ``scan-eco``) and on the rebuild's first ECO database, which F8 supersedes: the full sign-off (``frozen`` and its goals, ``equiv``, ``crossings``, ``electrical``, which found F8, and the rest), ``eco_change.txt``, ``eco_repair.txt``, ``scan-eco`` and ``xcheck-eco``. ``check-eco`` and ``slack-eco`` did not run on it, since the own checks were ended for the fix; no result of ``slack-eco`` is recorded yet, and no closing run of release 1.1 has been made. The bench, fault, mutant and coverage runs on the patched copy have been made (Runs, "Release 1.1: ECO trial and clean rebuild").

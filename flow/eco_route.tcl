@@ -49,19 +49,23 @@ foreach name [read_lines $::env(LMX_ECO_FREE)] {
 }
 set near {}
 set half [expr {$dbu / 2}]
+# a name is the rest of its line as written, since names hold backslashes
+proc line_name {line} {
+  return [string range $line [expr {[string first " " $line] + 1}] end]
+}
 foreach line [read_lines $::env(LMX_ECO_NEAR)] {
-  switch -- [lindex $line 0] {
+  switch -- [lindex [split $line] 0] {
     inst {
-      set inst [$block findInst [lindex $line 1]]
+      set inst [$block findInst [line_name $line]]
       if {$inst eq "NULL"} {
-        error "eco: near instance [lindex $line 1] not in the database"
+        error "eco: near instance [line_name $line] not in the database"
       }
       set box [$inst getBBox]
       lappend near [list [expr {[$box xMin] - $half}] [expr {[$box yMin] - $half}] \
         [expr {[$box xMax] + $half}] [expr {[$box yMax] + $half}]]
     }
     box {
-      lassign [lrange $line 1 4] x1 y1 x2 y2
+      lassign [lrange [split $line] 1 4] x1 y1 x2 y2
       lappend near [list [expr {$x1 - $half}] [expr {$y1 - $half}] [expr {$x2 + $half}] [expr {$y2 + $half}]]
     }
     default {
@@ -97,10 +101,10 @@ if {$::env(LMX_ECO_MODE) eq "held"} {
 # the partition, and its time follows the area)
 set boxes {}
 foreach line [read_lines $::env(LMX_ECO_CELLS)] {
-  if {[lindex $line 0] ne "cell"} continue
-  set inst [$block findInst [lindex $line 1]]
+  if {[lindex [split $line] 0] ne "cell"} continue
+  set inst [$block findInst [line_name $line]]
   if {$inst eq "NULL"} {
-    error "eco: new cell [lindex $line 1] not in the database"
+    error "eco: new cell [line_name $line] not in the database"
   }
   set box [$inst getBBox]
   set grown [list [expr {[$box xMin] - $dbu}] [expr {[$box yMin] - $dbu}] [expr {[$box xMax] + $dbu}] [expr {[$box yMax] + $dbu}]]
