@@ -25,7 +25,7 @@ run_round() {
     if LMX_INPUT=$from LMX_OUTPUT=$work.r$round.odb LMX_ECO_FREE=$work.free LMX_ECO_NEAR=$work.near LMX_ECO_CELLS=$work.cells \
       LMX_ECO_ROUND=$round LMX_ECO_MODE=$mode LMX_ECO_ITERS=$iters LMX_DRC_REPORT=$work.r$round.drc \
       LMX_ECO_CHECK=$work.r$round.check LMX_ECO_STATUS=$work.r$round.status \
-      $LMX_OPENROAD flow/eco_route.tcl > "$work.r$round.log" 2>&1; then
+      env $LMX_OPENROAD flow/eco_route.tcl > "$work.r$round.log" 2>&1; then
       return 0
     fi
     cp "$work.r$round.log" "$work.r$round.failed$attempt.log"
