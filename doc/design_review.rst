@@ -201,7 +201,7 @@ The late change of release 1.1 (the ``LOCK_LOST`` flag, made as an ECO on the re
    * - F9
      - Found on runs, not by the review: the ECO's detailed route moved release nets that the ECO had not touched. With every net free, the router ripped up 210 release nets around the new cells (all within 50 um of one) to clear its markers, and sign-off counted 313 nets rerouted against the goal of 300 set before any run. Holding the release nets as FIXED wiring kept them, but the router then took 8 to 26 minutes a pass over the whole top and stopped clearing markers (30 after five passes, 20 after eight), and a route with every net free after it did not converge (60, 60, 60, 74 and 55 markers after five passes).
      - moderate
-     - The ECO's route runs in rounds (``flow/eco_route.sh``, ``flow/eco_route.tcl``): in each, every release net not yet freed is held as special wiring, a copy of its routed shapes, so that the router routes only the free nets; the held wires come back unchanged. The router's own checker then reads a box around each new cell, where a held wire against a new cell is between two fixed objects and not checked by the route. The release nets named at a marker are freed for the next round, and a marker without one frees the release nets with a shape within half a micron. A route with every net free from the start is the last resort after five rounds.
+     - The ECO's route runs in rounds (``flow/eco_route.sh``, ``flow/eco_route.tcl``): in each, every release net not yet freed is held as special wiring, a copy of its routed shapes, so that the router routes only the free nets; the held wires come back unchanged. The router's own checker then reads a box around each new cell, where a held wire against a new cell is between two fixed objects and not checked by the route. The release nets named at a marker are freed for the next round; when no marker names one, the next round frees the release nets with a shape within 0.2 um of each marker. A route with every net free from the start is the last resort after five rounds.
      - sign-off ``frozen`` and ``goals`` on the ECO top, ``eco_change.txt``
 
 The runs named in the last column for the ECO database have been made on the ECO trial (sign-off's ``equiv``, ``crossings``, ``structure`` and ``frozen`` only, ``eco_change.txt``, ``check-eco``, ``scan-eco``) and on the rebuild's first ECO database, which F8 supersedes: the full sign-off (``frozen`` and its goals, ``equiv``, ``crossings``, ``electrical``, which found F8, and the rest), ``eco_change.txt``, ``eco_repair.txt``, ``scan-eco`` and ``xcheck-eco``. ``check-eco`` and ``slack-eco`` did not run on it, since the own checks were ended for the fix; no result of ``slack-eco`` is recorded yet, and no closing run of release 1.1 has been made. The bench, fault, mutant and coverage runs on the patched copy have been made (Runs, "Release 1.1: ECO trial and clean rebuild").

@@ -4,8 +4,8 @@
 # router routes the free nets, and the held nets come back with their wires unchanged; then the
 # router's own checker reads the boxes around the new cells with every net a signal net again,
 # so that it also sees what the held route could not (a new cell against a held wire). A marker's
-# release nets are freed for the next round; a marker without a release net among its sources
-# frees the release nets with a shape within half a micron of it. free mode: one route with
+# release nets are freed for the next round; when no marker names one, the next round frees the
+# release nets with a shape within a fifth of a micron of each marker. free mode: one route with
 # every net free, the last resort, which may move any release net.
 # With no marker left, the fill goes back around the new cells and the database is written.
 source flow/libraries.tcl
@@ -48,7 +48,7 @@ foreach name [read_lines $::env(LMX_ECO_FREE)] {
   dict set free $name 1
 }
 set near {}
-set half [expr {$dbu / 2}]
+set reach [expr {$dbu / 5}]
 # a name is the rest of its line as written, since names hold backslashes
 proc line_name {line} {
   return [string range $line [expr {[string first " " $line] + 1}] end]
@@ -61,12 +61,12 @@ foreach line [read_lines $::env(LMX_ECO_NEAR)] {
         error "eco: near instance [line_name $line] not in the database"
       }
       set box [$inst getBBox]
-      lappend near [list [expr {[$box xMin] - $half}] [expr {[$box yMin] - $half}] \
-        [expr {[$box xMax] + $half}] [expr {[$box yMax] + $half}]]
+      lappend near [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
     }
     box {
       lassign [lrange [split $line] 1 4] x1 y1 x2 y2
-      lappend near [list [expr {$x1 - $half}] [expr {$y1 - $half}] [expr {$x2 + $half}] [expr {$y2 + $half}]]
+      lappend near [list [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] [expr {$y2 + $reach}]]
     }
     default {
       error "eco: near line not understood: $line"
@@ -154,28 +154,33 @@ if {![llength $markers]} {
   lmx_eco_fill
   puts $status clean
 } else {
+  # the release nets among the markers' sources are freed (supply nets are special and stay);
+  # only when no marker names one does the next round free the nets around each marker, since
+  # on the top that freed 260 nets at the 16 markers that named none, most of them between two
+  # nets already free, which another round may clear alone
   set freed 0
-  set near_out [open $::env(LMX_ECO_NEAR) w]
   foreach marker $markers {
     lassign $marker nets box
-    set new 0
     foreach name $nets {
-      if {![dict exists $free $name] && [$block findNet $name] ne "NULL"} {
-        lmx_eco_box_guides [$block findNet $name] $guide_layers $dbu
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![dict exists $free $name] && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        lmx_eco_box_guides $net $guide_layers $dbu
         dict set free $name 1
-        incr new
         incr freed
       }
     }
-    if {!$new} {
-      puts $near_out "box $box"
+  }
+  set near_out [open $::env(LMX_ECO_NEAR) w]
+  if {!$freed} {
+    foreach marker $markers {
+      puts $near_out "box [lindex $marker 1]"
     }
   }
   close $near_out
   set output [open $::env(LMX_ECO_FREE) w]
   puts $output [join [dict keys $free] "\n"]
   close $output
-  note "$freed release nets freed for the next round"
+  note "$freed release nets freed for the next round[expr {$freed ? {} : {, and those near each marker}}]"
   puts $status "markers [llength $markers]"
 }
 close $status
