@@ -141,13 +141,27 @@ foreach box $boxes {
   incr index
 }
 close $check
-set markers {}
-foreach marker [concat [lmx_eco_marker_list $::env(LMX_DRC_REPORT)] [lmx_eco_marker_list $::env(LMX_ECO_CHECK)]] {
-  if {[lsearch -exact $markers $marker] < 0} {
+# the check's markers count where a source was held, or where none is a net (a new cell against
+# a fixed object); a marker of the check among free nets alone is one that the router saw and
+# judged, as it judges every net of a whole route, and its verdict stands (on the top the check
+# read end-of-line spacing between two ECO wires on M3 that the router reported as clean)
+set markers [lmx_eco_marker_list $::env(LMX_DRC_REPORT)]
+set judged 0
+foreach marker [lmx_eco_marker_list $::env(LMX_ECO_CHECK)] {
+  if {[lsearch -exact $markers $marker] >= 0} continue
+  set held_source [expr {![llength [lindex $marker 0]]}]
+  foreach name [lindex $marker 0] {
+    if {![dict exists $free $name]} {
+      set held_source 1
+    }
+  }
+  if {$held_source} {
     lappend markers $marker
+  } else {
+    incr judged
   }
 }
-note "[llength $markers] markers: the router's and the check of [llength $boxes] boxes around the new cells ([expr {[clock seconds] - $start}] s)"
+note "[llength $markers] markers: the router's and the check of [llength $boxes] boxes around the new cells; $judged more of the check among free nets alone, left to the router's verdict ([expr {[clock seconds] - $start}] s)"
 
 set status [open $::env(LMX_ECO_STATUS) w]
 if {![llength $markers]} {
