@@ -73,6 +73,7 @@ TOP_ECO := LMX_ECO_HOLD_CELLS='BUFx2_ASAP7_75t_R 10 25 8' LMX_ECO_HOLD_ROUNDS=3 
 
 PART := $(BUILD)/lmx_rxpart
 TOP := $(BUILD)/lmx_top
+ECO := $(BUILD)/lmx_top_eco
 RTL := $(sort $(wildcard rtl/*.sv))
 CORNERS := SS TT FF
 
@@ -356,7 +357,6 @@ handoff:
 # release 1.1: the late change as an ECO on the released top
 # the patched copy of the sources, from eco/lock_lost.patch
 ECO_SRC := build/eco/src
-ECO := $(BUILD)/lmx_top_eco
 ECO_SOURCES := $(RTL) $(sort $(wildcard tb/*.sv model/*.sv sim/*.sv sim/*.v)) design.json eco/lock_lost.patch flow/eco_design.py
 $(ECO_SRC).inputs: FORCE $(ECO_SOURCES)
 	$(stamp)
