@@ -404,7 +404,7 @@ ECO_LATE_OPENROAD = TMPDIR=/tmp openroad -no_init -threads $(ECO_LATE_THREADS) -
 ECO_ROUTE := LMX_SIGNAL_LAYERS=M2-M7 LMX_CLOCK_LAYERS=M4-M7
 ECO_CHANGE := LMX_MODE=func LMX_SDC=constraints/lmx_top.sdc LMX_ECO_SLEW_MARGIN=10
 $(ECO)/change.inputs: FORCE $(ECO)/cones.txt $(TOP)/6_final.odb $(TOP)/scan_chains.txt flow/eco_change.tcl flow/eco_slew.tcl \
-  flow/eco_route.sh flow/eco_route.tcl flow/eco_freeze.tcl flow/libraries.tcl flow/constraints.tcl constraints/lmx_top.sdc
+  flow/eco_route.sh flow/eco_route.tcl flow/eco_check.tcl flow/eco_freeze.tcl flow/libraries.tcl flow/constraints.tcl constraints/lmx_top.sdc
 	$(call stamp,$(ECO_ROUTE) $(ECO_CHANGE) $(LMX_PLACE_DONT_USE) $(ECO_THREADS) $(ECO_LATE_THREADS))
 # the change on ECO_THREADS, then its detailed route in rounds with the release's nets held
 # (flow/eco_route.sh) on ECO_LATE_THREADS
@@ -420,7 +420,7 @@ $(ECO)/6_1_change.odb: $(ECO)/change.inputs
 # hold and slew repair of the ECO's own scope, on its extraction
 ECO_REPAIR := LMX_ECO_HOLD_CELLS='BUFx2_ASAP7_75t_R 10 25 8' LMX_ECO_SLEW_MARGIN=10 LMX_CORNERS='SS FF'
 $(ECO)/repair.inputs: FORCE $(ECO)/6_1_change.odb flow/extract.tcl flow/eco_repair.tcl flow/eco_slew.tcl flow/hold_cells.tcl \
-  flow/eco_route.sh flow/eco_route.tcl flow/eco_freeze.tcl constraints/lmx_top.sdc
+  flow/eco_route.sh flow/eco_route.tcl flow/eco_check.tcl flow/eco_freeze.tcl constraints/lmx_top.sdc
 	$(call stamp,$(ECO_ROUTE) $(ECO_REPAIR) $(LMX_PLACE_DONT_USE) $(ECO_LATE_THREADS))
 # a repair that changes cells leaves its database to the route in rounds
 $(ECO)/6_2_repair.odb: $(ECO)/repair.inputs

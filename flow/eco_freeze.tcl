@@ -45,17 +45,21 @@ proc lmx_eco_wire_shapes {wire} {
   return $shapes
 }
 
-# whether a wire has a shape within one of the boxes {x1 y1 x2 y2} (database units)
+# whether a wire has a shape within one of the boxes {x1 y1 x2 y2 low} (database units); a box
+# with low set counts only shapes on M1 and M2 and vias whose lower layer is one of them
 proc lmx_eco_shapes_near {shapes boxes} {
   foreach shape $shapes {
     if {[lindex $shape 0] in {via tech_via}} {
       lassign $shape kind via x y
       set sx1 $x; set sy1 $y; set sx2 $x; set sy2 $y
+      set layer [$via getBottomLayer]
     } else {
       lassign $shape layer sx1 sy1 sx2 sy2
     }
+    set level [$layer getRoutingLevel]
     foreach box $boxes {
-      lassign $box x1 y1 x2 y2
+      lassign $box x1 y1 x2 y2 low
+      if {$low && ($level < 1 || $level > 2)} continue
       if {$sx2 >= $x1 && $sx1 <= $x2 && $sy2 >= $y1 && $sy1 <= $y2} {
         return 1
       }

@@ -1,13 +1,13 @@
-# one round of the ECO's detailed route (driven by flow/eco_route.sh)
+# one round of the ECO's detailed route (driven by flow/eco_route.sh; judged by flow/eco_check.tcl)
 #
 # held mode: every routed release net that is not free is held (flow/eco_freeze.tcl), the
-# router routes the free nets, and the held nets come back with their wires unchanged; then the
-# router's own checker reads the boxes around the new cells with every net a signal net again,
-# so that it also sees what the held route could not (a new cell against a held wire). A marker's
-# release nets are freed for the next round; when no marker names one, the next round frees the
-# release nets with a shape within a fifth of a micron of each marker. free mode: one route with
-# every net free, the last resort, which may move any release net.
-# With no marker left, the fill goes back around the new cells and the database is written.
+# router routes the free nets, and the held nets come back with their wires unchanged. Free are
+# the ECO's nets, the nets that the check of an earlier round freed (they get guides over their
+# box), and the release nets with a shape on M1 or M2 within 0.2 um of a new cell or of a
+# near box: a new cell placed under a held wire is a conflict between two fixed objects, which
+# neither the router nor its checker in the same session sees (on the top the first rounds
+# left 22 such shorts on M2, found by sign-off's lvs). free mode: one route with every net
+# free, the last resort, which may move any release net.
 source flow/libraries.tcl
 source flow/eco_slew.tcl
 source flow/eco_freeze.tcl
@@ -47,6 +47,19 @@ foreach name [read_lines $::env(LMX_ECO_FREE)] {
   }
   dict set free $name 1
 }
+# the nets that the last check freed get guides over their box
+set newly 0
+foreach name [read_lines $::env(LMX_ECO_NEWFREE)] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: freed net $name not in the database"
+  }
+  if {![dict exists $free $name]} {
+    lmx_eco_box_guides $net $guide_layers $dbu
+    dict set free $name 1
+    incr newly
+  }
+}
 set near {}
 set reach [expr {$dbu / 5}]
 # a name is the rest of its line as written, since names hold backslashes
@@ -62,16 +75,26 @@ foreach line [read_lines $::env(LMX_ECO_NEAR)] {
       }
       set box [$inst getBBox]
       lappend near [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}] 0]
     }
     box {
       lassign [lrange [split $line] 1 4] x1 y1 x2 y2
-      lappend near [list [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] [expr {$y2 + $reach}]]
+      lappend near [list [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] [expr {$y2 + $reach}] 0]
     }
     default {
       error "eco: near line not understood: $line"
     }
   }
+}
+foreach line [read_lines $::env(LMX_ECO_CELLS)] {
+  if {[lindex [split $line] 0] ne "cell"} continue
+  set inst [$block findInst [line_name $line]]
+  if {$inst eq "NULL"} {
+    error "eco: new cell [line_name $line] not in the database"
+  }
+  set box [$inst getBBox]
+  lappend near [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}] 1]
 }
 
 set start [clock seconds]
@@ -81,7 +104,7 @@ if {$::env(LMX_ECO_MODE) eq "held"} {
     lmx_eco_box_guides [$block findNet $name] $guide_layers $dbu
     dict set free $name 1
   }
-  note "[dict size $free] nets free ([llength $freed] freed near [llength $near] boxes), [expr {[llength $held] / 2}] release nets held"
+  note "[dict size $free] nets free ($newly freed by the last check, [llength $freed] near [llength $near] boxes), [expr {[llength $held] / 2}] release nets held"
   lmx_eco_clear_access
   detailed_route -output_drc $::env(LMX_DRC_REPORT) -droute_end_iter $::env(LMX_ECO_ITERS) -verbose 1
   set differ [lmx_eco_release $held]
@@ -95,114 +118,8 @@ if {$::env(LMX_ECO_MODE) eq "held"} {
 } else {
   error "eco: route mode $::env(LMX_ECO_MODE) not known"
 }
-# the router reports every marker that has a free net among its sources; a held wire against
-# a new cell is between two fixed objects, which it does not check, so the router's checker
-# reads a box around each new cell, grown by a micron (a check of the whole die took 33 GB on
-# the partition, and its time follows the area)
-set boxes {}
-foreach line [read_lines $::env(LMX_ECO_CELLS)] {
-  if {[lindex [split $line] 0] ne "cell"} continue
-  set inst [$block findInst [line_name $line]]
-  if {$inst eq "NULL"} {
-    error "eco: new cell [line_name $line] not in the database"
-  }
-  set box [$inst getBBox]
-  set grown [list [expr {[$box xMin] - $dbu}] [expr {[$box yMin] - $dbu}] [expr {[$box xMax] + $dbu}] [expr {[$box yMax] + $dbu}]]
-  # boxes that overlap are merged
-  set merged 1
-  while {$merged} {
-    set merged 0
-    set kept {}
-    foreach other $boxes {
-      lassign $grown x1 y1 x2 y2
-      lassign $other ox1 oy1 ox2 oy2
-      if {$ox1 <= $x2 && $ox2 >= $x1 && $oy1 <= $y2 && $oy2 >= $y1} {
-        set grown [list [expr {min($x1, $ox1)}] [expr {min($y1, $oy1)}] [expr {max($x2, $ox2)}] [expr {max($y2, $oy2)}]]
-        set merged 1
-      } else {
-        lappend kept $other
-      }
-    }
-    set boxes $kept
-  }
-  lappend boxes $grown
-}
-if {![llength $boxes]} {
-  error "eco: no new cell read from $::env(LMX_ECO_CELLS)"
-}
-set check [open $::env(LMX_ECO_CHECK) w]
-set index 0
-foreach box $boxes {
-  drt::check_drc -output_file $::env(LMX_ECO_CHECK).$index -box $box
-  set input [open $::env(LMX_ECO_CHECK).$index]
-  puts -nonewline $check [read $input]
-  close $input
-  file delete $::env(LMX_ECO_CHECK).$index
-  incr index
-}
-close $check
-# the check's markers count where a source was held, or where none is a net (a new cell against
-# a fixed object); a marker of the check among free nets alone is one that the router saw and
-# judged, as it judges every net of a whole route, and its verdict stands (on the top the check
-# read end-of-line spacing between two ECO wires on M3 that the router reported as clean)
-set markers [lmx_eco_marker_list $::env(LMX_DRC_REPORT)]
-set judged 0
-foreach marker [lmx_eco_marker_list $::env(LMX_ECO_CHECK)] {
-  if {[lsearch -exact $markers $marker] >= 0} continue
-  set held_source [expr {![llength [lindex $marker 0]]}]
-  foreach name [lindex $marker 0] {
-    if {![dict exists $free $name]} {
-      set held_source 1
-    }
-  }
-  if {$held_source} {
-    lappend markers $marker
-  } else {
-    incr judged
-  }
-}
-note "[llength $markers] markers: the router's and the check of [llength $boxes] boxes around the new cells; $judged more of the check among free nets alone, left to the router's verdict ([expr {[clock seconds] - $start}] s)"
-
-set status [open $::env(LMX_ECO_STATUS) w]
-if {![llength $markers]} {
-  lmx_eco_fill
-  puts $status clean
-} else {
-  # the release nets among the markers' sources are freed (supply nets are special and stay);
-  # only when no marker names one does the next round free the nets around each marker, since
-  # on the top that freed 260 nets at the 16 markers that named none, most of them between two
-  # nets already free, which another round may clear alone
-  set freed 0
-  foreach marker $markers {
-    lassign $marker nets box
-    foreach name $nets {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && ![dict exists $free $name] && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        lmx_eco_box_guides $net $guide_layers $dbu
-        dict set free $name 1
-        incr freed
-      }
-    }
-  }
-  set near_out [open $::env(LMX_ECO_NEAR) w]
-  if {!$freed} {
-    foreach marker $markers {
-      puts $near_out "box [lindex $marker 1]"
-    }
-  }
-  close $near_out
-  set output [open $::env(LMX_ECO_FREE) w]
-  puts $output [join [dict keys $free] "\n"]
-  close $output
-  note "$freed release nets freed for the next round[expr {$freed ? {} : {, and those near each marker}}]"
-  puts $status "markers [llength $markers]"
-}
-close $status
+set output [open $::env(LMX_ECO_FREE) w]
+puts $output [join [dict keys $free] "\n"]
+close $output
 write_db $::env(LMX_OUTPUT)
-# the legality check comes after the write, so that an error there keeps the route
-if {![llength $markers] && [catch {check_placement -verbose} message]} {
-  note "check_placement: $message"
-  close $report
-  exit 1
-}
 close $report
