@@ -10,10 +10,10 @@ Releases
 Release     Contents
 =========== ========================================================================================================
 1.0         Both levels built and signed off from the RTL (``lmx_rxpart/route@413098f``, ``lmx_top/route@413098f``)
-1.1         ``ERROR.LOCK_LOST`` (bit 8), made as an ECO on the release 1.0 top. Not released: the ECO has not been run to sign-off
+1.1         ``ERROR.LOCK_LOST`` (bit 8), made as an ECO on the release 1.0 top. Not released: the ECO top fails sign-off
 =========== ========================================================================================================
 
-Release 1.1 is to keep the outline, the pins and their order, the supplies and the partition of release 1.0, and to move no release cell of the top; its top's hand-off views are to replace those of release 1.0, and the partition's views are the same files in both releases. It has not been signed off, so every figure and view in these notes is of release 1.0, from ``lmx_rxpart/route@413098f`` and ``lmx_top/route@413098f``. The figures of the ECO's trial and of its rebuild so far are in Runs, "Release 1.1: ECO trial and clean rebuild".
+Release 1.1 is to keep the outline, the pins and their order, the supplies and the partition of release 1.0, and to move no release cell of the top; its top's hand-off views are to replace those of release 1.0, and the partition's views are the same files in both releases. It has not been signed off (its latest ECO top fails sign-off's ``routing`` check; Runs, "Third continuation"), so every figure and view in these notes is of release 1.0, from ``lmx_rxpart/route@413098f`` and ``lmx_top/route@413098f``. The figures of the ECO's trial and of its rebuild so far are in Runs, "Release 1.1: ECO trial and clean rebuild".
 
 Outline and pins
 ----------------

@@ -13,11 +13,11 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 | Release | Commit | Change | Sign-off runs |
 |---|---|---|---|
 | 1.0 | `73034bd` (flow files of `413098f`) | Both levels built from the RTL | `lmx_rxpart/route@413098f` and `lmx_top/route@413098f`: SIGNOFF PASS, also with `--release` (28 and 30 checks passed) |
-| 1.1 | not released | `ERROR.LOCK_LOST` (bit 8), made as an ECO on the release 1.0 top; the partition is that of release 1.0 | none yet: the ECO has not been run to sign-off from a clean checkout (see Status) |
+| 1.1 | not released | `ERROR.LOCK_LOST` (bit 8), made as an ECO on the release 1.0 top; the partition is that of release 1.0 | none passed: the ECO top of `1a3235e` fails sign-off's `routing` check (67 spacing markers), see Status |
 
 ## Status
 
-**Release 1.1 is not released.** It adds the `LOCK_LOST` error flag (interface document, `ERROR`) as a functional ECO on the routed database of the release 1.0 top, as the specification's section on late changes asks, and its parts are in: the specification and interface changes, the design review of the change (doc/design_review.rst, "Release 1.1 review"), the RTL and bench patch `eco/lock_lost.patch`, which make applies to a copy under `build/eco/src`, two fault patches, the ECO stages (`flow/eco_cones.py`, `flow/eco_change.tcl`, `flow/eco_repair.tcl`), the ECO's sign-off configuration `signoff/lmx_top_eco.toml` with its `[frozen]` table and goals, and the own checks on the ECO database. `rtl/`, `tb/`, `constraints/` and the release flow are those of release 1.0.
+**Release 1.1 is not released.** It adds the `LOCK_LOST` error flag (interface document, `ERROR`) as a functional ECO on the routed database of the release 1.0 top, as the specification's section on late changes asks, and its parts are in: the specification and interface changes, the design review of the change (doc/design_review.rst, "Release 1.1 review"), the RTL and bench patch `eco/lock_lost.patch`, which make applies to a copy under `build/eco/src`, two fault patches, the ECO stages (`flow/eco_cones.py`, `flow/eco_change.tcl`, the route rounds `flow/eco_route.sh` with `flow/eco_route.tcl` and `flow/eco_check.tcl`, `flow/eco_repair.tcl`), the ECO's sign-off configuration `signoff/lmx_top_eco.toml` with its `[frozen]` table and goals, and the own checks on the ECO database. `rtl/`, `tb/`, `constraints/` and the release flow are those of release 1.0.
 
 What has run on release 1.1 (runs/README.rst, "Release 1.1: ECO trial and clean rebuild"):
 
@@ -26,6 +26,8 @@ What has run on release 1.1 (runs/README.rst, "Release 1.1: ECO trial and clean 
 - The machine was then replaced, with an empty build cache, and runs the flow about half as fast. A clean `make signoff` (from `1618668`, fast-forwarded to `08d3348`) rebuilt the partition and signed it off again with release 1.0's figures to the last digit (SIGNOFF PASS, 27 checks), and reached the release top's ECO with every figure equal to release 1.0's run, before the session had to end it. The stages that it finished are kept in the build cache.
 - The next session went on from that cache (`make signoff` from `dd12488`): the release top's ECO, final files and GDS gave release 1.0's figures again, its sign-off reported SIGNOFF PASS (29 checks, the same figures), and scan shift, the floorplan and scan check and every own check on the release pair passed. The ECO's change stage then ran, and its repair stage found the new synchronizer's first stage over the slew margin. The cause was the change stage's placement of the inverter between the synchronizer's stages, about 100 um from both (design review, F7). The change stage is fixed, the floorplan and scan check now bounds every synchronizer's stage-to-stage wire, and the ECO was started again from its change stage.
 - The session after that (runs/README.rst, "Second continuation") finished the fixed ECO (its repair stage now skips the router when it changes nothing) and ran the ECO's sign-off for the first time: `signoff run -j 10 signoff/lmx_top_eco.toml --record` reported **SIGNOFF FAIL** with 29 checks passed. `electrical` failed on one item: the new flag's write-1-to-clear gate read `ahb_hwdata[8]` on the port's own net, beside its input buffer (design review, F8). `goals` was open on 313 rerouted nets (goal 300). `frozen`, `equiv`, `crossings`, `bench`, `mutants`, `drc`, `lvs`, `slack` at every corner and mode (setup +22.8 ps; hold +1.2 ps at FF, on the path of F8) and the rest passed, as did `scan-eco` and `xcheck-eco`. The change stage now takes such a port's buffer output, and holds the release's nets as FIXED wiring for its first five route passes (928 down to 30 markers, with no held net moved); its run with both fixes was in the route with every net free (60, 60, 60, 74 and 55 markers after five passes) when the session had to land, and it wrote no database.
+
+- This session (runs/README.rst, "Third continuation"), on a new machine with an empty build cache: the release stages were rebuilt from a clean clone with release 1.0's flow figures (partition core_clk setup +3.2 ps and hold +7.1 ps; top core_clk +30.6 and +4.5 ps), and the ECO's route was rewritten (design review, F9). The change stage now ends at its global route, and `flow/eco_route.sh` routes in rounds: in each, every release net not yet freed is held as special wiring, a copy of its routed shapes, so that the router routes only the free nets, and a session of its own (`flow/eco_check.tcl`) checks a box around each new cell and frees the release nets named at its markers for the next round. The ECO top of `1a3235e` took three rounds (18 minutes). Its sign-off passed `lvs`, `frozen`, `equiv`, `crossings`, `electrical`, `slack`, `clocks`, `power` and the rest read before landing, and **failed `routing`**: 67 corner-spacing and end-of-line markers on M2 to M4, 66 of them between a net that was free in the rounds and a held one, since the router does not hold its wires to those rules against a special net's shapes. An earlier ECO top of the same session (`2b4976b`, its check run in the route's own session) failed `lvs` with 18 shorts, mostly held M2 wires over the new flops. Release 1.1 is therefore not signed off.
 
 **Release 1.0**, made from commit `73034bd` (flow files of `413098f`): `make signoff` from an empty build folder, then `make handoff`, then `signoff run --release` at both levels, each with its own `--out`. Both release runs reported SIGNOFF PASS: `lmx_rxpart` 28 checks passed, `lmx_top` 30 checks passed. No miss is left open by the release bars; the surviving mutants in `signoff/pending` are the project's own rows and are within the mutant limits.
 
@@ -76,10 +78,11 @@ Every figure names the run that made it; the runs are described in [runs/README.
 
 ## Open items
 
-- Release 1.1 is not signed off: the ECO has not run to its sign-off from a clean checkout, so there is no 1.1 database, sign-off run, hand-off or release run yet. The build cache holds the release stages and their passed sign-off; the ECO's change stage runs again with the fixes of this session (runs/README.rst, "Second continuation"). The targets table above is release 1.0's. The clean `make signoff` with the ECO takes about nine hours on this machine, longer than a session, and goes on from the build cache (runs/README.rst, "Release 1.1: ECO trial and clean rebuild").
-- The ECO's goal on rerouted nets is missed so far: 364 nets on the trial and 313 on the rebuild's first ECO database, against the bound of 300 set before any run (row `lmx_top_eco:goals:nets_rerouted` in `signoff/pending`). The detailed router rips up the new cells' neighbours (all within 50 um of a new cell) to clear its markers. The change stage now holds the release's nets as FIXED wiring for its first five route passes and frees them only for what is left (`cc93a63`); that form has not finished a run yet (runs/README.rst, "Second continuation").
-- The ECO database that sign-off read (`lmx_top_eco`, 00:58 to 02:10) failed `electrical` at `ahb_hwdata[8]` (design review, F8), fixed in `16eadc7`; no ECO database with that fix has been signed off. Its worst hold, +1.2 ps at FF on the same path, was not seen by the repair stage's own timing (+14.7 ps over its scope); why the two differ for a path from an input port is not settled.
-- `make -f flow/Makefile picture-eco` has not run on an ECO database that stands; `runs/lmx_top_eco.png` does not exist yet.
+- Release 1.1 is not signed off. The ECO top of `1a3235e` fails sign-off's `routing` check with 67 markers between nets freed in the route rounds and held release nets (runs/README.rst, "Third continuation"). The next step is to hold the router to the full rules against the held wires: check in a session of its own around every free net's wiring as well as around the new cells (the check's time follows its area), or end the rounds with a route in which every net is a signal net again, starting from the rounds' result. There is no 1.1 hand-off and no passed `--release` run.
+- The ECO's own check of every endpoint against release 1.0 (`slack-eco`) fails on the `1a3235e` top: no endpoint is below 0 ps, but 2,631 release endpoints lost setup slack and 2,594 lost hold slack at SS, most by under 1 ps and 39 by 5 ps or more of hold, the worst among register-file flops near the new flops (runs/README.rst, "Third continuation"). The issue asks that no release endpoint be worse. The cause was not read; one candidate is the new flops' load on the release clock leaves, which moves those leaves' arrival.
+- The ECO's goal on rerouted nets: 364 nets on the trial and 313 on the first rebuild's ECO database, against the bound of 300 set before any run (row `lmx_top_eco:goals:nets_rerouted` in `signoff/pending`); the figure of the `1a3235e` top is in runs/README.rst where its sign-off finished before landing.
+- The ECO database that sign-off read on 2026-12-26 at 00:58 failed `electrical` at `ahb_hwdata[8]` (design review, F8), fixed in `16eadc7`; the `1a3235e` top passed `electrical`. Why the repair stage's own hold read +14.7 ps over its scope where sign-off read +1.2 ps at FF on that path, which starts at an input port, is not settled.
+- `runs/lmx_top_eco.png` is the `1a3235e` ECO top, which has not passed sign-off; `make -f flow/Makefile picture-eco` draws only the outlines and the new cells' rings.
 - On the patched copy one mutant survives (the inverted toggle delay flop of partition 1's `RX_OVERFLOW` flag, as at the release 1.0 top), row `lmx_top_eco_surviving_mutants`.
 - One mutant at the top and one control mutant at the partition survive (the partition's other control mutants: 19 of 20 caught, 2 more proved equivalent and replaced); none of the survivors is reachable from the ports (see `signoff/pending`). In CI's partition run the tool's proof of control mutant 94 sometimes stops undecided at its frame limit, and 94 then counts as a second survivor (18 of 20, still above the bar of 14); runs/README.rst, "Continuation from the build cache".
 - The partition's capture inputs hold at SS by +3.0 ps in its own sign-off (+20.2 ps flat at the top). Hold repair does not touch them, so their margin rests on the capture trunk's target alone.
