@@ -27,7 +27,7 @@ What has run on release 1.1 (runs/README.rst, "Release 1.1: ECO trial and clean 
 - The next session went on from that cache (`make signoff` from `dd12488`): the release top's ECO, final files and GDS gave release 1.0's figures again, its sign-off reported SIGNOFF PASS (29 checks, the same figures), and scan shift, the floorplan and scan check and every own check on the release pair passed. The ECO's change stage then ran, and its repair stage found the new synchronizer's first stage over the slew margin. The cause was the change stage's placement of the inverter between the synchronizer's stages, about 100 um from both (design review, F7). The change stage is fixed, the floorplan and scan check now bounds every synchronizer's stage-to-stage wire, and the ECO was started again from its change stage.
 - The session after that (runs/README.rst, "Second continuation") finished the fixed ECO (its repair stage now skips the router when it changes nothing) and ran the ECO's sign-off for the first time: `signoff run -j 10 signoff/lmx_top_eco.toml --record` reported **SIGNOFF FAIL** with 29 checks passed. `electrical` failed on one item: the new flag's write-1-to-clear gate read `ahb_hwdata[8]` on the port's own net, beside its input buffer (design review, F8). `goals` was open on 313 rerouted nets (goal 300). `frozen`, `equiv`, `crossings`, `bench`, `mutants`, `drc`, `lvs`, `slack` at every corner and mode (setup +22.8 ps; hold +1.2 ps at FF, on the path of F8) and the rest passed, as did `scan-eco` and `xcheck-eco`. The change stage now takes such a port's buffer output, and holds the release's nets as FIXED wiring for its first five route passes (928 down to 30 markers, with no held net moved); its run with both fixes was in the route with every net free (60, 60, 60, 74 and 55 markers after five passes) when the session had to land, and it wrote no database.
 
-- This session (runs/README.rst, "Third continuation"), on a new machine with an empty build cache: the release stages were rebuilt from a clean clone with release 1.0's flow figures (partition core_clk setup +3.2 ps and hold +7.1 ps; top core_clk +30.6 and +4.5 ps), and the ECO's route was rewritten (design review, F9). The change stage now ends at its global route, and `flow/eco_route.sh` routes in rounds: in each, every release net not yet freed is held as special wiring, a copy of its routed shapes, so that the router routes only the free nets, and a session of its own (`flow/eco_check.tcl`) checks a box around each new cell and frees the release nets named at its markers for the next round. The ECO top of `1a3235e` took three rounds (18 minutes). Its sign-off passed `lvs`, `frozen`, `equiv`, `crossings`, `electrical`, `slack`, `clocks`, `power` and the rest read before landing, and **failed `routing`**: 67 corner-spacing and end-of-line markers on M2 to M4, 66 of them between a net that was free in the rounds and a held one, since the router does not hold its wires to those rules against a special net's shapes. An earlier ECO top of the same session (`2b4976b`, its check run in the route's own session) failed `lvs` with 18 shorts, mostly held M2 wires over the new flops. Release 1.1 is therefore not signed off.
+- This session (runs/README.rst, "Third continuation"), on a new machine with an empty build cache: the release stages were rebuilt from a clean clone with release 1.0's flow figures (partition core_clk setup +3.2 ps and hold +7.1 ps; top core_clk +30.6 and +4.5 ps), and the ECO's route was rewritten (design review, F9). The change stage now ends at its global route, and `flow/eco_route.sh` routes in rounds: in each, every release net not yet freed is held as special wiring, a copy of its routed shapes, so that the router routes only the free nets, and a session of its own (`flow/eco_check.tcl`) checks a box around each new cell and frees the release nets named at its markers for the next round. The ECO top of `1a3235e` took three rounds (18 minutes). Its sign-off (`signoff run --record` and `--release`) reported **SIGNOFF FAIL** with 27 checks passed: `lvs`, `frozen`, `equiv`, `crossings`, `electrical`, `slack`, `clocks`, `power`, `mutants` and the rest passed; `routing` failed with 67 corner-spacing and end-of-line markers on M2 to M4, 66 of them between a net that was free in the rounds and a held one, since the router does not hold its wires to those rules against a special net's shapes, and `drc` found 45 of them in the GDS; `goals` was open at 315 rerouted nets (bound 300); `levels` failed because the partition's own run was not repeated on this machine. An earlier ECO top of the same session (`2b4976b`, its check run in the route's own session) failed `lvs` with 18 shorts, mostly held M2 wires over the new flops. Release 1.1 is therefore not signed off.
 
 **Release 1.0**, made from commit `73034bd` (flow files of `413098f`): `make signoff` from an empty build folder, then `make handoff`, then `signoff run --release` at both levels, each with its own `--out`. Both release runs reported SIGNOFF PASS: `lmx_rxpart` 28 checks passed, `lmx_top` 30 checks passed. No miss is left open by the release bars; the surviving mutants in `signoff/pending` are the project's own rows and are within the mutant limits.
 
@@ -80,7 +80,7 @@ Every figure names the run that made it; the runs are described in [runs/README.
 
 - Release 1.1 is not signed off. The ECO top of `1a3235e` fails sign-off's `routing` check with 67 markers between nets freed in the route rounds and held release nets (runs/README.rst, "Third continuation"). The next step is to hold the router to the full rules against the held wires: check in a session of its own around every free net's wiring as well as around the new cells (the check's time follows its area), or end the rounds with a route in which every net is a signal net again, starting from the rounds' result. There is no 1.1 hand-off and no passed `--release` run.
 - The ECO's own check of every endpoint against release 1.0 (`slack-eco`) fails on the `1a3235e` top: no endpoint is below 0 ps, but 2,631 release endpoints lost setup slack and 2,594 lost hold slack at SS, most by under 1 ps and 39 by 5 ps or more of hold, the worst among register-file flops near the new flops (runs/README.rst, "Third continuation"). The issue asks that no release endpoint be worse. The cause was not read; one candidate is the new flops' load on the release clock leaves, which moves those leaves' arrival.
-- The ECO's goal on rerouted nets: 364 nets on the trial and 313 on the first rebuild's ECO database, against the bound of 300 set before any run (row `lmx_top_eco:goals:nets_rerouted` in `signoff/pending`); the figure of the `1a3235e` top is in runs/README.rst where its sign-off finished before landing.
+- The ECO's goal on rerouted nets is missed: 364 nets on the trial, 313 on the first rebuild's ECO database and 315 on the `1a3235e` top, against the bound of 300 set before any run (row `lmx_top_eco:goals:nets_rerouted` in `signoff/pending`). Freeing the release nets around the new cells moved as many nets as a route with every net free.
 - The ECO database that sign-off read on 2026-12-26 at 00:58 failed `electrical` at `ahb_hwdata[8]` (design review, F8), fixed in `16eadc7`; the `1a3235e` top passed `electrical`. Why the repair stage's own hold read +14.7 ps over its scope where sign-off read +1.2 ps at FF on that path, which starts at an input port, is not settled.
 - `runs/lmx_top_eco.png` is the `1a3235e` ECO top, which has not passed sign-off; `make -f flow/Makefile picture-eco` draws only the outlines and the new cells' rings.
 - On the patched copy one mutant survives (the inverted toggle delay flop of partition 1's `RX_OVERFLOW` flag, as at the release 1.0 top), row `lmx_top_eco_surviving_mutants`.
