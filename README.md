@@ -26,7 +26,6 @@ What has run on release 1.1 (runs/README.rst, "Release 1.1: ECO trial and clean 
 - The machine was then replaced, with an empty build cache, and runs the flow about half as fast. A clean `make signoff` (from `1618668`, fast-forwarded to `08d3348`) rebuilt the partition and signed it off again with release 1.0's figures to the last digit (SIGNOFF PASS, 27 checks), and reached the release top's ECO with every figure equal to release 1.0's run, before the session had to end it. The stages that it finished are kept in the build cache.
 - The next session went on from that cache (`make signoff` from `dd12488`): the release top's ECO, final files and GDS gave release 1.0's figures again, its sign-off reported SIGNOFF PASS (29 checks, the same figures), and scan shift, the floorplan and scan check and every own check on the release pair passed. The ECO's change stage then ran, and its repair stage found the new synchronizer's first stage over the slew margin. The cause was the change stage's placement of the inverter between the synchronizer's stages, about 100 um from both (design review, F7). The change stage is fixed, the floorplan and scan check now bounds every synchronizer's stage-to-stage wire, and the ECO was started again from its change stage.
 - The session after that (runs/README.rst, "Second continuation") finished the fixed ECO (its repair stage now skips the router when it changes nothing) and ran the ECO's sign-off for the first time: `signoff run -j 10 signoff/lmx_top_eco.toml --record` reported **SIGNOFF FAIL** with 29 checks passed. `electrical` failed on one item: the new flag's write-1-to-clear gate read `ahb_hwdata[8]` on the port's own net, beside its input buffer (design review, F8). `goals` was open on 313 rerouted nets (goal 300). `frozen`, `equiv`, `crossings`, `bench`, `mutants`, `drc`, `lvs`, `slack` at every corner and mode (setup +22.8 ps; hold +1.2 ps at FF, on the path of F8) and the rest passed, as did `scan-eco` and `xcheck-eco`. The change stage now takes such a port's buffer output, and holds the release's nets as FIXED wiring for its first five route passes (928 down to 30 markers, with no held net moved); its run with both fixes was in the route with every net free (60, 60, 60, 74 and 55 markers after five passes) when the session had to land, and it wrote no database.
-
 - This session (runs/README.rst, "Third continuation"), on a new machine with an empty build cache: the release stages were rebuilt from a clean clone with release 1.0's flow figures (partition core_clk setup +3.2 ps and hold +7.1 ps; top core_clk +30.6 and +4.5 ps), and the ECO's route was rewritten (design review, F9). The change stage now ends at its global route, and `flow/eco_route.sh` routes in rounds: in each, every release net not yet freed is held as special wiring, a copy of its routed shapes, so that the router routes only the free nets, and a session of its own (`flow/eco_check.tcl`) checks a box around each new cell and frees the release nets named at its markers for the next round. The ECO top of `1a3235e` took three rounds (18 minutes). Its sign-off (`signoff run --record` and `--release`) reported **SIGNOFF FAIL** with 27 checks passed: `lvs`, `frozen`, `equiv`, `crossings`, `electrical`, `slack`, `clocks`, `power`, `mutants` and the rest passed; `routing` failed with 67 corner-spacing and end-of-line markers on M2 to M4, 66 of them between a net that was free in the rounds and a held one, since the router does not hold its wires to those rules against a special net's shapes, and `drc` found 45 of them in the GDS; `goals` was open at 315 rerouted nets (bound 300); `levels` failed because the partition's own run was not repeated on this machine. An earlier ECO top of the same session (`2b4976b`, its check run in the route's own session) failed `lvs` with 18 shorts, mostly held M2 wires over the new flops. Release 1.1 is therefore not signed off.
 
 **Release 1.0**, made from commit `73034bd` (flow files of `413098f`): `make signoff` from an empty build folder, then `make handoff`, then `signoff run --release` at both levels, each with its own `--out`. Both release runs reported SIGNOFF PASS: `lmx_rxpart` 28 checks passed, `lmx_top` 30 checks passed. No miss is left open by the release bars; the surviving mutants in `signoff/pending` are the project's own rows and are within the mutant limits.
@@ -88,7 +87,7 @@ Every figure names the run that made it; the runs are described in [runs/README.
 - The partition's capture inputs hold at SS by +3.0 ps in its own sign-off (+20.2 ps flat at the top). Hold repair does not touch them, so their margin rests on the capture trunk's target alone.
 - The hold ECO's first route attempt stopped with DRT-1231 on earlier top runs; the closing run routed at its first attempt. The scripted retry stays; the cause is not settled.
 - The slew passes name output ports over the 288 ps pre-route margin (`pt_out_data[81]`, `[179]`) as left, since they swap only cell drivers; no port was over its limit at sign-off.
-- Release 1.0's `make signoff` took 4 h 11 min on 10 threads and `make handoff` 38 minutes on 2 threads, on the machine of that release; the present machine runs the flow about half as fast.
+- Release 1.0's `make signoff` took 4 h 11 min on 10 threads and `make handoff` 38 minutes on 2 threads, on the machine of that release. The machine of the three sessions before this one ran the flow about half as fast; the present one runs it at about release 1.0's speed (the release stages of both levels, without their sign-off, in 2 h 57 min on 10 threads).
 
 ## Tools
 
