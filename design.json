@@ -127,7 +127,8 @@
       "+test=skew_markers",
       "+test=resets",
       "+test=reset_sweep",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=lock_lost"
     ]
   },
   "spec": "doc/specification.rst",

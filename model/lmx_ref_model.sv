@@ -384,6 +384,60 @@ package lmx_ref_model;
     endfunction
   endclass
 
+  // LOCK_LOST (ERROR bit 8), set when the bond leaves the locked state while core_clk is out of reset
+  //
+  // the bench reports each resync that it causes, and a word that left after arriving later than the
+  // last resync or core reset shows that the bond has locked again. a misalignment always leaves the
+  // locked state, and an rx overflow leaves it when the bond is locked. the drop of the locked state
+  // at a core_clk reset is not recorded.
+  class lock_model;
+    bit  locked;
+    real resync_ns;
+    bit  lost;
+
+    function new();
+      locked = 0;
+      resync_ns = 0.0;
+      lost = 0;
+    endfunction
+
+    function void word_out(real arrival_ns);
+      if (arrival_ns > resync_ns) begin
+        locked = 1;
+      end
+    endfunction
+
+    function void resync(real now_ns);
+      if (locked) begin
+        lost = 1;
+      end
+      locked = 0;
+      resync_ns = now_ns;
+    endfunction
+
+    function void core_reset(real now_ns);
+      locked = 0;
+      resync_ns = now_ns;
+    endfunction
+
+    // write of 1 to the flag, or hresetn
+    function void clear(logic [8:0] bits);
+      if (bits[8]) begin
+        lost = 0;
+      end
+    endfunction
+
+    // ERROR bits that must be set, from the events that must have happened in bits 7 to 0
+    function logic [8:0] must(logic [7:0] events);
+      return {lost | events[4] | (locked & (|events[3:0])), events};
+    endfunction
+
+    // ERROR bits that may be set, from the events that may have happened
+    function logic [8:0] may(logic [7:0] events);
+      return {lost | events[4] | (|events[3:0]), events};
+    endfunction
+  endclass
+
   // bond, crossbar and elastic buffers as seen at the serdes lanes
   //
   // every data word is named by a global number g, registered with its period (the marker that
@@ -425,6 +479,7 @@ package lmx_ref_model;
     int delivered;
     int garbage;
     int swaps_seen;
+    lock_model lock;
 
     logic [63:0] idle_now;
     logic [63:0] idle_before;
@@ -458,6 +513,7 @@ package lmx_ref_model;
       delivered = 0;
       garbage = 0;
       swaps_seen = 0;
+      lock = new();
       idle_now = '0;
       idle_before = '0;
       idle_before_allowed = 0;
@@ -510,9 +566,10 @@ package lmx_ref_model;
     endfunction
 
     // core_clk reset: identity map from the next realignment, pending swap abandoned
-    function void core_reset();
+    function void core_reset(real now_ns);
       pending = null;
       after_jump = identity;
+      lock.core_reset(now_ns);
     endfunction
 
     function void set_idle(logic [63:0] value, bit keep_old);
@@ -584,6 +641,7 @@ package lmx_ref_model;
       end
       next_g = g + 1;
       delivered++;
+      lock.word_out(arrival_ns[g]);
       if (first_data_ns < 0.0) begin
         first_data_ns = now_ns;
       end

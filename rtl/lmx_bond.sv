@@ -10,6 +10,7 @@ module lmx_bond (
   output logic        common_marker,
   output logic        locked,
   output logic        misalign,
+  output logic        lock_lost,
   output logic        marker_drop,
   output logic        tx_overflow
 );
@@ -25,6 +26,7 @@ module lmx_bond (
   logic       mixed;
   logic       data_word;
   logic       locked_q;
+  logic       locked_last_q;
   logic [2:0] window_count_q;
   logic       window_end_q;
 
@@ -66,6 +68,11 @@ module lmx_bond (
     end
   end
 
+  // leaving the locked state, a cycle late; the event toggle ignores it in reset
+  always_ff @(posedge clk) begin
+    locked_last_q <= locked_q;
+  end
+
   // marker window, opened by the first held marker
   always_ff @(posedge clk) begin
     if (rst | locked_q | common_marker | window_end_q) begin
@@ -83,6 +90,7 @@ module lmx_bond (
   assign write       = data_word & room;
   assign tx_overflow = data_word & ~room;
   assign misalign    = locked_q & mixed & ~any_resync;
+  assign lock_lost   = locked_last_q & ~locked_q;
   assign marker_drop = ~locked_q & window_end_q & ~common_marker & any_marker;
   assign locked      = locked_q;
 

@@ -15,14 +15,20 @@ module lmx_fifo_clear (
   logic b_ack1_q;
   logic a_req_sync;
   logic a_ack2_sync;
+  logic a_rst_sync;
   logic b_req_sync;
   logic b_ack1_sync;
+  logic b_rst_sync;
+
+  // each side's reset level crosses on its own, beside the request flop that
+  // it sets, so the other side clears when the reset asserts, ahead of any
+  // pointer change on the side in reset and whether or not that side's clock runs
 
   // side a
-  lmx_sync #(.WIDTH(2)) u_a_sync (
+  lmx_sync #(.WIDTH(3)) u_a_sync (
     .clk (a_clk),
-    .d   ({b_req_q, b_ack1_q}),
-    .q   ({b_req_sync, b_ack1_sync})
+    .d   ({b_rst, b_req_q, b_ack1_q}),
+    .q   ({b_rst_sync, b_req_sync, b_ack1_sync})
   );
 
   always_ff @(posedge a_clk) begin
@@ -37,14 +43,14 @@ module lmx_fifo_clear (
     end
   end
 
-  assign a_clear = a_rst | a_req_q | b_req_sync;
-  assign a_run   = ~a_req_q & ~b_ack1_sync & ~b_req_sync & ~a_ack2_q;
+  assign a_clear = a_rst | a_req_q | b_req_sync | b_rst_sync;
+  assign a_run   = ~a_req_q & ~b_ack1_sync & ~b_req_sync & ~b_rst_sync & ~a_ack2_q;
 
   // side b
-  lmx_sync #(.WIDTH(2)) u_b_sync (
+  lmx_sync #(.WIDTH(3)) u_b_sync (
     .clk (b_clk),
-    .d   ({a_req_q, a_ack2_q}),
-    .q   ({a_req_sync, a_ack2_sync})
+    .d   ({a_rst, a_req_q, a_ack2_q}),
+    .q   ({a_rst_sync, a_req_sync, a_ack2_sync})
   );
 
   always_ff @(posedge b_clk) begin
@@ -59,7 +65,7 @@ module lmx_fifo_clear (
     end
   end
 
-  assign b_clear = b_rst | b_req_q | a_req_sync;
-  assign b_run   = ~b_req_q & ~a_ack2_sync & ~a_req_sync & ~b_ack1_q;
+  assign b_clear = b_rst | b_req_q | a_req_sync | a_rst_sync;
+  assign b_run   = ~b_req_q & ~a_ack2_sync & ~a_req_sync & ~a_rst_sync & ~b_ack1_q;
 
 endmodule

@@ -1,19 +1,19 @@
 module lmx_reg_events (
   input  logic       clk,
   input  logic       rst,
-  input  logic [7:0] toggle,
-  input  logic [7:0] in_reset,
-  input  logic [7:0] clear,
-  output logic [7:0] flags
+  input  logic [8:0] toggle,
+  input  logic [8:0] in_reset,
+  input  logic [8:0] clear,
+  output logic [8:0] flags
 );
 
-  logic [7:0] toggle_sync;
-  logic [7:0] toggle_delay_q;
-  logic [7:0] toggle_last_q;
-  logic [7:0] event_seen;
-  logic [7:0] flags_q;
+  logic [8:0] toggle_sync;
+  logic [8:0] toggle_delay_q;
+  logic [8:0] toggle_last_q;
+  logic [8:0] event_seen;
+  logic [8:0] flags_q;
 
-  lmx_sync #(.WIDTH(8)) u_toggle_sync (
+  lmx_sync #(.WIDTH(9)) u_toggle_sync (
     .clk (clk),
     .d   (toggle),
     .q   (toggle_sync)

@@ -38,6 +38,7 @@ module lmx_regfile #(
   input  logic             tx_overflow_toggle,
   input  logic             marker_drop_toggle,
   input  logic             tx_underrun_toggle,
+  input  logic             lock_lost_toggle,
   input  logic             bond_locked,
   input  logic [3:0]       fclk_in_reset,
   input  logic             core_in_reset,
@@ -116,8 +117,8 @@ module lmx_regfile #(
   logic                  prbs_blocked;
   logic [3:0]            prbs_capture;
   logic [15:0]           prbs_captured;
-  logic [7:0]            error_clear;
-  logic [7:0]            error_flags;
+  logic [8:0]            error_clear;
+  logic [8:0]            error_flags;
   logic [31:0]           status;
   logic [31:0]           prbs_ctrl;
   logic [16*32-1:0]      rx_view;
@@ -218,7 +219,9 @@ module lmx_regfile #(
   // configuration transfers
   assign update_fire  = write_target_q[REG_UPDATE] & ~update_error;
   assign update_start = {6{update_fire}} & ahb_hwdata[5:0];
-  assign pending      = request_q | ack_sync;
+  // an acknowledge from a domain seen in reset is ignored: its flop keeps its
+  // last or power-up value while that domain's clock is stopped
+  assign pending      = request_q | (ack_sync & ~in_reset_sync);
   assign map_blocked  = pending[MAP] | update_start[MAP];
 
   // a domain seen in reset drops its request and clears applied
@@ -303,7 +306,7 @@ module lmx_regfile #(
   end
 
   // prbs snapshot
-  assign prbs_busy    = |(prbs_request_q | prbs_ack_sync);
+  assign prbs_busy    = |(prbs_request_q | (prbs_ack_sync & ~in_reset_sync[3:0]));
   assign prbs_write   = write_target_q[REG_PRBS_CTRL] & ~go_error;
   assign go_start     = prbs_write & ahb_hwdata[16];
   assign prbs_blocked = prbs_busy | go_start;
@@ -339,13 +342,13 @@ module lmx_regfile #(
   end
 
   // error flags
-  assign error_clear = {8{write_target_q[REG_ERROR]}} & ahb_hwdata[7:0];
+  assign error_clear = {9{write_target_q[REG_ERROR]}} & ahb_hwdata[8:0];
 
   lmx_reg_events u_events (
     .clk      (hclk),
     .rst      (rst),
-    .toggle   ({tx_underrun_toggle, marker_drop_toggle, tx_overflow_toggle, misalign_toggle, rx_ovf_toggle}),
-    .in_reset ({in_reset_sync[TX], {3{in_reset_sync[MAP]}}, in_reset_sync[3:0]}),
+    .toggle   ({lock_lost_toggle, tx_underrun_toggle, marker_drop_toggle, tx_overflow_toggle, misalign_toggle, rx_ovf_toggle}),
+    .in_reset ({in_reset_sync[MAP], in_reset_sync[TX], {3{in_reset_sync[MAP]}}, in_reset_sync[3:0]}),
     .clear    (error_clear),
     .flags    (error_flags)
   );
@@ -360,7 +363,7 @@ module lmx_regfile #(
 
   assign read_data = ({32{read_target_q[REG_ID]}} & ID_VALUE)
                    | ({32{read_target_q[REG_STATUS]}} & status)
-                   | ({32{read_target_q[REG_ERROR]}} & {24'b0, error_flags})
+                   | ({32{read_target_q[REG_ERROR]}} & {23'b0, error_flags})
                    | ({32{read_target_q[REG_IDLE_LO]}} & idle_lo_q)
                    | ({32{read_target_q[REG_IDLE_HI]}} & idle_hi_q)
                    | ({32{read_target_q[REG_START_LEVEL]}} & {26'b0, start_level_q})

@@ -51,10 +51,10 @@ module lmx_rx_prbs (
     end
   end
 
+  // held data without reset: a reset right after the snapshot leaves its
+  // value, which the register file may still take with the acknowledge
   always_ff @(posedge clk) begin
-    if (rst) begin
-      snapshot_q <= '0;
-    end else if (snapshot) begin
+    if (snapshot) begin
       snapshot_q <= selected;
     end
   end

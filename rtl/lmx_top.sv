@@ -99,6 +99,8 @@ module lmx_top #(
   logic                        tx_overflow;
   logic                        underrun;
   logic                        misalign_toggle;
+  logic                        lock_lost;
+  logic                        lock_lost_toggle;
   logic                        marker_drop_toggle;
   logic                        tx_overflow_toggle;
   logic                        tx_underrun_toggle;
@@ -274,6 +276,7 @@ module lmx_top #(
     .common_marker (common_marker),
     .locked        (locked),
     .misalign      (misalign),
+    .lock_lost     (lock_lost),
     .marker_drop   (marker_drop),
     .tx_overflow   (tx_overflow)
   );
@@ -399,6 +402,13 @@ module lmx_top #(
     .toggle   (tx_overflow_toggle)
   );
 
+  lmx_event_toggle u_lock_lost_toggle (
+    .clk      (core_clk),
+    .rst      (core_rst),
+    .event_in (lock_lost),
+    .toggle   (lock_lost_toggle)
+  );
+
   lmx_event_toggle u_tx_underrun_toggle (
     .clk      (serdes_tx_clk),
     .rst      (tx_rst),
@@ -445,6 +455,7 @@ module lmx_top #(
     .tx_overflow_toggle (tx_overflow_toggle),
     .marker_drop_toggle (marker_drop_toggle),
     .tx_underrun_toggle (tx_underrun_toggle),
+    .lock_lost_toggle   (lock_lost_toggle),
     .bond_locked        (locked),
     .fclk_in_reset      (fclk_in_reset),
     .core_in_reset      (core_in_reset),

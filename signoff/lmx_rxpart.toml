@@ -81,8 +81,8 @@ reason = "Gray-coded FIFO pointers; synthesis shares the top bit of each with it
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.u_clear.a_req_q", "u_fifo.u_clear.a_ack2_q", "u_fifo.u_clear.b_req_q", "u_fifo.u_clear.b_ack1_q"]
-reason = "clear request and acknowledge levels of the two-clock FIFO's reset handshake"
+from = ["u_fifo.u_clear.a_req_q", "u_fifo.u_clear.a_ack2_q", "u_fifo.u_clear.b_req_q", "u_fifo.u_clear.b_ack1_q", "u_fclk_rst_sync.sync_q", "u_core_rst_sync.sync_q"]
+reason = "clear request and acknowledge levels of the two-clock FIFO's reset handshake, and each side's reset level, which clears the other side while the reset is asserted"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -85,8 +85,8 @@ reason = "Gray-coded elastic buffer pointers between core_clk and serdes_tx_clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ebuf_clear.a_req_q", "u_ebuf_clear.a_ack2_q", "u_ebuf_clear.b_req_q", "u_ebuf_clear.b_ack1_q"]
-reason = "clear request and acknowledge levels of the elastic buffers' reset handshake"
+from = ["u_ebuf_clear.a_req_q", "u_ebuf_clear.a_ack2_q", "u_ebuf_clear.b_req_q", "u_ebuf_clear.b_ack1_q", "u_core_rst_sync.sync_q", "u_tx_rst_sync.sync_q"]
+reason = "clear request and acknowledge levels of the elastic buffers' reset handshake, and each side's reset level, which clears the other side while the reset is asserted"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -25,6 +25,7 @@ module lmx_tb;
   localparam logic [31:0] STATUS_RESETS = 32'h03F0_0000;
 
   localparam int ERROR_TX_UNDERRUN = 7;
+  localparam int ERROR_LOCK_LOST = 8;
 
   localparam logic [1:0] HTRANS_IDLE = 2'b00;
   localparam logic [1:0] HTRANS_BUSY = 2'b01;
@@ -484,7 +485,8 @@ module lmx_tb;
 
   // error flags, with TX_UNDERRUN judged from the idle words seen
   task automatic clear_errors();
-    reg_write(REG_ERROR, 32'hFF);
+    reg_write(REG_ERROR, 32'h1FF);
+    traffic.sb.lock.clear(9'h1FF);
     error_clear_ns = $realtime;
     underrun_after_clear_ns = -1.0;
     underruns_at_clear = traffic.sb.underruns;
@@ -493,10 +495,10 @@ module lmx_tb;
   // bits in must are set, bits outside must and may are clear; then all are cleared
   task automatic check_errors(logic [7:0] must, logic [7:0] may, string what);
     logic [31:0] value;
-    logic [7:0] must_all;
-    logic [7:0] may_all;
-    must_all = must;
-    may_all = must | may;
+    logic [8:0] must_all;
+    logic [8:0] may_all;
+    must_all = traffic.sb.lock.must(must);
+    may_all = must_all | traffic.sb.lock.may(must | may);
     if (underrun_after_clear_ns >= 0.0 && underrun_after_clear_ns < $realtime - underrun_margin_ns) begin
       must_all[ERROR_TX_UNDERRUN] = 1;
     end
@@ -504,8 +506,8 @@ module lmx_tb;
       may_all[ERROR_TX_UNDERRUN] = 1;
     end
     reg_read(REG_ERROR, value);
-    if ((value[7:0] & must_all) !== must_all || (value[7:0] & ~may_all) !== 8'h00 || value[31:8] !== 24'h0) begin
-      bench_fail($sformatf("%s: ERROR reads %08h, must have %02h, may have %02h", what, value, must_all, may_all));
+    if ((value[8:0] & must_all) !== must_all || (value[8:0] & ~may_all) !== 9'h000 || value[31:9] !== 23'h0) begin
+      bench_fail($sformatf("%s: ERROR reads %08h, must have %03h, may have %03h", what, value, must_all, may_all));
     end
     clear_errors();
   endtask
@@ -513,10 +515,11 @@ module lmx_tb;
   // resets
   function automatic void on_fclk_reset(int m);
     traffic.reset_module(m);
+    traffic.sb.lock.resync($realtime);
   endfunction
 
   function automatic void on_core_reset();
-    traffic.sb.core_reset();
+    traffic.sb.core_reset($realtime);
     traffic.sb.restart($realtime);
   endfunction
 
@@ -576,6 +579,7 @@ module lmx_tb;
     @(posedge hclk);
     #(1.0);
     hresetn = 0;
+    traffic.sb.lock.clear(9'h1FF);
     repeat (edges) @(posedge hclk);
     #(1.0);
     hresetn = 1;
@@ -1400,6 +1404,7 @@ module lmx_tb;
     int underruns;
     int single_underrun;
     int flag_cycle;
+    int lock_cycle;
     ahb_result_t result;
     watchdog_ns = 90000.0;
     start_up();
@@ -1476,13 +1481,21 @@ module lmx_tb;
           ahb_push(0, REG_ERROR, 32'h0);
         end
         ahb_run(1);
+        lock_cycle = -1;
         for (int i = 0; i < 24; i++) begin
           result = result_pop(0, "ERROR after an overflow");
           if (flag_cycle < 0 && result.rdata[1]) begin
             flag_cycle = i;
           end
+          if (lock_cycle < 0 && result.rdata[ERROR_LOCK_LOST]) begin
+            lock_cycle = i;
+          end
+          expect_true((result.rdata & ~32'h182) == 32'h0 && (lock_cycle < 0 || result.rdata[ERROR_LOCK_LOST]),
+                      $sformatf("ERROR reads %08h %0d hclk cycles after an overflow burst", result.rdata, i));
         end
         expect_true(flag_cycle >= 0, "RX_OVERFLOW of partition 1 not seen within 24 hclk cycles of the burst");
+        expect_true((lock_cycle >= 0) == 1'(traffic.sb.lock.must(8'h02) >> ERROR_LOCK_LOST),
+                    $sformatf("LOCK_LOST first read set %0d hclk cycles after an overflow burst", lock_cycle));
       end else begin
         for (int i = 0; i <= flag_cycle; i++) begin
           ahb_push(0, REG_ID, 32'h0);
@@ -1857,7 +1870,7 @@ module lmx_tb;
     // a handshake stays pending until its acknowledge has fallen, so only applied bits and resets are judged here
     expect_true((result.rdata & 32'hFFFE_C0FF) == 32'h0, $sformatf("STATUS %08h after hresetn", result.rdata));
     result = result_pop(0, "ERROR after hresetn");
-    expect_true(result.rdata == 32'h0, $sformatf("ERROR %08h after hresetn", result.rdata));
+    expect_true(result.rdata == 32'(traffic.sb.lock.must(8'h00)), $sformatf("ERROR %08h after hresetn", result.rdata));
     result = result_pop(0, "START_LEVEL after hresetn");
     expect_true(result.rdata == 32'd16, $sformatf("START_LEVEL %08h after hresetn", result.rdata));
     result = result_pop(0, "IDLE_LO after hresetn");
@@ -2019,6 +2032,7 @@ module lmx_tb;
       core_rst_n = 0;
       serdes_tx_rst_n = 0;
       fclk_rst_n = 4'h0;
+      traffic.sb.lock.clear(9'h1FF);
       on_core_reset();
       on_serdes_reset();
       for (int m = 0; m < 4; m++) begin
@@ -2313,10 +2327,12 @@ module lmx_tb;
     traffic.queue_periods(1, 64);
     wait_delivered(2000.0, "extra words");
     #(100.0);
+    reg_check(REG_ERROR, 32'(traffic.sb.lock.must(8'h10)), 32'h17F, "ERROR after a misalignment");
     reg_write(REG_ERROR, 32'hFFFF_FF6F);
-    reg_check(REG_ERROR, 32'h10, 32'h7F, "ERROR after writing zero to MISALIGN");
+    traffic.sb.lock.clear(9'h16F);
+    reg_check(REG_ERROR, 32'(traffic.sb.lock.must(8'h00)) | 32'h10, 32'h17F, "ERROR after writing zero to MISALIGN");
     reg_write(REG_ERROR, 32'h10);
-    reg_check(REG_ERROR, 32'h00, 32'h7F, "ERROR after writing one to MISALIGN");
+    reg_check(REG_ERROR, 32'(traffic.sb.lock.must(8'h00)), 32'h17F, "ERROR after writing one to MISALIGN");
     clear_errors();
 
     // start level after a core reset, and the first short burst
@@ -2387,6 +2403,271 @@ module lmx_tb;
     expect_true(traffic.sb.idle_now_seen > 0, "the staged idle word never appeared");
     reg_check(REG_IDLE_LO, ~idle[31:0], 32'hFFFF_FFFF, "IDLE_LO written behind an UPDATE");
     check_errors(8'h00, 8'h00, "writes behind a transmit transfer");
+  endtask
+
+  // LOCK_LOST: each cause, short losses of lock, a resync against a mixture, what leaves it clear, and a clear against an event
+  real slot_base_ns = 0.0;
+
+  // 941 ns is a whole number of core_clk and fclk periods, and 3,764 ns also of hclk periods
+  task automatic wait_slot(real slot_ns, real offset_ns);
+    real next_ns;
+    next_ns = slot_base_ns + offset_ns;
+    while (next_ns < $realtime + 1.0) begin
+      next_ns += slot_ns;
+    end
+    #(next_ns - $realtime);
+  endtask
+
+  // partition 1 overflows while the other modules' heads reach the bond around its resync
+  task automatic lock_trial(int lead, bit mixture, real offset_ns, output bit lost, output int period);
+    wait_sent();
+    #(60.0);
+    wait_slot(941.0, offset_ns);
+    mark_jumps();
+    traffic.sb.rule = JUMP_TO_PERIOD;
+    traffic.sb.strict_after_jump = 1;
+    period = traffic.queue_period_overflow(40, 1, lead, mixture);
+    void'(traffic.queue_period(40));
+    wait_delivered(3000.0, $sformatf("overflow with the other modules %0d cycles behind", lead));
+    lost = (traffic.sb.jumps.size() > jump_mark);
+    if (lost) begin
+      expect_jump_to(traffic.sb.first_of_period[period + 1], "overflow against the other markers");
+    end
+  endtask
+
+  task automatic test_lock_lost();
+    ahb_result_t result;
+    logic [31:0] value;
+    int period;
+    int words;
+    int kept;
+    int flag_cycle;
+    bit lost;
+    bit mixture_lost;
+    watchdog_ns = 120000.0;
+    start_up();
+    begin_traffic(0);
+    words = 100;
+    traffic.queue_periods(2, words);
+    wait_delivered(3000.0, "first traffic");
+    check_errors(8'h00, 8'h00, "first traffic");
+
+    // fclk3 reset in traffic, and an access in the first cycle after it
+    traffic.queue_periods(3, words);
+    wait_words(traffic.sb.delivered + 30);
+    period = traffic.current_period[0];
+    mark_jumps();
+    traffic.sb.rule = JUMP_TO_PERIOD;
+    traffic.sb.strict_after_jump = 1;
+    fclk_reset(3, 4, 1, 30.0);
+    ahb_push(0, REG_ERROR, 32'h0);
+    ahb_push(0, REG_STATUS, 32'h0);
+    ahb_run(1);
+    result = result_pop(0, "ERROR in the first cycle after fclk3_rst_n");
+    expect_true(result.rdata[ERROR_LOCK_LOST], $sformatf("ERROR %08h in the first cycle after fclk3_rst_n", result.rdata));
+    result = result_pop(0, "STATUS in the first cycle after fclk3_rst_n");
+    expect_true(result.rdata[23] && !result.rdata[16], $sformatf("STATUS %08h in the first cycle after fclk3_rst_n", result.rdata));
+    wait_out_of_reset();
+    wait_delivered(3000.0, "fclk3 reset");
+    expect_resume_by(period + 2, "fclk3 reset");
+    check_errors(8'h00, 8'h40, "fclk3 reset in traffic");
+
+    // an rx overflow, then a misalignment
+    mark_jumps();
+    traffic.sb.rule = JUMP_NONE;
+    void'(traffic.queue_period(words));
+    traffic.queue_extra_words(2, 17);
+    traffic.queue_gap(40);
+    traffic.queue_periods(1, words);
+    wait_delivered(3000.0, "partition FIFO overflow");
+    expect_no_jump("partition FIFO overflow");
+    check_errors(8'h04, 8'h00, "FIFO overflow of partition 2");
+    void'(traffic.queue_period(words));
+    traffic.queue_extra_words(0, 3);
+    traffic.queue_periods(2, words);
+    wait_delivered(3000.0, "misalignment");
+    expect_no_jump("misalignment");
+    check_errors(8'h10, 8'h00, "misalignment");
+
+    // markers that reach the bond before the resync are popped, and the period is lost. from the cycle of
+    // the resync on, the bond locks again at once or within the marker window and no word is lost, so the
+    // loss of lock is one or a few core cycles long. each slot shifts hclk by 1 ns against the other clocks,
+    // and each sweep moves fclk against core_clk. the same timing with an extra word ahead of the other
+    // markers makes a mixture, which is a misalignment only where it comes before the resync.
+    slot_base_ns = $realtime;
+    kept = 0;
+    for (int sweep = 0; sweep < 3; sweep++) begin
+      for (int lead = 12; lead < 18; lead++) begin
+        lock_trial(lead, 0, 5.0 * real'(sweep), lost, period);
+        if (!lost) begin
+          kept++;
+        end
+        check_errors(8'h02, 8'h00, $sformatf("overflow with markers %0d cycles behind", lead));
+        lock_trial(lead, 1, 5.0 * real'(sweep), mixture_lost, period);
+        check_errors(lost ? 8'h12 : 8'h02, 8'h00, $sformatf("overflow with a mixture %0d cycles behind", lead));
+        $display("lock_lost sweep %0d lead %0d: markers %s, mixture %s", sweep, lead, lost ? "lost the period" : "kept every word",
+                 mixture_lost ? "lost the period" : "kept every word");
+      end
+    end
+    $display("lock_lost: %0d of 18 overflows against markers kept every word", kept);
+    expect_true(kept > 0 && kept < 18, "overflow against markers: no trial on each side of the resync");
+
+    // a core_clk reset drops the lock and sets nothing, and an access in the first cycle after it
+    traffic.queue_periods(3, words);
+    wait_words(traffic.sb.delivered + 30);
+    period = traffic.current_period[0];
+    mark_jumps();
+    traffic.sb.rule = JUMP_TO_PERIOD;
+    traffic.sb.strict_after_jump = 1;
+    core_reset(4, 1, 16.0);
+    ahb_push(0, REG_ERROR, 32'h0);
+    ahb_push(0, REG_STATUS, 32'h0);
+    ahb_run(1);
+    result = result_pop(0, "ERROR in the first cycle after core_rst_n");
+    expect_true(!result.rdata[ERROR_LOCK_LOST], $sformatf("ERROR %08h in the first cycle after core_rst_n", result.rdata));
+    result = result_pop(0, "STATUS in the first cycle after core_rst_n");
+    expect_true(result.rdata[STATUS_CORE_RESET] && !result.rdata[16], $sformatf("STATUS %08h in the first cycle after core_rst_n", result.rdata));
+    wait_out_of_reset();
+    wait_delivered(3000.0, "core reset in traffic");
+    expect_resume_by(period + 2, "core reset in traffic");
+    check_errors(8'h00, 8'h60, "core reset in traffic");
+
+    // a resync and dropped words while core_clk is in reset
+    traffic.queue_periods(2, words);
+    wait_words(traffic.sb.delivered + 30);
+    mark_jumps();
+    traffic.sb.rule = JUMP_TO_PERIOD;
+    traffic.sb.strict_after_jump = 1;
+    @(negedge core_clk);
+    core_rst_n = 0;
+    on_core_reset();
+    wait_status_bit(STATUS_CORE_RESET, 1, "CORE_RESET");
+    fclk_reset(0);
+    traffic.queue_extra_words(2, 20);
+    #(60.0);
+    reg_check(REG_ERROR, 32'h0, 32'h17F, "ERROR while core_clk is in reset");
+    @(negedge core_clk);
+    core_rst_n = 1;
+    wait_out_of_reset();
+    traffic.queue_periods(1, words);
+    wait_delivered(3000.0, "resync while core_clk is in reset");
+    check_errors(8'h00, 8'h60, "resync while core_clk is in reset");
+
+    // a receive UPDATE that keeps framing
+    traffic.queue_periods(3, words);
+    wait_words(traffic.sb.delivered + 30);
+    mark_jumps();
+    traffic.sb.rule = JUMP_NONE;
+    for (int m = 0; m < 4; m++) begin
+      program_rx(m, '0);
+    end
+    update(6'b00_1111);
+    wait_applied(6'b00_1111, "receive UPDATE in traffic");
+    wait_delivered(3000.0, "receive UPDATE in traffic");
+    expect_no_jump("receive UPDATE in traffic");
+    check_errors(8'h00, 8'h00, "receive UPDATE that keeps framing");
+
+    // a resync while locked and idle sets the flag, a second one while aligning does not
+    wait_sent();
+    #(100.0);
+    fclk_reset(0);
+    wait_out_of_reset();
+    #(40.0);
+    check_errors(8'h00, 8'h00, "resync while locked");
+    fclk_reset(2);
+    wait_out_of_reset();
+    #(40.0);
+    check_errors(8'h00, 8'h00, "resync while aligning");
+
+    // a write of 1 at the edge that sets the flag leaves it set, one an edge later clears it
+    slot_base_ns = $realtime;
+    flag_cycle = -1;
+    for (int trial = 0; trial < 3; trial++) begin
+      mark_jumps();
+      traffic.sb.rule = JUMP_NONE;
+      void'(traffic.queue_period(20));
+      wait_delivered(3000.0, "lock before a clear against an event");
+      #(60.0);
+      check_errors(8'h00, 8'h00, "lock before a clear against an event");
+      wait_slot(3764.0, 0.0);
+      @(posedge hclk);
+      #(1.0);
+      if (trial == 0) begin
+        for (int i = 0; i < 24; i++) begin
+          ahb_push(0, REG_ERROR, 32'h0);
+        end
+      end else begin
+        for (int i = 0; i < flag_cycle - 2 + trial; i++) begin
+          ahb_push(0, REG_ID, 32'h0);
+        end
+        ahb_push(1, REG_ERROR, 32'h100);
+        for (int i = 0; i < 4; i++) begin
+          ahb_push(0, REG_ERROR, 32'h0);
+        end
+      end
+      fork
+        ahb_run(1);
+        fclk_reset(1);
+      join
+      if (trial == 0) begin
+        for (int i = 0; i < 24; i++) begin
+          result = result_pop(0, "ERROR after fclk1_rst_n");
+          if (flag_cycle < 0 && result.rdata[ERROR_LOCK_LOST]) begin
+            flag_cycle = i;
+          end
+          expect_true((result.rdata & ~32'h180) == 32'h0 && (flag_cycle < 0 || result.rdata[ERROR_LOCK_LOST]),
+                      $sformatf("ERROR reads %08h %0d hclk cycles after fclk1_rst_n", result.rdata, i));
+        end
+        $display("lock_lost: LOCK_LOST first read set %0d hclk cycles after fclk1_rst_n", flag_cycle);
+        expect_true(flag_cycle > 2, "LOCK_LOST not seen within 24 hclk cycles of fclk1_rst_n");
+      end else begin
+        for (int i = 0; i < flag_cycle - 1 + trial; i++) begin
+          void'(result_pop(0, "accesses before a write to ERROR"));
+        end
+        for (int i = 0; i < 4; i++) begin
+          result = result_pop(0, "ERROR after a write of 1 to LOCK_LOST");
+          expect_true(result.rdata[ERROR_LOCK_LOST] == (trial == 1),
+                      $sformatf("ERROR reads %08h after a write of 1 to LOCK_LOST %s the edge that sets it", result.rdata,
+                                (trial == 1) ? "at" : "one cycle after"));
+        end
+        if (trial == 2) begin
+          traffic.sb.lock.clear(9'h100);
+        end
+      end
+      wait_out_of_reset();
+      check_errors(8'h00, 8'h00, "clear against an event");
+    end
+
+    // serdes_tx_rst_n and hresetn, each with an access in the first cycle after it
+    serdes_reset(4, 1, 16.0);
+    ahb_push(0, REG_ERROR, 32'h0);
+    ahb_push(0, REG_STATUS, 32'h0);
+    ahb_run(1);
+    result = result_pop(0, "ERROR in the first cycle after serdes_tx_rst_n");
+    expect_true(!result.rdata[ERROR_LOCK_LOST], $sformatf("ERROR %08h in the first cycle after serdes_tx_rst_n", result.rdata));
+    result = result_pop(0, "STATUS in the first cycle after serdes_tx_rst_n");
+    expect_true(result.rdata[STATUS_TX_RESET], $sformatf("STATUS %08h in the first cycle after serdes_tx_rst_n", result.rdata));
+    wait_out_of_reset();
+    traffic.sb.idle_before_allowed = 0;
+    fclk_reset(2);
+    wait_out_of_reset();
+    #(40.0);
+    reg_check(REG_ERROR, 32'(traffic.sb.lock.must(8'h00)), 32'h17F, "ERROR before hresetn");
+    fabric_reset();
+    ahb_push(0, REG_ERROR, 32'h0);
+    ahb_push(0, REG_STATUS, 32'h0);
+    ahb_run(1);
+    result = result_pop(0, "ERROR in the first cycle after hresetn");
+    expect_true(result.rdata == 32'(traffic.sb.lock.must(8'h00)), $sformatf("ERROR %08h in the first cycle after hresetn", result.rdata));
+    void'(result_pop(0, "STATUS in the first cycle after hresetn"));
+    error_clear_ns = $realtime;
+    underrun_after_clear_ns = -1.0;
+    underruns_at_clear = traffic.sb.underruns;
+    mark_jumps();
+    traffic.sb.rule = JUMP_NONE;
+    void'(traffic.queue_period(words));
+    wait_delivered(3000.0, "end of lock_lost");
+    check_errors(8'h00, 8'h00, "end of lock_lost");
   endtask
 
   // run selection: each run is a process of its own, which keeps the generated code of each small
@@ -2473,6 +2754,14 @@ module lmx_tb;
     end
   end
 
+  initial begin : run_lock_lost
+    wait (started);
+    if (test_name == "lock_lost") begin
+      test_lock_lost();
+      finish_run();
+    end
+  end
+
   initial begin : watchdog
     #(1.0);
     #(watchdog_ns);
@@ -2485,7 +2774,7 @@ module lmx_tb;
       core_period = period;
     end
     void'($value$plusargs("test=%s", test_name));
-    if (!(test_name == "workload" || test_name == "remap" || test_name == "repair" || test_name == "x16_traffic" || test_name == "prbs" || test_name == "ppm" || test_name == "skew_markers" || test_name == "resets" || test_name == "reset_sweep" || test_name == "ahb")) begin
+    if (!(test_name == "workload" || test_name == "remap" || test_name == "repair" || test_name == "x16_traffic" || test_name == "prbs" || test_name == "ppm" || test_name == "skew_markers" || test_name == "resets" || test_name == "reset_sweep" || test_name == "ahb" || test_name == "lock_lost")) begin
       bench_fail($sformatf("unknown test %s", test_name));
     end
     started = 1;

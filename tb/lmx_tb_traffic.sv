@@ -310,6 +310,43 @@ package lmx_tb_traffic;
       return period;
     endfunction
 
+    // module ahead leads the others by lead cycles, fills its FIFO with its marker and fifteen words,
+    // and overflows it with one extra word; the others open with their marker, or with an extra word
+    // ahead of it when mixture is set. every queue ends with the same length.
+    function int queue_period_overflow(int words, int ahead, int lead, bit mixture);
+      int period;
+      int g;
+      period = next_period++;
+      for (int m = 0; m < 4; m++) begin
+        if (m == ahead) begin
+          push_item(m, ITEM_MARKER, '0, period);
+        end else begin
+          queue_idle(m, lead);
+          if (mixture) begin
+            push_item(m, ITEM_DATA, random256(), -2);
+          end
+          push_item(m, ITEM_MARKER, '0, period);
+        end
+      end
+      for (int i = 0; i < words; i++) begin
+        g = next_word++;
+        sb.register_word(g, period, i);
+        for (int m = 0; m < 4; m++) begin
+          queue_word(m, random256(), g);
+          if (m == ahead && i == 14) begin
+            push_item(m, ITEM_DATA, random256(), -2);
+            queue_idle(m, lead + 1);
+          end
+        end
+      end
+      for (int m = 0; m < 4; m++) begin
+        if (m != ahead) begin
+          queue_idle(m, 2 - int'(mixture));
+        end
+      end
+      return period;
+    endfunction
+
     function void queue_periods(int count, int words);
       for (int i = 0; i < count; i++) begin
         void'(queue_period(words));
