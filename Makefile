@@ -5,7 +5,7 @@ FLOW := $(MAKE) --no-print-directory -f flow/Makefile THREADS=$(THREADS)
 SIGNOFF := signoff run -j $(THREADS)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: help lint xcheck xcheck-eco scan-rxpart scan-top scan-eco eco bench-eco ci-bench-top signoff-eco own-checks-eco signoff-top-side eco-checks own-checks layout layout-top signoff signoff-side signoff-rxpart signoff-top bench bench-rxpart bench-top synth place views early check ci ci-bench-side ci-flow-side ci-flow ci-early-rxpart ci-early-top ci-check handoff
+.PHONY: help lint xcheck scan-rxpart scan-top signoff-top-side own-checks layout layout-top signoff signoff-side signoff-rxpart signoff-top bench bench-rxpart bench-top synth place views early check ci ci-bench-side ci-flow-side ci-flow ci-early-rxpart ci-early-top ci-check handoff
 
 help:
 	@echo "lint          verilator lint of the RTL"
@@ -16,9 +16,7 @@ help:
 	@echo "ci            what continuous integration runs"
 	@echo "layout        both levels to GDS, with the partition's views"
 	@echo "signoff       layout, the sign-off command at both levels and the project's own checks"
-	@echo "eco           release 1.1: the patched copy, its synthesis and the ECO on the released top, to GDS"
-	@echo "bench-eco     sign-off's design, bench, mutants and coverage checks on the patched copy"
-	@echo "handoff       GDS, netlists, SPEF, SDC by mode, LEF and Liberty of the partition and the ECO top"
+	@echo "handoff       GDS, netlists, SPEF, SDC by mode, LEF and Liberty of both levels"
 
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-DECLFILENAME --top-module lmx_top \
@@ -29,15 +27,7 @@ bench-rxpart:
 	$(SIGNOFF) signoff/lmx_rxpart.toml --only lock,design,bench,mutants,coverage --out build/signoff/lmx_rxpart.bench
 bench-top:
 	$(SIGNOFF) signoff/lmx_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/lmx_top.bench
-bench: bench-rxpart bench-top bench-eco
-
-# release 1.1 runs mutants and coverage on the patched copy, so CI runs only the release 1.0
-# top's lock, design and bench checks
-ci-bench-top:
-	$(SIGNOFF) signoff/lmx_top.toml --only lock,design,bench --out build/signoff/lmx_top.bench
-bench-eco:
-	$(FLOW) eco-source
-	$(SIGNOFF) signoff/lmx_top_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/lmx_top_eco.bench
+bench: bench-rxpart bench-top
 
 # flow
 synth:
@@ -67,7 +57,7 @@ CI_FLOW_THREADS ?= 4
 ci:
 	$(MAKE) -j 2 -k --output-sync=line ci-bench-side ci-flow-side
 ci-bench-side:
-	$(MAKE) -k lint bench-rxpart ci-bench-top bench-eco
+	$(MAKE) -k lint bench-rxpart bench-top
 ci-flow-side:
 	$(MAKE) -k ci-flow ci-early-rxpart ci-early-top ci-check THREADS=$(CI_FLOW_THREADS)
 
@@ -78,15 +68,6 @@ xcheck:
 	timeout 600 vvp -n build/sim/xcheck.vvp > build/sim/xcheck.log 2>&1; status=$$?; cat build/sim/xcheck.log; \
 	  test $$status -eq 0 && grep -q '^PASS:' build/sim/xcheck.log
 
-# the same on the patched copy of the RTL
-xcheck-eco:
-	$(FLOW) eco-source
-	mkdir -p build/sim
-	iverilog -g2012 -o build/sim/xcheck_eco.vvp -s lmx_top_xcheck_tb build/eco/src/sim/lmx_top_xcheck_tb.sv models/fakeregfile_64x64.v \
-	  $$(python3 -c 'import json; print(" ".join(json.load(open("build/eco/src/design.json"))["files"]))')
-	timeout 600 vvp -n build/sim/xcheck_eco.vvp > build/sim/xcheck_eco.log 2>&1; status=$$?; cat build/sim/xcheck_eco.log; \
-	  test $$status -eq 0 && grep -q '^PASS:' build/sim/xcheck_eco.log
-
 # scan shift through every chain of the final netlists
 scan-rxpart:
 	python3 scripts/scan_shift.py --partition-netlist build/flow/lmx_rxpart/6_final.v \
@@ -96,18 +77,9 @@ scan-top:
 	  --partition-chains build/flow/lmx_rxpart/scan_chains.txt --top-netlist build/flow/lmx_top/6_final.v \
 	  --top-chains build/flow/lmx_top/scan_chains.txt --work build/sim/scan_top
 
-scan-eco:
-	python3 scripts/scan_shift.py --partition-netlist build/flow/lmx_rxpart/6_final.v \
-	  --partition-chains build/flow/lmx_rxpart/scan_chains.txt --top-netlist build/flow/lmx_top_eco/6_final.v \
-	  --top-chains build/flow/lmx_top_eco/scan_chains.txt --work build/sim/scan_eco
-
 # both levels to GDS, the partition first
 layout:
 	$(FLOW) gds-rxpart views-rxpart gds-top
-
-# release 1.1: the ECO on the released top, to GDS
-eco:
-	$(FLOW) gds-eco
 
 # hand-off files in build/handoff, from the routed levels as they stand
 handoff:
@@ -121,10 +93,6 @@ signoff-top:
 	$(SIGNOFF) signoff/lmx_top.toml --record
 own-checks:
 	$(FLOW) -k own-checks
-signoff-eco:
-	$(SIGNOFF) signoff/lmx_top_eco.toml --record
-own-checks-eco:
-	$(FLOW) -k own-checks check-eco slack-eco CHECK_TOP=build/flow/lmx_top_eco CHECKS=build/checks_eco
 
 # the top's synthesis runs beside the partition's layout, and the partition's sign-off, its scan
 # shift and the four-state simulation beside the top's layout, on PART_SIDE_JOBS cores, so that
@@ -135,17 +103,9 @@ signoff-side:
 	$(MAKE) -k signoff-rxpart xcheck scan-rxpart SIGNOFF='signoff run -j $(PART_SIDE_JOBS)'
 layout-top:
 	$(FLOW) -j 1 gds-top
-# the ECO's change stage runs on its own cores beside the release top's sign-off (on
-# TOP_SIDE_JOBS) and checks: its edit on eight, its route rounds and later stages on eleven
-# (flow/Makefile)
-TOP_SIDE_JOBS ?= 4
 signoff-top-side:
-	$(MAKE) -k signoff-top scan-top check own-checks SIGNOFF='signoff run -j $(TOP_SIDE_JOBS)'
-# the ECO's own checks, one session at a time, beside its sign-off on THREADS
-eco-checks:
-	$(MAKE) -k scan-eco xcheck-eco own-checks-eco
+	$(MAKE) -k signoff-top scan-top check own-checks
 signoff:
 	$(FLOW) -j 2 gds-rxpart views-rxpart synth-top
 	status=0; $(MAKE) -j 2 -k signoff-side layout-top || status=1; \
-	  $(MAKE) -j 2 -k signoff-top-side eco || status=1; \
-	  $(MAKE) -j 2 -k signoff-eco eco-checks || status=1; exit $$status
+	  $(MAKE) -k signoff-top-side || status=1; exit $$status

@@ -73,13 +73,12 @@ TOP_ECO := LMX_ECO_HOLD_CELLS='BUFx2_ASAP7_75t_R 10 25 8' LMX_ECO_HOLD_ROUNDS=3 
 
 PART := $(BUILD)/lmx_rxpart
 TOP := $(BUILD)/lmx_top
-ECO := $(BUILD)/lmx_top_eco
 RTL := $(sort $(wildcard rtl/*.sv))
 CORNERS := SS TT FF
 
 .DELETE_ON_ERROR:
 
-.PHONY: eco-source synth-eco gds-eco check-eco slack-eco picture-eco all synth-rxpart floorplan-rxpart place-rxpart views-rxpart synth-top floorplan-top place-top \
+.PHONY: all synth-rxpart floorplan-rxpart place-rxpart views-rxpart synth-top floorplan-top place-top \
   check-rxpart check-top early-rxpart early-top ci gds-rxpart gds-top pictures FORCE
 all: gds-rxpart views-rxpart place-top gds-top check-rxpart check-top
 
@@ -312,18 +311,10 @@ pictures: $(PART)/6_final.odb $(TOP)/6_final.odb $(TOP)/6_2_groute.odb
 	done
 	convert $(BUILD)/lmx_top_units.png -level 0%,40% -resize 600x -colors 64 runs/lmx_top_units.png
 
-# picture of the ECO top with its own cells marked (flow/picture_eco.tcl)
-picture-eco: $(ECO)/6_final.odb
-	$(TOP_MACROS) QT_QPA_PLATFORM=offscreen LMX_INPUT=$(ECO)/6_final.odb LMX_ECO_SCOPE=$(ECO)/eco_scope.txt \
-	  LMX_IMAGE=$(BUILD)/lmx_top_eco.png LMX_IMAGE_WIDTH=800 \
-	  TMPDIR=/tmp openroad -no_init -gui -threads $(THREADS) flow/picture_eco.tcl > $(ECO)/picture.log 2>&1
-	convert $(BUILD)/lmx_top_eco.png -resize 600x -colors 64 runs/lmx_top_eco.png
-
 # hand-off files of both levels, from the final databases as they stand
 # no stage is rebuilt here, so a missing input stops the target
-# release 1.1: the top's files are the ECO's
 HANDOFF := build/handoff
-HANDOFF_TOP ?= $(ECO)
+HANDOFF_TOP ?= $(TOP)
 HANDOFF_INPUTS = $(foreach level,$(PART) $(HANDOFF_TOP),$(addprefix $(level)/,6_final.odb 6_final.v 6_final.spef 6_final.gds)) \
   $(PART)/lmx_rxpart.lef $(foreach corner,$(CORNERS),$(PART)/lmx_rxpart_$(corner).lib)
 .PHONY: handoff
@@ -354,127 +345,9 @@ handoff:
 	    LMX_OUTPUT=$(HANDOFF)/lmx_top/lmx_top_$$mode.sdc $(OPENROAD) flow/handoff_sdc.tcl > $(HANDOFF)/logs/lmx_top_$$mode.log 2>&1 || exit 1; \
 	done
 
-# release 1.1: the late change as an ECO on the released top
-# the patched copy of the sources, from eco/lock_lost.patch
-ECO_SRC := build/eco/src
-ECO_SOURCES := $(RTL) $(sort $(wildcard tb/*.sv model/*.sv sim/*.sv sim/*.v)) design.json eco/lock_lost.patch flow/eco_design.py
-$(ECO_SRC).inputs: FORCE $(ECO_SOURCES)
-	$(stamp)
-$(ECO_SRC)/design.json: $(ECO_SRC).inputs
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model sim design.json $(ECO_SRC)/
-	patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < eco/lock_lost.patch
-	python3 flow/eco_design.py $@ $(ECO_SRC) > $@.new
-	mv $@.new $@
-eco-source: $(ECO_SRC)/design.json
-
-# the patched copy's synthesis, with the release's script and settings
-$(ECO)/synth.inputs: FORCE $(ECO_SRC).inputs $(ECO_SRC)/design.json constraints/lmx_top.sdc flow/lmx_top.mk flow/lmx_top_eco.mk flow/synth.tcl
-	$(call stamp,$(DONT_USE))
-$(ECO)/1_synth.v: $(ECO)/synth.inputs
-	rm -f $(BUILD)/results/asap7/lmx_top/eco/1_*
-	$(ORFS) DESIGN_CONFIG=flow/lmx_top_eco.mk FLOW_VARIANT=eco $(BUILD)/results/asap7/lmx_top/eco/1_2_yosys.v > $(ECO)/1_synth.log 2>&1
-	cp $(BUILD)/results/asap7/lmx_top/eco/1_2_yosys.v $@
-	cp $(BUILD)/reports/asap7/lmx_top/eco/synth_stat.txt $(ECO)/synth_stat.txt
-synth-eco: $(ECO)/1_synth.v
-
-# registers, ports and macro inputs whose logic differs from the release's synthesis, and the cells
-# that build them
-CELL_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_TT_nldm_211120.lib.gz INVBUF_$(vt)_TT_nldm_220122.lib.gz \
-  OA_$(vt)_TT_nldm_211120.lib.gz SIMPLE_$(vt)_TT_nldm_211120.lib.gz,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
-$(ECO)/cones.inputs: FORCE $(ECO)/1_synth.v $(TOP)/1_synth.v $(PART)/lmx_rxpart_SS.lib flow/eco_cones.py
-	$(stamp)
-$(ECO)/cones.txt: $(ECO)/cones.inputs
-	python3 flow/eco_cones.py --old $(TOP)/1_synth.v --new $(ECO)/1_synth.v --output $@ \
-	  --macro-lib $(PART)/lmx_rxpart_SS.lib --macro-lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
-	  $(addprefix --cell-lib ,$(CELL_LIBS)) > $(ECO)/cones.log 2>&1 || { cat $(ECO)/cones.log; exit 1; }
-	head -1 $(ECO)/cones.log
-
-# the database edit and its incremental route, on a thread count of its own, so that the ECO runs
-# beside the top's sign-off; the edit again, up to twice, with the pins that its router found
-# without access (DRT-1231)
-# the change stage runs on eight cores beside the release top's sign-off (on six, see the
-# Makefile); the repair and final stages come after that has ended and take eleven; each count is
-# fixed, since the router's result depends on it
-ECO_THREADS := 8
-ECO_LATE_THREADS := 11
-ECO_OPENROAD = TMPDIR=/tmp openroad -no_init -threads $(ECO_THREADS) -exit
-ECO_LATE_OPENROAD = TMPDIR=/tmp openroad -no_init -threads $(ECO_LATE_THREADS) -exit
-ECO_ROUTE := LMX_SIGNAL_LAYERS=M2-M7 LMX_CLOCK_LAYERS=M4-M7
-ECO_CHANGE := LMX_MODE=func LMX_SDC=constraints/lmx_top.sdc LMX_ECO_SLEW_MARGIN=10
-$(ECO)/change.inputs: FORCE $(ECO)/cones.txt $(TOP)/6_final.odb $(TOP)/scan_chains.txt flow/eco_change.tcl flow/eco_slew.tcl \
-  flow/eco_route.sh flow/eco_route.tcl flow/eco_check.tcl flow/eco_freeze.tcl flow/libraries.tcl flow/constraints.tcl constraints/lmx_top.sdc
-	$(call stamp,$(ECO_ROUTE) $(ECO_CHANGE) $(LMX_PLACE_DONT_USE) $(ECO_THREADS) $(ECO_LATE_THREADS))
-# the change on ECO_THREADS, then its detailed route in rounds with the release's nets held
-# (flow/eco_route.sh) on ECO_LATE_THREADS
-$(ECO)/6_1_change.odb: $(ECO)/change.inputs
-	$(TOP_MACROS) $(ECO_ROUTE) $(ECO_CHANGE) LMX_INPUT=$(TOP)/6_final.odb LMX_ECO_CONES=$(ECO)/cones.txt \
-	  LMX_ECO_REPORT=$(ECO)/eco_change.txt LMX_ECO_SCOPE=$(ECO)/eco_scope.txt LMX_SCAN_REPORT=$(TOP)/scan_chains.txt \
-	  LMX_SCAN_REPORT_OUT=$(ECO)/scan_chains.txt LMX_PLACED_OUTPUT=$(ECO)/6_1_place.odb LMX_OUTPUT=$(ECO)/6_1_groute.odb \
-	  LMX_ECO_FREE_OUT=$(ECO)/6_1_route.free $(ECO_OPENROAD) flow/eco_change.tcl > $(ECO)/6_1_change.log 2>&1
-	grep '^cell ' $(ECO)/eco_scope.txt > $(ECO)/6_1_route.cells
-	$(TOP_MACROS) $(ECO_ROUTE) LMX_OPENROAD='$(ECO_LATE_OPENROAD)' LMX_ECO_REPORT=$(ECO)/eco_change.txt \
-	  flow/eco_route.sh $(ECO)/6_1_groute.odb $@ $(ECO)/6_1_route > $(ECO)/6_1_route.log 2>&1
-
-# hold and slew repair of the ECO's own scope, on its extraction
-ECO_REPAIR := LMX_ECO_HOLD_CELLS='BUFx2_ASAP7_75t_R 10 25 8' LMX_ECO_SLEW_MARGIN=10 LMX_CORNERS='SS FF'
-$(ECO)/repair.inputs: FORCE $(ECO)/6_1_change.odb flow/extract.tcl flow/eco_repair.tcl flow/eco_slew.tcl flow/hold_cells.tcl \
-  flow/eco_route.sh flow/eco_route.tcl flow/eco_check.tcl flow/eco_freeze.tcl constraints/lmx_top.sdc
-	$(call stamp,$(ECO_ROUTE) $(ECO_REPAIR) $(LMX_PLACE_DONT_USE) $(ECO_LATE_THREADS))
-# a repair that changes cells leaves its database to the route in rounds
-$(ECO)/6_2_repair.odb: $(ECO)/repair.inputs
-	rm -f $(ECO)/6_2_route.free $(ECO)/6_2_route.cells $(ECO)/6_2_groute.odb
-	$(TOP_MACROS) LMX_INPUT=$(ECO)/6_1_change.odb LMX_OUTPUT=$(ECO)/6_1_change.spef $(ECO_LATE_OPENROAD) flow/extract.tcl > $(ECO)/6_2_extract.log 2>&1
-	$(TOP_MACROS) $(ECO_ROUTE) $(ECO_REPAIR) LMX_MODE=func LMX_SDC=constraints/lmx_top.sdc LMX_INPUT=$(ECO)/6_1_change.odb \
-	  LMX_SPEF=$(ECO)/6_1_change.spef LMX_ECO_SCOPE=$(ECO)/eco_scope.txt LMX_ECO_REPORT=$(ECO)/eco_repair.txt \
-	  LMX_OUTPUT=$@ LMX_ECO_ROUTE_OUT=$(ECO)/6_2_groute.odb LMX_ECO_FREE_OUT=$(ECO)/6_2_route.free LMX_ECO_CELLS_OUT=$(ECO)/6_2_route.cells \
-	  LMX_DRC_REPORT=$(ECO)/eco_repair_drc.rpt $(ECO_LATE_OPENROAD) flow/eco_repair.tcl > $(ECO)/6_2_repair.log 2>&1
-	if [ -e $(ECO)/6_2_route.free ]; then \
-	  $(TOP_MACROS) $(ECO_ROUTE) LMX_OPENROAD='$(ECO_LATE_OPENROAD)' LMX_ECO_REPORT=$(ECO)/eco_repair.txt \
-	    flow/eco_route.sh $(ECO)/6_2_groute.odb $@ $(ECO)/6_2_route > $(ECO)/6_2_route.log 2>&1; fi
-
-# the final report at SS and FF, as the release's
-ECO_FINAL := LMX_CORNERS='SS FF'
-$(ECO)/final.inputs: FORCE $(ECO)/6_2_repair.odb flow/final.tcl
-	$(call stamp,$(ECO_FINAL) $(ECO_LATE_THREADS))
-$(ECO)/6_final.odb $(ECO)/6_final.def $(ECO)/6_final.v $(ECO)/6_final.spef &: $(ECO)/final.inputs
-	$(TOP_MACROS) $(ECO_FINAL) LMX_MODE=func LMX_SDC=constraints/lmx_top.sdc LMX_INPUT=$(ECO)/6_2_repair.odb LMX_OUTPUT_PREFIX=$(ECO)/6_final \
-	  LMX_TIMING_REPORT=$(ECO)/final_timing.txt LMX_PATH_REPORT=$(ECO)/final_paths.txt \
-	  $(ECO_LATE_OPENROAD) flow/final.tcl > $(ECO)/6_final.log 2>&1
-$(ECO)/6_final.gds: $(ECO)/6_final.def $(PART)/6_final.gds
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $(ECO)/klayout.lyt \
-	  --lef-files $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PART)/lmx_rxpart.lef --reference-dir $(ECO)
-	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=lmx_top -rd in_def=$< -rd in_files='$(CELL_GDS) $(PART)/6_final.gds' \
-	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(ECO)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(ECO)/6_gds.log 2>&1
-gds-eco: $(ECO)/6_final.gds
-
-# floorplan and scan targets of the ECO database
-check-eco: $(ECO)/6_final.odb
-	$(TOP_MACROS) $(TOP_PLACE) LMX_LEVEL=top LMX_INPUT=$< LMX_SCAN_CHAINS='$(TOP_CHAINS)' \
-	  $(OPENROAD) scripts/check_floorplan.tcl
-
-# every endpoint's slack after the ECO against the release's, flat, at each corner and mode
-# the release's tables are kept while they are newer than its SPEF and passed
-slack-eco: $(ECO)/6_final.odb $(TOP)/6_final.odb $(PART)/6_final.odb
-	@mkdir -p build/checks_eco
-	@status=0; for corner in SS FF; do for mode in func shift; do \
-	  for level in release:$(TOP) eco:$(ECO); do \
-	    table=build/checks_eco/slack_$${level%%:*}_$${corner}_$$mode; \
-	    if [ $${level%%:*} = release ] && [ $$table.tsv -nt $(TOP)/6_final.spef ] && grep -q '^CHECK PASSED' $$table.txt; then continue; fi; \
-	    LMX_TOP_NETLIST=$${level#*:}/6_final.v LMX_PARTITION_NETLIST=$(PART)/6_final.v LMX_TOP_SPEF=$${level#*:}/6_final.spef \
-	      LMX_PARTITION_SPEF=$(PART)/6_final.spef LMX_CORNER=$$corner LMX_MODE=$$mode LMX_REPORT=$$table.txt LMX_SLACK_TABLE=$$table.tsv \
-	      $(STA) scripts/endpoint_slack.tcl > $$table.log 2>&1 || { status=1; tail -3 $$table.log; }; \
-	  done; \
-	  python3 scripts/slack_compare.py --release build/checks_eco/slack_release_$${corner}_$$mode.tsv \
-	    --eco build/checks_eco/slack_eco_$${corner}_$$mode.tsv --label "$$corner $$mode" \
-	    --report build/checks_eco/slack_compare_$${corner}_$$mode.txt | grep '^PASS\|^FAIL\|^CHECK' || status=1; \
-	done; done; exit $$status
-
 # project's own checks of the routed levels, one corner and mode a session
 # every session runs, so that one failure does not hide another; one SPEF serves both corners,
 # since ASAP7 has a single extraction rule set
-# CHECK_TOP names the top's folder (the ECO's for release 1.1) and CHECKS the reports' folder
 CHECK_TOP ?= $(TOP)
 CHECKS ?= build/checks
 STA = TMPDIR=/tmp sta -no_init -threads $(THREADS) -exit

@@ -115,3 +115,13 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and the clock gates' test enables are added by the flow after synthesis"
+
+[[fault]]
+name = "reset_level_not_sent"
+build = "patch -s -p1 < faults/reset_level_not_sent.patch"
+fails = "bench"
+
+[[fault]]
+name = "prbs_snapshot_reset"
+build = "patch -s -p1 < faults/prbs_snapshot_reset.patch"
+fails = "bench"

@@ -156,3 +156,33 @@ reason = "scan flops, chains and the clock gates' test enables are added by the 
 what = "unread_input"
 names = ["ahb_hburst*", "ahb_hprot*", "ahb_htrans[0]"]
 reason = "AHB-Lite inputs that the interface leaves unused; a transfer is active on htrans[1] alone"
+
+[[fault]]
+name = "lock_lost_from_locked_sync"
+build = "patch -s -p1 < faults/lock_lost_from_locked_sync.patch"
+fails = "bench"
+
+[[fault]]
+name = "lock_lost_any_resync"
+build = "patch -s -p1 < faults/lock_lost_any_resync.patch"
+fails = "bench"
+
+[[fault]]
+name = "prbs_busy_frozen_ack"
+build = "patch -s -p1 < faults/prbs_busy_frozen_ack.patch"
+fails = "bench"
+
+[[fault]]
+name = "pending_frozen_ack"
+build = "patch -s -p1 < faults/pending_frozen_ack.patch"
+fails = "bench"
+
+[[fault]]
+name = "reset_level_not_sent"
+build = "patch -s -p1 < faults/reset_level_not_sent.patch"
+fails = "bench"
+
+[[fault]]
+name = "prbs_snapshot_reset"
+build = "patch -s -p1 < faults/prbs_snapshot_reset.patch"
+fails = "bench"
