@@ -123,7 +123,7 @@ Port                        Dir    Clock           Description
 ``prbs_clear``              in     (staged)        Clear that count after the snapshot
 ``prbs_req``                in     (async)         Snapshot request, level
 ``prbs_ack``                out    ``fclk``        Snapshot acknowledge, level
-``prbs_count[15:0]``        out    ``fclk``        Snapshot, stable while ``prbs_ack`` is high and until the next request
+``prbs_count[15:0]``        out    ``fclk``        Snapshot, stable while ``prbs_ack`` is high and until the next request, also through a reset of the fclk domain
 ``ovf_toggle``              out    ``fclk``        Flips once for each FIFO overflow event, at most once per 14 ``fclk`` cycles
 ``fclk_in_reset``           out    (async)         High while the fclk domain is in reset, and for 24 ``fclk`` cycles after
 ``scan_en``                 in     (static)        Scan shift enable
@@ -207,13 +207,13 @@ Bit    Name             Meaning
 11:8   ``RX_PENDING``   A receive transfer of partition m has not finished its handshake
 12     ``TX_PENDING``   A transmit transfer has not finished
 13     ``MAP_PENDING``  A map swap has not finished
-16     ``LOCKED``       The bond is aligned on all four modules
+16     ``LOCKED``       The bond is aligned on all four modules. Not defined while ``CORE_RESET`` is 1.
 23:20  ``FCLK_RESET``   The fclk m domain is in reset
 24     ``CORE_RESET``   The core_clk domain is in reset
 25     ``TX_RESET``     The serdes_tx_clk domain is in reset
 ====== ================ =============================================================================
 
-An applied bit is cleared by ``hresetn``, by a reset of its destination's domain, and by a new ``UPDATE`` of that destination. It is set when the destination acknowledges.
+An applied bit is cleared by ``hresetn``, by a reset of its destination's domain, and by a new ``UPDATE`` of that destination. It is set when the destination acknowledges. A destination whose domain is in reset has no transfer pending from one ``hclk`` cycle after its reset bit rises, because its request drops then and its acknowledge is ignored while that bit is 1.
 
 ERROR
 ~~~~~
@@ -244,12 +244,14 @@ Bit    Name         Access Meaning
 5:0    ``LANE``     RW     Physical lane, 0 to 33
 9:8    ``PART``     RW     Partition
 12     ``CLEAR``    RW     Clear the lane's counter after the snapshot
-16     ``GO``       W      A write of 1 starts a snapshot of ``LANE`` of ``PART``
+16     ``GO``       W      A write of 1 starts a snapshot of the ``LANE`` of ``PART`` written with it, with its ``CLEAR``
 16     ``BUSY``     R      A snapshot is in progress
 17     ``DONE``     R      ``PRBS_COUNT`` holds the result of the last snapshot
 ====== ============ ====== ======================================================================
 
-``PRBS_COUNT`` bits 15 to 0 hold the count, and reset to 0. Software writes ``GO``, polls ``DONE`` and reads ``PRBS_COUNT``. No access waits on the partition. ``BUSY`` stays high until the request and the acknowledge have both fallen, and ``DONE`` shows only after that, so a ``GO`` written as soon as ``DONE`` is seen is accepted. A reset of the partition's fclk domain ends a snapshot with ``DONE`` at 0.
+``PRBS_COUNT`` bits 15 to 0 hold the count, and reset to 0. Software writes ``GO``, polls ``DONE`` and reads ``PRBS_COUNT``. No access waits on the partition. ``BUSY`` stays high until the request and the acknowledge have both fallen, and ``DONE`` shows only after that, so a ``GO`` written as soon as ``DONE`` is seen is accepted.
+
+While the register file sees the partition's fclk domain in reset (its ``FCLK_RESET`` bit), it drops the request and ignores the partition's acknowledge. ``BUSY`` then falls whether or not the partition's ``fclk`` runs, and a ``GO`` to a partition that is out of reset is accepted. A reset of the partition's fclk domain before the partition has taken the snapshot ends the snapshot with ``DONE`` at 0. The partition's snapshot register keeps its value through the reset, so a reset after the snapshot has been taken ends it either with ``DONE`` at 0 or with ``DONE`` at 1 and the count that the snapshot took, never with another count.
 
 RX_CTRL
 ~~~~~~~
@@ -283,7 +285,7 @@ An access gets an error response, and changes nothing, in these cases:
 * a write to ``MAP`` while the map transfer is pending;
 * a write to ``PRBS_CTRL`` while a snapshot is busy, or a ``GO`` to a partition whose fclk domain is in reset.
 
-Every other access completes with zero wait states. IDLE and BUSY transfers get an OKAY response and do nothing, and an ``UPDATE`` with no destination bit set does nothing. The shadow map can be written while ``core_clk`` is in reset, because it lies in the ``hclk`` domain.
+Every other access completes with zero wait states. IDLE and BUSY transfers get an OKAY response and do nothing, and an ``UPDATE`` with no destination bit set does nothing. The shadow map can be written while ``core_clk`` is in reset, whether or not ``core_clk`` runs, because it lies in the ``hclk`` domain and the map transfer is not pending then (see STATUS).
 
 Where requests meet
 -------------------
@@ -296,7 +298,7 @@ Second ``UPDATE`` of a destination while it is pending      Error response, stag
 Write to ``RX_CTRL`` or ``DESKEW`` while its transfer runs  Allowed. It changes the programmed register only, and takes effect at the next ``UPDATE``.
 ``UPDATE`` and a reset of the destination in one cycle      The reset wins: the request is dropped and the destination shows not applied
 Destination reset while its request is high                 The request is dropped and the applied bit cleared. After its reset the destination loads nothing until it has seen the request low.
-``hresetn`` while a request is high                         The request drops. The destination keeps what it last loaded and shows not applied.
+``hresetn`` while a request is high                         The request drops, and the destination shows not applied. A load that has begun may complete, so the destination keeps its old or its new configuration.
 Map swap request and a marker in the same core cycle        The swap is taken at that marker if the synchronized request rose in an earlier cycle, else at the next
 Error event and a write of 1 to its flag in one cycle       The flag stays set
 ``LOCK_LOST`` set and a write of 1 to it at one edge         The flag stays set. A write of 1 whose data phase ends at the edge that sets the flag leaves it set.
@@ -307,5 +309,5 @@ PRBS counter clear and increment in one ``fclk`` cycle      The snapshot takes t
 PRBS counter at 65,535 and an increment                     The counter stays at 65,535
 Elastic buffer write and read of one address                Cannot occur: the read side reads only words whose write pointer it has seen, which is published after the write
 Pop of a partition and a write of its FIFO in one cycle     The pop removes the head, and the new word shows in ``out_level`` once its pointer is synchronized
-Access to a domain held in reset                            ``UPDATE`` and ``GO`` get an error response. Reads of the register file's own registers complete.
+Access to a domain held in reset                            ``UPDATE`` and ``GO`` get an error response. Reads of the register file's own registers and writes to ``MAP`` complete.
 =========================================================== ======================================================================================

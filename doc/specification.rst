@@ -65,7 +65,7 @@ While locked, in a cycle in which all four partitions show a word:
 
 The bond leaves the locked state on a resync of any partition or on a mixture. From release 1.1 a register follows the locked state one cycle behind, and the cycle in which it is locked while the bond is not raises the ``LOCK_LOST`` event, whatever the cause. A resync in the same cycle as a mixture therefore raises ``LOCK_LOST`` alone, because the resync takes the bond back to aligning whatever the heads show, and ``MISALIGN`` stays clear. A loss of lock of a single cycle (a resync while all four heads are markers, which locks the bond again at once) raises it too. A resync while the bond is aligning raises nothing. The drop of the locked state when ``core_clk`` enters reset raises the event while the event toggle is held in reset, so it is not recorded. A receive ``UPDATE`` that keeps framing raises no ``out_resync``, so it does not unlock the bond.
 
-A lost or a one-sided marker therefore costs one marker period, and markers of different periods are never paired, because the held markers are dropped long before the next marker period. A lost marker on modules that are skewed by 3 ``fclk`` cycles or more can fill the FIFOs of the partitions that hold their markers for the whole window, so ``RX_OVERFLOW`` can be raised with ``MARKER_DROP``. The words lost that way lie in the marker period that is discarded anyway.
+A lost or a one-sided marker therefore costs one marker period, and markers of different periods are never paired, because the held markers are dropped long before the next marker period. A lost marker, or a partition that shows no words after its reset, can fill the FIFOs of the partitions that hold their markers for the whole window, at any skew, so ``RX_OVERFLOW`` can be raised with ``MARKER_DROP``. The words lost that way lie in the marker period that is discarded anyway.
 
 Lane maps and crossbar
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -139,6 +139,7 @@ From                                         To                                 
 ``core_clk`` elastic write pointer           ``serdes_tx_clk``                            Gray code, two-flop synchronizer
 ``serdes_tx_clk`` elastic read pointer       ``core_clk``                                 Gray code, two-flop synchronizer
 FIFO clear requests and acknowledges         the other side of each two-clock FIFO        two-flop synchronizer, level handshake
+reset level of each FIFO side                the other side of each two-clock FIFO        two-flop synchronizer, clears while high
 ``hclk`` receive configuration               ``fclk``                                     staged, loaded on the synchronized request
 ``hclk`` idle word and start level           ``serdes_tx_clk``                            staged, loaded on the synchronized request
 ``hclk`` shadow map                          ``core_clk``                                 held, loaded on the synchronized request at a marker
@@ -158,7 +159,7 @@ Configuration transfers
 
 Configuration for another domain crosses by one mechanism. Writing ``UPDATE`` copies the programmed fields into a staging register and raises a level request. The staging register does not change until the acknowledge returns. The destination synchronizes the request, loads the staged fields when the synchronized request rises, and then raises its acknowledge, which follows the request level. When the register file sees the acknowledge high it drops the request and marks the destination applied. The transfer is pending until the acknowledge has fallen again.
 
-After its own reset a destination loads nothing until its in-reset level (see Error events) has fallen and it has then seen the request low. The in-reset level lasts longer than the register file takes to see the reset and drop the request, so a request raised just as the destination's reset began is never loaded. When the register file sees a destination's domain in reset, it drops the request and marks the destination not applied until software writes ``UPDATE`` again. After ``hresetn`` every destination keeps what it last loaded, and the register file shows it as not applied.
+After its own reset a destination loads nothing until its in-reset level (see Error events) has fallen and it has then seen the request low. The in-reset level lasts longer than the register file takes to see the reset and drop the request, so a request raised just as the destination's reset began is never loaded. When the register file sees a destination's domain in reset, it drops the request and marks the destination not applied until software writes ``UPDATE`` again. While it sees the reset it also ignores that destination's acknowledge, because the acknowledge flop keeps its last or power-up value while the domain's clock is stopped. After ``hresetn`` every destination keeps what it last loaded, and the register file shows it as not applied.
 
 Error events
 ~~~~~~~~~~~~
@@ -175,7 +176,7 @@ Each domain has its own active-low reset port. ``core_rst_n``, ``fclkm_rst_n`` a
 Two-clock FIFOs
 ~~~~~~~~~~~~~~~
 
-Each two-clock FIFO (the partition FIFO and the elastic buffers) is cleared on both sides when either side's reset asserts. Each side that is reset raises a clear request, which the other side synchronizes. The other side clears its pointer while it sees the request and answers with an acknowledge that follows the request. The reset side drops its request only when it is out of reset and sees the acknowledge, and takes part in traffic again when the acknowledge has fallen. The other side takes part again when the request has fallen. Until then each side shows no words and no room. A side whose clock is stopped therefore holds the other side empty until its clock runs and it has cleared its own pointer, and no stale entry is ever offered.
+Each two-clock FIFO (the partition FIFO and the elastic buffers) is cleared on both sides when either side's reset asserts. Each side's reset level crosses to the other side through a synchronizer of its own, beside the clear request that the reset sets. The other side clears its pointer while it sees the reset level or the request, and answers the request with an acknowledge that follows it. The reset level leaves as the reset asserts, so the other side clears as soon as its synchronizer passes the level, whether or not the reset side's clock runs, and ahead of any change of the reset side's pointer. The reset side drops its request only when it is out of reset and sees the acknowledge, and takes part in traffic again when the acknowledge has fallen. The other side takes part again when the reset level and the request have both fallen. Until then each side shows no words and no room. A side whose clock is stopped therefore holds the other side empty until its clock runs and it has cleared its own pointer, and no stale entry is ever offered.
 
 What a reset of each domain does
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -192,7 +193,11 @@ Reset                Effect
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-``core_rst_n``, ``fclkm_rst_n`` and ``serdes_tx_rst_n`` must each be held low for at least 4 rising edges of their own clock. The synchronous resets act on the first edge after the synchronizer asserts. Two more edges, with ``pt_in_valid`` at a known level, flush the two pass-through valid flops, and the FIFO clear handshakes then complete by themselves after release, however short the reset was. The in-reset level reported to ``hclk`` is stretched in the domain, so the register file needs no longer reset. ``hresetn`` must be held low for at least 4 rising edges of ``hclk``. The event flags' synchronizers and edge detectors have no reset, so the four edges are needed to flush them from any start state before the flags record events again. A reset may start from any state, at any point of a transfer between clocks.
+``core_rst_n``, ``fclkm_rst_n`` and ``serdes_tx_rst_n`` must each be held low for at least 4 rising edges of their own clock. The reset synchronizer's output asserts asynchronously and reaches the flops behind it at different times. Each of those flops acts on the first edge of its clock after the assertion reaches it, and the two-clock FIFOs do not rely on the order in which they do, because the reset level itself crosses to the other side (see Two-clock FIFOs). Two more edges, with ``pt_in_valid`` at a known level, flush the two pass-through valid flops, and the FIFO clear handshakes then complete by themselves after release, however short the reset was. The in-reset level reported to ``hclk`` is stretched in the domain, so the register file needs no longer reset.
+
+``hresetn`` must be held low for at least 4 rising edges of ``hclk``. The event flags' synchronizers and edge detectors have no reset, so the four edges are needed to flush them from any start state before the flags record events again.
+
+``core_clk``, each ``fclkm`` and ``serdes_tx_clk`` may stop, or stay idle from power-up, while their reset is low, also from the moment it falls. The minimum length counts the edges after the clock runs again. ``hclk`` must run. A reset may start from any state, at any point of a transfer between clocks.
 
 Sizes and budgets
 -----------------
@@ -205,7 +210,7 @@ The partition FIFO holds 16 entries. The write side sees the read pointer about 
 Elastic buffers
 ~~~~~~~~~~~~~~~
 
-The 64 words cover the start level of 16, the write and read pointer synchronization (about 8 words together) and the drift of 200 ppm over one marker period of 4,096 cycles (under one word), with the rest as margin for bursts that arrive while the transmit side is starting.
+The 64 words cover the start level of 16, the write and read pointer synchronization (about 8 words together) and the drift of 200 ppm over one marker period of 4,096 cycles (under one word), with the rest as margin for bursts that arrive while the transmit side is starting. Software must keep ``START_LEVEL`` at or below 48, since from about 54 on a burst at full rate fills the buffers before the read side starts.
 
 Crossbar path
 ~~~~~~~~~~~~~
@@ -260,26 +265,14 @@ The scan chains are stitched first by location, before placement, and again once
 RTL freeze
 ----------
 
-The RTL is frozen at commit cde6978, the last change to ``rtl/``. The outline above is derived from that RTL. From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message.
+The RTL was frozen at commit cde6978, and the outline above is derived from that RTL. From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message. The changes since are the ``LOCK_LOST`` flag and the reset fixes of the two-clock FIFOs, the register file's transfer handshakes and the PRBS snapshot (commit e40572c).
 
 Release 1.1
 -----------
 
-Release 1.1 adds the ``LOCK_LOST`` flag (``ERROR`` bit 8) and nothing else. Software could otherwise see a loss of bond alignment only by polling ``STATUS.LOCKED``, which misses a short loss, and ``MISALIGN`` records only one of the ways out of the locked state. ``LOCK_LOST`` is a ``core_clk`` event like ``MISALIGN`` (see Bond). It crosses to ``hclk`` through its own toggle (held 14 cycles after each flip), a two-flop synchronizer, the delay stage and the edge detector, masked by the ``core_clk`` in-reset level exactly as ``MISALIGN``. A loss of lock of one or two core cycles therefore sets the flag at any ``hclk`` phase, which a flag taken from the synchronized ``LOCKED`` level would not. The flag is set 4 to 5 ``hclk`` cycles after the event, at least 2 cycles after ``STATUS.LOCKED`` can first read 0, so a read of ``STATUS`` followed at once by a read of ``ERROR`` may see ``LOCKED`` at 0 and ``LOCK_LOST`` still at 0. The partition does not change.
+Release 1.1 adds the ``LOCK_LOST`` flag (``ERROR`` bit 8) and nothing else. Software could otherwise see a loss of bond alignment only by polling ``STATUS.LOCKED``, which misses a short loss, and ``MISALIGN`` records only one of the ways out of the locked state. ``LOCK_LOST`` is a ``core_clk`` event like ``MISALIGN`` (see Bond). It crosses to ``hclk`` through its own toggle (held 14 cycles after each flip), a two-flop synchronizer, the delay stage and the edge detector, masked by the ``core_clk`` in-reset level exactly as ``MISALIGN``. A loss of lock of one or two core cycles therefore sets the flag at any ``hclk`` phase, which a flag taken from the synchronized ``LOCKED`` level would not. The flag is set 4 to 5 ``hclk`` cycles after the event, at least 2 cycles after ``STATUS.LOCKED`` can first read 0, so a read of ``STATUS`` followed at once by a read of ``ERROR`` may see ``LOCKED`` at 0 and ``LOCK_LOST`` still at 0. The flag adds nothing to the partition.
 
 Near a ``core_clk`` reset the flag follows the rule of every ``core_clk`` event: the register file ignores an event whose toggle edge it sees while it sees the domain in reset. A loss of lock is always recorded if it happens more than 2 ``hclk`` periods plus 2 core cycles before ``core_rst_n`` falls, or once ``STATUS.CORE_RESET`` has read 0 after the reset. In between, it may or may not be recorded. The 24-cycle in-reset stretch after the reset leaves no time for a lock and its loss before the level falls, since the bond needs a common marker, and markers are at least 256 ``fclk`` cycles apart.
 
-The change is made as an ECO on the released routed top, so that the partition and every other part of the top keep their release 1.0 layout and sign-off. ``rtl/``, ``tb/``, ``constraints/`` and the flow of release 1.0 stay as they are, and the release 1.0 databases rebuild exactly. The RTL and bench change is a patch in ``eco/``, which make applies to a copy under ``build/``.
-
-The ECO stage works on the release's routed top database:
-
-#. The patched copy is synthesized with the release's synthesis script and settings, and its netlist is compared with the release's synthesized netlist. The logic of each register input, macro input and output port is compared by function, with register names as the common key: every net of both netlists is simulated on the same 4,096 random patterns, whose leaves (register and macro outputs and input ports) are seeded by their names. Every register, macro input or output port whose value differs, or which is new, is listed, and a new net with the value of a release net is a cut point where the new logic takes the release net. A compare by structure and cell type would list about 1,950 endpoints, since synthesis maps unchanged logic differently once any part of the netlist changes (design review, F1); sign-off's equivalence check proves the edited database. For this change the list holds the 12 new flops (the bond's register of the locked state one cycle behind, the toggle's hold counter, pending and toggle flops, the synchronizer, the delay and edge-detect flops and the flag) and the combinational read data ``ahb_hrdata[8]``, which has no output register.
-#. Each listed cone is built in the database from the new netlist's cells, with new names, and its leaves are connected to the nets of the existing registers, ports and partition pins of the same names. The new flops become scan flops of their clock, as in the release. Their clock pins join the leaf net of the nearest register of the same clock and clock gate. ``ahb_hrdata[8]`` is reconnected at the input of its port buffer. Only then are the cells that drive nothing removed, repeatedly, which takes out the release's gates of ``ahb_hrdata[8]``.
-#. The new flops join a scan chain of their clock beside their nearest chain neighbour, except the synchronizer's first stage. No scan port is added, and the chain report is rewritten.
-#. The new and resized cells are placed with every other cell locked, the changed nets are routed incrementally, and the filler is added again.
-#. Hold and slew repair touch only the ECO's own cells, the nets whose loads changed and the new flops' clock leaves. The release flow's whole-design hold and slew passes are not run, since they pick every endpoint within their margins anywhere on the die.
-
-The ECO has its own sign-off configuration with the top's limits. Its design is the patched copy and its synthesized netlist the resynthesized one. Its frozen start is the released routed top: ports, pins, pin order and outline are kept, and no start cell is moved or removed except those that the ECO must touch, each listed with its reason. Its own goals bound the cells added, removed, resized and moved and the nets rerouted, from the size of the patch before the run. Scan is compared in functional mode only.
-
-The compare of the synthesized patch with the release lists 12 new flops and 40 cells to build, which read release nets at 14 cut points. The goals of the ECO's configuration are bounded from those counts before the ECO runs.
+The flag is part of the RTL, and both levels are laid out from it. It was first made as an ECO on the routed top of release 1.0. That ECO's patch, scripts and sign-off configuration are kept outside the build and CI, and the README names the commit at which they run.
 
