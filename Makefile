@@ -5,7 +5,7 @@ FLOW := $(MAKE) --no-print-directory -f flow/Makefile THREADS=$(THREADS)
 SIGNOFF := signoff run -j $(THREADS)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: help lint xcheck scan-rxpart scan-top signoff-top-side own-checks layout layout-top signoff signoff-side signoff-rxpart signoff-top bench bench-rxpart bench-top synth place views early check ci ci-bench-side ci-flow-side ci-flow ci-early-rxpart ci-early-top ci-check handoff
+.PHONY: help lint xcheck fifo-reset scan-rxpart scan-top signoff-top-side own-checks layout layout-top signoff signoff-side signoff-rxpart signoff-top bench bench-rxpart bench-top synth place views early check ci ci-bench-side ci-flow-side ci-flow ci-early-rxpart ci-early-top ci-check handoff
 
 help:
 	@echo "lint          verilator lint of the RTL"
@@ -67,6 +67,14 @@ xcheck:
 	iverilog -g2012 -o build/sim/xcheck.vvp -s lmx_top_xcheck_tb sim/lmx_top_xcheck_tb.sv models/fakeregfile_64x64.v $(RTL)
 	timeout 600 vvp -n build/sim/xcheck.vvp > build/sim/xcheck.log 2>&1; status=$$?; cat build/sim/xcheck.log; \
 	  test $$status -eq 0 && grep -q '^PASS:' build/sim/xcheck.log
+
+# the partition FIFO alone: fclk resets in traffic that reach the clear request an edge late
+fifo-reset:
+	mkdir -p build/sim
+	verilator --binary --timing -j 2 -Wno-ZERODLY --top-module lmx_fifo_reset_tb -Mdir build/sim/fifo_reset \
+	  sim/lmx_fifo_reset_tb.sv rtl/lmx_sync.sv rtl/lmx_event_toggle.sv rtl/lmx_fifo_clear.sv rtl/lmx_rx_fifo.sv
+	timeout 600 build/sim/fifo_reset/Vlmx_fifo_reset_tb +verilator+quiet > build/sim/fifo_reset.log 2>&1; status=$$?; \
+	  cat build/sim/fifo_reset.log; test $$status -eq 0 && tail -n 1 build/sim/fifo_reset.log | grep -q '^PASS:'
 
 # scan shift through every chain of the final netlists
 scan-rxpart:

@@ -79,7 +79,7 @@ module lmx_rx_fifo (
     .q   (read_gray_sync)
   );
 
-  assign write           = write_valid & write_run & ~full_q;
+  assign write           = write_valid & write_run & ~write_clear & ~full_q;
   assign overflow        = write_valid & write_run & full_q;
   assign write_count     = write_bin_q + 5'd1;
   assign write_gray_next = write_count ^ (write_count >> 1);
