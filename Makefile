@@ -57,7 +57,7 @@ CI_FLOW_THREADS ?= 4
 ci:
 	$(MAKE) -j 2 -k --output-sync=line ci-bench-side ci-flow-side
 ci-bench-side:
-	$(MAKE) -k lint bench-rxpart bench-top
+	$(MAKE) -k lint fifo-reset bench-rxpart bench-top
 ci-flow-side:
 	$(MAKE) -k ci-flow ci-early-rxpart ci-early-top ci-check THREADS=$(CI_FLOW_THREADS)
 
