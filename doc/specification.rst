@@ -265,7 +265,7 @@ The scan chains are stitched first by location, before placement, and again once
 RTL freeze
 ----------
 
-The RTL was frozen at commit cde6978, and the outline above is derived from that RTL. From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message. The changes since are the ``LOCK_LOST`` flag and the reset fixes of the two-clock FIFOs, the register file's transfer handshakes and the PRBS snapshot (commit e40572c).
+The RTL was frozen at commit cde6978, and the outline above is derived from that RTL. From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message. The changes since are the ``LOCK_LOST`` flag and the reset fixes of the two-clock FIFOs, the register file's transfer handshakes and the PRBS snapshot (commits e40572c and 126c09f).
 
 Release 1.1
 -----------
