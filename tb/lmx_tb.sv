@@ -448,12 +448,18 @@ module lmx_tb;
   real underrun_after_clear_ns = -1.0;
   int  underruns_at_clear = 0;
   real underrun_margin_ns = 60.0;
+  real last_word_ns = -1.0;
 
   function automatic void serdes_cycle(logic [1023:0] serdes_tx_data);
+    int delivered;
     if (!monitor_on) begin
       return;
     end
+    delivered = traffic.sb.delivered;
     traffic.sb.observe(serdes_tx_data, $realtime);
+    if (traffic.sb.delivered != delivered) begin
+      last_word_ns = $realtime;
+    end
     if (traffic.sb.failure != "") begin
       bench_fail(traffic.sb.failure);
     end
@@ -735,6 +741,71 @@ module lmx_tb;
     reg_write(REG_IDLE_LO, 32'h0);
   endtask
 
+  // links not up: fclk0, fclk1, fclk3 and core_clk idle from power-up with their resets low
+  task automatic idle_from_power_up();
+    lane_map map;
+    int count;
+    core_running = 0;
+    fclk_running = '{0, 0, 1, 0};
+    for (int m = 0; m < 4; m++) begin
+      rx_data[m] = traffic.random272();
+      rx_valid[m] = 0;
+    end
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = '0;
+    ahb_drive_idle();
+    ahb_hwdata = '0;
+    hresetn = 0;
+
+    // each reset falls once, since a simulated asynchronous reset acts on its edge and these clocks never run
+    core_rst_n = 1;
+    fclk_rst_n = 4'hF;
+    serdes_tx_rst_n = 1;
+    #(1.0);
+    core_rst_n = 0;
+    fclk_rst_n = 4'h0;
+    serdes_tx_rst_n = 0;
+    fork
+      begin
+        repeat (4) @(posedge fclk[2]);
+        #(0.2);
+        fclk_rst_n[2] = 1;
+      end
+      begin
+        repeat (4) @(posedge serdes_tx_clk);
+        #(0.2);
+        serdes_tx_rst_n = 1;
+      end
+      begin
+        repeat (4) @(posedge hclk);
+        #(1.0);
+        hresetn = 1;
+      end
+    join
+    wait_status(STATUS_RESETS, 32'h01B0_0000, 400.0, "domains idle from power-up");
+
+    // nothing pending towards the idle domains, whatever their acknowledge flops powered up with
+    reg_check(REG_STATUS, 32'h01B0_0000, 32'hFFFE_FFFF, "STATUS with clocks idle from power-up");
+    reg_check(REG_PRBS_CTRL, 32'h0, 32'hFFFF_FFFF, "PRBS_CTRL with clocks idle from power-up");
+    prbs_snapshot(2, 3, 0, count);
+    expect_true(count == 0, $sformatf("snapshot of partition 2 with other clocks idle: count %0d, expected 0", count));
+    reg_write(REG_PRBS_CTRL, 32'h0001_0003, 1);
+    reg_write(REG_UPDATE, 32'h01, 1);
+    reg_write(REG_UPDATE, 32'h20, 1);
+    update(6'b01_0100);
+    wait_applied(6'b01_0100, "RX2 and TX with other clocks idle");
+
+    // the shadow map takes writes while core_clk has never run
+    traffic.candidates = 4;
+    map = traffic.random_map();
+    write_map(map);
+    check_map(map);
+    reg_check(REG_STATUS, 32'h01B0_0014, 32'hFFFE_FFFF, "STATUS after transfers with clocks idle from power-up");
+    core_running = 1;
+    fclk_running = '{1, 1, 1, 1};
+  endtask
+
   // jumps since a mark, for scenarios that expect a given loss
   int jump_mark = 0;
 
@@ -889,6 +960,30 @@ module lmx_tb;
   // until one STATUS bit reads level
   task automatic wait_status_bit(int index, bit level, string what);
     wait_status(32'h1 << index, 32'(level) << index, 400.0, what);
+  endtask
+
+  // domain as in check_in_reset_level. a clock generator still gives an edge that is already due, so the clock is stopped
+  // just after a rising edge, with its reset falling in the same instant, and the synchronous resets behind it find no edge
+  task automatic stop_in_reset(int domain);
+    if (domain < 4) begin
+      @(posedge fclk[domain]);
+      #(0.1);
+      fclk_running[domain] = 0;
+      fclk_rst_n[domain] = 0;
+      on_fclk_reset(domain);
+    end else if (domain == 4) begin
+      @(posedge core_clk);
+      #(0.1);
+      core_running = 0;
+      core_rst_n = 0;
+      on_core_reset();
+    end else begin
+      @(posedge serdes_tx_clk);
+      #(0.1);
+      serdes_running = 0;
+      serdes_tx_rst_n = 0;
+      on_serdes_reset();
+    end
   endtask
 
   // sustained workload: all four modules at full rate behind a random map
@@ -1165,9 +1260,15 @@ module lmx_tb;
   // PRBS checkers and counters
   task automatic test_prbs();
     rx_config_t cfgs [4];
+    rx_config_t counting;
+    logic [31:0] value;
     int count_a;
     int count_b;
     int total;
+    int low;
+    int high;
+    int ended [2];
+    real limit;
     ahb_result_t result;
     watchdog_ns = 160000.0;
     start_up();
@@ -1300,6 +1401,60 @@ module lmx_tb;
     #(60.0);
     prbs_expect(1, 4, "PRBS on again");
     prbs_expect(1, 30, "PRBS on again");
+
+    // an fclk0 reset at each point of a snapshot of a stuck lane ends it with DONE at 0 or with the count that it took
+    fclk_reset(0);
+    wait_out_of_reset();
+    counting = '0;
+    counting.prbs_en = 1;
+    program_rx(0, counting);
+    ended = '{0, 0};
+    for (int delay = 0; delay < 16; delay++) begin
+      update(6'b00_0001);
+      wait_applied(6'b00_0001, "PRBS enable of partition 0");
+      for (int l = 0; l < PHYSICAL_LANES; l++) begin
+        traffic.model[0].checkers[l].enable(1);
+      end
+      #(10.0);
+      traffic.stuck_low[0][8 * 22 +: 8] = 8'hFF;
+      #(60.0);
+      reg_write(REG_PRBS_CTRL, 32'h0001_0016);
+
+      // the partition counts each byte a few cycles after the far die sends it
+      low = traffic.model[0].checkers[22].count - 8;
+      #(real'(delay));
+      high = traffic.model[0].checkers[22].count;
+      fclk_rst_n[0] = 0;
+      on_fclk_reset(0);
+      repeat (4) @(posedge fclk[0]);
+      #(0.2);
+      fclk_rst_n[0] = 1;
+      traffic.stuck_low[0] = '0;
+      limit = $realtime + 400.0;
+      reg_read(REG_PRBS_CTRL, value);
+      while (value[16]) begin
+        if ($realtime > limit) begin
+          bench_fail($sformatf("PRBS_CTRL %08h still busy after a reset of partition 0", value));
+        end
+        reg_read(REG_PRBS_CTRL, value);
+      end
+      ended[value[17]]++;
+      if (value[17]) begin
+        reg_read(REG_PRBS_COUNT, value);
+        expect_true(int'(value) >= low && int'(value) <= high,
+                    $sformatf("snapshot ended by a reset %0d ns after GO: DONE with a count of %0d, expected %0d to %0d", delay,
+                              value, low, high));
+      end
+      wait_out_of_reset();
+    end
+    $display("PRBS snapshots ended by a reset: %0d with DONE at 0, %0d with DONE and their count", ended[0], ended[1]);
+    expect_true(ended[0] > 0 && ended[1] > 0, "resets around a snapshot: DONE did not end both ways");
+    update(6'b00_0001);
+    wait_applied(6'b00_0001, "PRBS enable of partition 0");
+    for (int l = 0; l < PHYSICAL_LANES; l++) begin
+      traffic.model[0].checkers[l].enable(1);
+    end
+    #(20.0);
 
     // a different count on every lane, so that a lane select that picks another lane is seen
     for (int m = 0; m < 4; m++) begin
@@ -1625,10 +1780,17 @@ module lmx_tb;
     rx_config_t cfgs [4];
     lane_map map;
     logic [63:0] idle;
+    logic [31:0] value;
     ahb_result_t result;
     int words;
     int period;
+    int count;
+    int delivered;
+    real stop_ns;
+    real base_ns;
+    real flag_ns;
     watchdog_ns = 120000.0;
+    idle_from_power_up();
     start_up();
     for (int m = 0; m < 4; m++) begin
       cfgs[m] = traffic.random_deskew('0);
@@ -1779,6 +1941,113 @@ module lmx_tb;
                 "fclk0 stopped in reset: words did not resume at the first period after it");
     check_errors(8'h00, 8'h7F, "fclk0 reset with its clock stopped");
 
+    // fclk0 stops with its reset while a snapshot of partition 0 is under way, early enough in a period that no marker follows
+    wait_index_fed(20, 50, words);
+    mark_jumps();
+    traffic.sb.rule = JUMP_TO_PERIOD;
+    traffic.sb.strict_after_jump = 0;
+    clear_errors();
+    reg_write(REG_PRBS_CTRL, 32'h0001_0003);
+    #(3.0);
+    stop_in_reset(0);
+    traffic.items[0].delete();
+
+    // partition 0's read side clears at once, so the bond discards the other modules' words before their FIFOs fill
+    #(60.0);
+    reg_check(REG_ERROR, 32'h0, 32'h0000_000F, "RX_OVERFLOW with fclk0 stopped in reset");
+    #(140.0);
+    reg_check(REG_STATUS, 32'h0010_0000, 32'h0010_0000, "FCLK_RESET with fclk0 stopped");
+    reg_read(REG_PRBS_CTRL, value);
+    expect_true((value & 32'h0001_133F) == 32'h0000_0003, $sformatf("PRBS_CTRL reads %08h with fclk0 stopped in reset", value));
+    if (value[17]) begin
+      reg_check(REG_PRBS_COUNT, 32'h0, 32'hFFFF_FFFF, "PRBS_COUNT of a snapshot ended by a reset");
+    end
+    prbs_snapshot(1, 3, 0, count);
+    expect_true(count == 0, $sformatf("snapshot of partition 1 with fclk0 stopped: count %0d, expected 0", count));
+    fclk_running[0] = 1;
+    repeat (4) @(posedge fclk[0]);
+    #(0.2);
+    fclk_rst_n[0] = 1;
+    wait_out_of_reset();
+    for (int m = 1; m < 4; m++) begin
+      traffic.items[m].delete();
+    end
+    #(60.0);
+    traffic.sb.strict_after_jump = 1;
+    period = traffic.next_period;
+    traffic.queue_gap(8);
+    traffic.queue_periods(2, words);
+    wait_words(traffic.sb.delivered + 10);
+    expect_true(traffic.sb.jumps.size() > jump_mark && traffic.sb.jumps[traffic.sb.jumps.size() - 1].to_g == traffic.sb.first_of_period[period],
+                "fclk0 stopped during a snapshot: words did not resume at the first period after it");
+    check_errors(8'h00, 8'h7F, "fclk0 stopped during a snapshot");
+
+    // serdes_tx_clk stops with its reset in traffic: the write side shows no room at once
+    wait_index_fed(40, 80, words);
+    mark_jumps();
+    traffic.sb.rule = JUMP_ANY;
+    traffic.sb.strict_after_jump = 1;
+    clear_errors();
+    stop_in_reset(5);
+    stop_ns = $realtime;
+    @(posedge hclk);
+    #(1.0);
+    base_ns = $realtime;
+    for (int i = 0; i < 24; i++) begin
+      ahb_push(0, REG_ERROR, 32'h0);
+    end
+    ahb_run(1);
+    flag_ns = -1.0;
+    for (int i = 0; i < 24; i++) begin
+      result = result_pop(0, "ERROR after serdes_tx_clk stopped in reset");
+      if (flag_ns < 0.0 && result.rdata[5]) begin
+        flag_ns = base_ns + HCLK_PERIOD * real'(i + 1) - stop_ns;
+      end
+    end
+    $display("serdes_tx_clk stopped in reset: TX_OVERFLOW first read set %0.1f ns after it", flag_ns);
+    expect_true(flag_ns >= 0.0 && flag_ns < 40.0, $sformatf("TX_OVERFLOW first read set %0.1f ns after serdes_tx_clk stopped in reset",
+                                                           flag_ns));
+    serdes_running = 1;
+    repeat (4) @(posedge serdes_tx_clk);
+    #(0.2);
+    serdes_tx_rst_n = 1;
+    wait_out_of_reset();
+    traffic.sb.idle_before_allowed = 0;
+    traffic.feed(words);
+    wait_words(traffic.sb.delivered + 10);
+    check_errors(8'h20, 8'h00, "serdes_tx_clk stopped in reset");
+
+    // core_clk stops with its reset while the elastic buffers hold about 48 words
+    wait_delivered(3000.0, "before a start level of 48");
+    serdes_reset();
+    wait_out_of_reset();
+    apply_tx(idle, 48);
+    wait_index_fed(60, 100, words);
+    mark_jumps();
+    traffic.sb.rule = JUMP_TO_PERIOD;
+    traffic.sb.strict_after_jump = 1;
+    clear_errors();
+    stop_in_reset(4);
+    stop_ns = $realtime;
+    delivered = traffic.sb.delivered;
+
+    // the read side clears as soon as it sees the reset level, so the buffered words are dropped and no underrun follows
+    #(100.0);
+    $display("core_clk stopped in reset: %0d words left in the %0.1f ns after it", traffic.sb.delivered - delivered,
+             last_word_ns - stop_ns);
+    expect_true(last_word_ns < stop_ns + 10.0, $sformatf("a word left the serdes lanes %0.1f ns after core_clk stopped in reset",
+                                                          last_word_ns - stop_ns));
+    reg_check(REG_ERROR, 32'h0, 32'h0000_0080, "TX_UNDERRUN with core_clk stopped in reset");
+    core_running = 1;
+    repeat (4) @(posedge core_clk);
+    #(0.2);
+    core_rst_n = 1;
+    wait_out_of_reset();
+    traffic.feed(words);
+    wait_words(traffic.sb.delivered + 10);
+    check_errors(8'h00, 8'h7F, "core_clk stopped in reset");
+    apply_tx(idle, 16);
+
     // a long core reset spans markers, and the partitions drop what arrives in it without an overflow event
     wait_index_fed(40, 80, words);
     period = traffic.current_period[0];
@@ -1899,6 +2168,7 @@ module lmx_tb;
   task automatic test_reset_sweep();
     rx_config_t cfg;
     lane_map map;
+    lane_map other;
     ahb_result_t result;
     logic [63:0] idle;
     int period;
@@ -2002,6 +2272,44 @@ module lmx_tb;
       expect_true(traffic.sb.current == traffic.sb.identity, "active map is not the identity after core_rst_n");
     end
     check_errors(8'h00, 8'h7F, "map swaps against core_rst_n");
+
+    // core_clk stops with its reset around the marker that takes a swap, also while the swap's acknowledge is high
+    for (int offset = 0; offset < 32; offset += 2) begin
+      map = traffic.random_map();
+      write_map(map);
+      update(6'b10_0000);
+      #(30.0);
+      period = traffic.queue_period(0);
+      traffic.queue_gap(4);
+      while (traffic.current_period[0] != period) begin
+        @(negedge fclk[0]);
+        #(0.1);
+      end
+      #(real'(offset));
+      stop_in_reset(4);
+      wait_status_bit(STATUS_CORE_RESET, 1, "CORE_RESET with core_clk stopped");
+      other = traffic.random_map();
+      for (int w = 0; w < 16; w++) begin
+        ahb_push(1, reg_map(w), other.register_value(w));
+      end
+      ahb_run();
+      for (int w = 0; w < 16; w++) begin
+        void'(result_pop(0, $sformatf("MAP %0d write with core_clk stopped in reset %0d ns after a marker", w, offset)));
+      end
+      reg_check(REG_STATUS, 32'h1 << STATUS_CORE_RESET, 32'h0100_2020, "STATUS with core_clk stopped in reset");
+      reg_check(reg_map(offset % 16), other.register_value(offset % 16), 32'hFFFF_FFFF, "MAP written with core_clk stopped");
+      core_running = 1;
+      repeat (4) @(posedge core_clk);
+      #(0.2);
+      core_rst_n = 1;
+      wait_out_of_reset();
+      traffic.sb.rule = JUMP_TO_PERIOD;
+      traffic.sb.strict_after_jump = 1;
+      void'(traffic.queue_period(words));
+      wait_delivered(3000.0, $sformatf("core_clk stopped in reset %0d ns after a marker", offset));
+      expect_true(traffic.sb.current == traffic.sb.identity, "active map is not the identity after core_clk stopped in reset");
+    end
+    check_errors(8'h00, 8'h7F, "map swaps against a stopped core_clk");
 
     // core_rst_n at each point of a marker's way through the partition FIFOs
     for (int offset = 0; offset < 16; offset += 2) begin
