@@ -204,6 +204,17 @@ place_row [concat scan_en test_mode [bus scan_in 0 43] [bus scan_out 0 43]] righ
 # between pairs is too short for a tap, so it goes as well: those gaps carry wires only
 cut_rows -halo_width_x 2.0 -halo_width_y 1.08 -row_min_width 14.0
 
+# slivers between macros
+# cut_rows leaves a row a few sites wide where two macros' halos nearly meet (0.54 um at x = 363.6 um
+# with a partition 93.3 um wide), and its two end caps then share one site with no rail
+# joining the grid, which stops the grid's connectivity check
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] - [$box xMin] < round(2.0 * $dbu)} {
+    odb::dbRow_destroy $row
+  }
+}
+
 # placement regions
 # pass-through stage one sits in the gap by its input pins and stage two just above the mouth of
 # the channel; the register file sits at the left edge by the AHB pins; the placer keeps every

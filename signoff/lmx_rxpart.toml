@@ -76,8 +76,8 @@ reason = "level requests from the register file, each into an lmx_sync ahead of 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.write_gray_q", "u_fifo.write_bin_q[4]", "u_fifo.read_gray_q", "u_fifo.read_bin_q[4]"]
-reason = "Gray-coded FIFO pointers; synthesis shares the top bit of each with its binary count"
+from = ["u_fifo.write_gray_q", "u_fifo.read_gray_q", "u_fifo.read_bin_q[4]"]
+reason = "Gray-coded FIFO pointers; synthesis shares the top bit of the read pointer with its binary count"
 
 [[crossing]]
 scheme = "synchroniser"
