@@ -204,17 +204,6 @@ place_row [concat scan_en test_mode [bus scan_in 0 43] [bus scan_out 0 43]] righ
 # between pairs is too short for a tap, so it goes as well: those gaps carry wires only
 cut_rows -halo_width_x 2.0 -halo_width_y 1.08 -row_min_width 14.0
 
-# slivers between macros
-# cut_rows leaves a row a few sites wide where two macros' halos nearly meet (0.54 um at x = 363.6 um
-# with a partition 93.3 um wide), and its two end caps then share one site with no rail
-# joining the grid, which stops the grid's connectivity check
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box xMax] - [$box xMin] < round(2.0 * $dbu)} {
-    odb::dbRow_destroy $row
-  }
-}
-
 # placement regions
 # pass-through stage one sits in the gap by its input pins and stage two just above the mouth of
 # the channel; the register file sits at the left edge by the AHB pins; the placer keeps every
@@ -274,5 +263,30 @@ region register_file [list [expr {$edge_um + $port_strip}] $split [expr {$edge_u
 
 # taps and end caps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
+
+# slivers between macros
+# tapcell cuts the rows again with halos of its own, which leaves a row a few sites wide where two
+# macros nearly meet (0.54 um at x = 363.6 um with a partition 93.3 um wide); its two end caps
+# share one site with no rail joining the grid, which stops the grid's connectivity check
+set slivers {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] - [$box xMin] < round(2.0 * $dbu)} {
+    lappend slivers [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbRow_destroy $row
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "TAPCELL_ASAP7_75t_L"} continue
+  set box [$inst getBBox]
+  foreach sliver $slivers {
+    lassign $sliver x1 y1 x2 y2
+    if {[$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] >= $y1 && [$box yMax] <= $y2} {
+      odb::dbInst_destroy $inst
+      break
+    }
+  }
+}
+puts "floorplan: [llength $slivers] rows under 2 um removed with their end caps"
 
 write_db $::env(LMX_OUTPUT)
