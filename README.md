@@ -13,20 +13,17 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 | Release | Commit | Change | Sign-off runs |
 |---|---|---|---|
 | 1.0 | `73034bd` (flow files of `413098f`) | Both levels built from the RTL | `lmx_rxpart/route@413098f` and `lmx_top/route@413098f`: SIGNOFF PASS, also with `--release` (28 and 30 checks passed) |
-| 1.1 | not released | `ERROR.LOCK_LOST` (bit 8), made as an ECO on the release 1.0 top; the partition is that of release 1.0 | none passed: the ECO top of `1a3235e` fails sign-off's `routing` check (67 spacing markers), see Status |
+| 1.1 | not released | `ERROR.LOCK_LOST` (bit 8), made as an ECO on the release 1.0 top | none passed: the ECO top of `1a3235e` fails sign-off's `routing` check (67 spacing markers); the ECO is no longer built (see Status) |
+| next | not released (main) | `LOCK_LOST` in the RTL and five reset fixes; both levels laid out again | `lmx_rxpart` of `126c09f`: SIGNOFF FAIL on `slack` alone (setup -3.2 ps); `lmx_top`: TOPVERDICT |
 
 ## Status
 
-**Release 1.1 is not released.** It adds the `LOCK_LOST` error flag (interface document, `ERROR`) as a functional ECO on the routed database of the release 1.0 top, as the specification's section on late changes asks, and its parts are in: the specification and interface changes, the design review of the change (doc/design_review.rst, "Release 1.1 review"), the RTL and bench patch `eco/lock_lost.patch`, which make applies to a copy under `build/eco/src`, two fault patches, the ECO stages (`flow/eco_cones.py`, `flow/eco_change.tcl`, the route rounds `flow/eco_route.sh` with `flow/eco_route.tcl` and `flow/eco_check.tcl`, `flow/eco_repair.tcl`), the ECO's sign-off configuration `signoff/lmx_top_eco.toml` with its `[frozen]` table and goals, and the own checks on the ECO database. `rtl/`, `tb/`, `constraints/` and the release flow are those of release 1.0.
+**Main is not signed off.** The `LOCK_LOST` flag of release 1.1 and the fixes of five reset faults are in `rtl/`, and both levels were laid out again from it (runs/README.rst, "Reset fixes: both levels laid out again"). The fixes: the register file ignores the acknowledge of a domain that it sees in reset, so a stopped clock no longer holds `PRBS_CTRL.BUSY` or a pending transfer high; each two-clock FIFO sends its sides' reset levels across beside the clear requests, so the other side clears when a reset asserts whether or not that side's clock runs; the partition FIFO writes nothing while it clears; and the PRBS snapshot register holds its value through a reset. The bench tests each fix, and each fault patch in `faults/` (the design before its fix) fails its test in sign-off's `faults` check.
 
-What has run on release 1.1 (runs/README.rst, "Release 1.1: ECO trial and clean rebuild"):
+- The partition laid out from `126c09f` fails sign-off on one endpoint: setup -3.2 ps at SS, `pop` to a head register of the FIFO, where an `AOI22x1` drives 92 um of wire that the hold ECO's sizing-only repair cannot buffer. Every other check of its run passed (27), with hold +2.7 ps, 18.66 mW and a die of 9,845.2 um2 (`runs/lmx_rxpart_signoff.txt`).
+- TOPSTATUS
 
-- `make ci` on this machine from a clean clone of `1618668`: on the patched copy the bench (21 items) passed, coverage 100% of lines and branches, mutants 29 of 30 and 20 of 20 control mutants caught.
-- An ECO trial on a rebuild of `lmx_top/route@413098f`, on the machine before this one (stages of `da2f8bc`): sign-off's `equiv`, `crossings` and `structure` passed on the routed change; `frozen` read ports, pins, pin order and outline unchanged, 52 cells added, 8 removed, none resized or moved, and 364 nets rerouted, over the goal of 300; scan shift (44 chains, 36,922 flops), `xcheck-eco` and the floorplan and scan check passed on it. Its repair stage did not finish.
-- The machine was then replaced, with an empty build cache, and runs the flow about half as fast. A clean `make signoff` (from `1618668`, fast-forwarded to `08d3348`) rebuilt the partition and signed it off again with release 1.0's figures to the last digit (SIGNOFF PASS, 27 checks), and reached the release top's ECO with every figure equal to release 1.0's run, before the session had to end it. The stages that it finished are kept in the build cache.
-- The next session went on from that cache (`make signoff` from `dd12488`): the release top's ECO, final files and GDS gave release 1.0's figures again, its sign-off reported SIGNOFF PASS (29 checks, the same figures), and scan shift, the floorplan and scan check and every own check on the release pair passed. The ECO's change stage then ran, and its repair stage found the new synchronizer's first stage over the slew margin. The cause was the change stage's placement of the inverter between the synchronizer's stages, about 100 um from both (design review, F7). The change stage is fixed, the floorplan and scan check now bounds every synchronizer's stage-to-stage wire, and the ECO was started again from its change stage.
-- The session after that (runs/README.rst, "Second continuation") finished the fixed ECO (its repair stage now skips the router when it changes nothing) and ran the ECO's sign-off for the first time: `signoff run -j 10 signoff/lmx_top_eco.toml --record` reported **SIGNOFF FAIL** with 29 checks passed. `electrical` failed on one item: the new flag's write-1-to-clear gate read `ahb_hwdata[8]` on the port's own net, beside its input buffer (design review, F8). `goals` was open on 313 rerouted nets (goal 300). `frozen`, `equiv`, `crossings`, `bench`, `mutants`, `drc`, `lvs`, `slack` at every corner and mode (setup +22.8 ps; hold +1.2 ps at FF, on the path of F8) and the rest passed, as did `scan-eco` and `xcheck-eco`. The change stage now takes such a port's buffer output, and holds the release's nets as FIXED wiring for its first five route passes (928 down to 30 markers, with no held net moved); its run with both fixes was in the route with every net free (60, 60, 60, 74 and 55 markers after five passes) when the session had to land, and it wrote no database.
-- This session (runs/README.rst, "Third continuation"), on a new machine with an empty build cache: the release stages were rebuilt from a clean clone with release 1.0's flow figures (partition core_clk setup +3.2 ps and hold +7.1 ps; top core_clk +30.6 and +4.5 ps), and the ECO's route was rewritten (design review, F9). The change stage now ends at its global route, and `flow/eco_route.sh` routes in rounds: in each, every release net not yet freed is held as special wiring, a copy of its routed shapes, so that the router routes only the free nets, and a session of its own (`flow/eco_check.tcl`) checks a box around each new cell and frees the release nets named at its markers for the next round. The ECO top of `1a3235e` took three rounds (18 minutes). Its sign-off (`signoff run --record` and `--release`) reported **SIGNOFF FAIL** with 27 checks passed: `lvs`, `frozen`, `equiv`, `crossings`, `electrical`, `slack`, `clocks`, `power`, `mutants` and the rest passed; `routing` failed with 67 corner-spacing and end-of-line markers on M2 to M4, 66 of them between a net that was free in the rounds and a held one, since the router does not hold its wires to those rules against a special net's shapes, and `drc` found 45 of them in the GDS; `goals` was open at 315 rerouted nets (bound 300); `levels` failed because the partition's own run was not repeated on this machine. An earlier ECO top of the same session (`2b4976b`, its check run in the route's own session) failed `lvs` with 18 shorts, mostly held M2 wires over the new flops. Release 1.1 is therefore not signed off.
+The ECO of release 1.1 is no longer built, since the flag is now in the RTL. Its patch (`eco/lock_lost.patch`), scripts (`flow/eco_cones.py`, `flow/eco_design.py`, `flow/eco_change.tcl`, `flow/eco_route.sh`, `flow/eco_route.tcl`, `flow/eco_check.tcl`, `flow/eco_freeze.tcl`, `flow/eco_repair.tcl`, `flow/lmx_top_eco.mk`, `flow/picture_eco.tcl`) and sign-off configuration (`signoff/lmx_top_eco.toml`) stay in the tree outside the build and CI; they run with the Makefiles of commit `aa86edb`, where `make eco` and `make signoff-eco` drive them. Its last ECO top (`1a3235e`) failed sign-off's `routing` and `drc` checks and its rerouted-net goal (runs/README.rst, "Third continuation").
 
 **Release 1.0**, made from commit `73034bd` (flow files of `413098f`): `make signoff` from an empty build folder, then `make handoff`, then `signoff run --release` at both levels, each with its own `--out`. Both release runs reported SIGNOFF PASS: `lmx_rxpart` 28 checks passed, `lmx_top` 30 checks passed. No miss is left open by the release bars; the surviving mutants in `signoff/pending` are the project's own rows and are within the mutant limits.
 
@@ -39,7 +36,7 @@ Both levels are signed off from one `make signoff` in a clean clone of `413098f`
 
 The top's input-slew miss of the run before (`lmx_top/route@bf654c0`) had two causes, both mended in the flow: the hold ECO's cells stood at the partitions' scan-input pins (now ahead of the buffer that drives such a pin), and routing the ECO's nets again lengthened one scan net past the 320 ps limit, which `repair_design`'s own estimate did not see (now a pass on extracted parasitics before and after the ECO's route). See runs/README.rst, "Slew at the partitions' scan inputs and after the ECO's route".
 
-The RTL is frozen at commit cde6978, the last change to `rtl/`. From then on, an RTL change needs a reason from a report, a review finding or a failing test (specification, RTL freeze). The bench passes at both levels with 100% line and branch coverage.
+The RTL was frozen at commit cde6978 for release 1.0. The changes since (`LOCK_LOST` and the reset fixes, `e40572c` and `126c09f`) each give their reason in the commit message (specification, RTL freeze). The bench passes at both levels with 100% line and branch coverage.
 
 ## Targets and results
 
@@ -77,14 +74,13 @@ Every figure names the run that made it; the runs are described in [runs/README.
 
 ## Open items
 
-- Release 1.1 is not signed off. The ECO top of `1a3235e` fails sign-off's `routing` check with 67 markers between nets freed in the route rounds and held release nets (runs/README.rst, "Third continuation"). The next step is to hold the router to the full rules against the held wires: check in a session of its own around every free net's wiring as well as around the new cells (the check's time follows its area), or end the rounds with a route in which every net is a signal net again, starting from the rounds' result. There is no 1.1 hand-off and no passed `--release` run.
-- The ECO's own check of every endpoint against release 1.0 (`slack-eco`) fails on the `1a3235e` top: no endpoint is below 0 ps, but 2,631 release endpoints lost setup slack and 2,594 lost hold slack at SS, most by under 1 ps and 39 by 5 ps or more of hold, the worst among register-file flops near the new flops (runs/README.rst, "Third continuation"). The issue asks that no release endpoint be worse. The cause was not read; one candidate is the new flops' load on the release clock leaves, which moves those leaves' arrival.
-- The ECO's goal on rerouted nets is missed: 364 nets on the trial, 313 on the first rebuild's ECO database and 315 on the `1a3235e` top, against the bound of 300 set before any run (row `lmx_top_eco:goals:nets_rerouted` in `signoff/pending`). Freeing the release nets around the new cells moved as many nets as a route with every net free.
-- The ECO database that sign-off read on 2026-12-26 at 00:58 failed `electrical` at `ahb_hwdata[8]` (design review, F8), fixed in `16eadc7`; the `1a3235e` top passed `electrical`. Why the repair stage's own hold read +14.7 ps over its scope where sign-off read +1.2 ps at FF on that path, which starts at an input port, is not settled.
-- `runs/lmx_top_eco.png` is the `1a3235e` ECO top, which has not passed sign-off; `make -f flow/Makefile picture-eco` draws only the outlines and the new cells' rings.
-- On the patched copy one mutant survives (the inverted toggle delay flop of partition 1's `RX_OVERFLOW` flag, as at the release 1.0 top), row `lmx_top_eco_surviving_mutants`.
-- One mutant at the top and one control mutant at the partition survive (the partition's other control mutants: 19 of 20 caught, 2 more proved equivalent and replaced); none of the survivors is reachable from the ports (see `signoff/pending`). In CI's partition run the tool's proof of control mutant 94 sometimes stops undecided at its frame limit, and 94 then counts as a second survivor (18 of 20, still above the bar of 14); runs/README.rst, "Continuation from the build cache".
-- The partition's capture inputs hold at SS by +3.0 ps in its own sign-off (+20.2 ps flat at the top). Hold repair does not touch them, so their margin rests on the capture trunk's target alone.
+- The partition of `126c09f` misses setup by 3.2 ps at SS on `pop` to `u_fifo.out_data[248]` (row `lmx_rxpart:slack:setup/func/SS`). The head select's last gate drives the head register over about 92 um of wire, and the routed hold ECO repairs setup by sizing only. The next run should buffer such a net, in the ECO's setup repair or by a wire-length bound before the tree.
+- TOPOPEN
+- The ECO of release 1.1 stays unsigned and outside the build (its routing, drc and rerouted-net misses, and `slack-eco`'s, are in runs/README.rst, "Third continuation"). Its rows in `signoff/pending` belong to `signoff/lmx_top_eco.toml`, which CI and `make signoff` no longer run.
+- The hand-off files of main have not been written (`make handoff`), and no `--release` run was made.
+- `runs/signoff.csv` still holds release 1.0's figures, since no run of main has passed; the partition run's figures are in `runs/lmx_rxpart_signoff.txt`.
+- Surviving mutants (see `signoff/pending`): at the top one of 30 in release 1.0 (TOPMUT). At the partition all 30 are caught, and of the 20 control mutants 17 in the run of `126c09f`: the head-ready hold of `out_data` survives, and two that earlier runs proved equivalent count as survivors whenever the tool's proof of them stops undecided at its frame limit (in release 1.0's run one of them did not). The bar is 14.
+- The partition's worst hold is +2.7 ps at SS in the sign-off run of `126c09f` (+3.0 ps, at a capture input, in release 1.0's; +20.2 ps flat at the top there). Hold repair does not touch them, so their margin rests on the capture trunk's target alone.
 - The hold ECO's first route attempt stopped with DRT-1231 on earlier top runs; the closing run routed at its first attempt. The scripted retry stays; the cause is not settled.
 - The slew passes name output ports over the 288 ps pre-route margin (`pt_out_data[81]`, `[179]`) as left, since they swap only cell drivers; no port was over its limit at sign-off.
 - Release 1.0's `make signoff` took 4 h 11 min on 10 threads and `make handoff` 38 minutes on 2 threads, on the machine of that release. The machine of the three sessions before this one ran the flow about half as fast; the present one runs it at about release 1.0's speed (the release stages of both levels, without their sign-off, in 2 h 57 min on 10 threads).
@@ -97,20 +93,14 @@ The project needs these installed tools: the `signoff` command (the project's si
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lint, sign-off's lock, design, bench, mutants and coverage checks of the partition and of the release 1.1 patched copy, lock, design and bench of the release 1.0 top, the partition through global placement with its constraint checks, `signoff --early` at both levels, and the floorplan and scan check; the function checks (on `THREADS`) and the flow checks (on `CI_FLOW_THREADS`, 4) run side by side |
-| `make bench` | Sign-off's function checks at both levels and on the patched copy (`bench-rxpart`, `bench-top`, `bench-eco`) |
-| `make bench-eco` | The patched copy of release 1.1 (`build/eco/src`), then sign-off's lock, design, bench, mutants and coverage checks on it, faults included |
+| `make ci` | The test command: lint, sign-off's lock, design, bench, mutants and coverage checks of both levels, the partition through global placement with its constraint checks, `signoff --early` at both levels, and the floorplan and scan check; the function checks (on `THREADS`) and the flow checks (on `CI_FLOW_THREADS`, 4) run side by side |
+| `make bench` | Sign-off's function checks at both levels (`bench-rxpart`, `bench-top`) |
 | `make synth place` | Synthesis and placement of the partition, its views, then the top |
 | `make check` | Floorplan and scan targets of the placed levels |
 | `make layout` | Both levels to GDS, partition first, with the partition's views |
-| `make signoff` | Both levels of release 1.0 to GDS, the ECO of release 1.1 on the released top, the sign-off command on the partition, the release 1.0 top and the ECO top, and the project's own checks on both tops (`xcheck`, `scan-rxpart`, `scan-top`, `check`, `own-checks`, then `scan-eco`, `xcheck-eco`, `own-checks-eco`); the top's synthesis runs beside the partition's layout, the partition's sign-off (on `PART_SIDE_JOBS` = 4 cores), its scan shift and `xcheck` beside the top's layout, and the ECO's change stage (its edit on 8 threads, its route rounds on 11) beside the release top's sign-off (on `TOP_SIDE_JOBS` = 4 cores); the full runs record their figures in `runs/signoff.csv` |
-| `make eco` | Release 1.1: the patched copy, its synthesis, and the ECO on the released top (`build/flow/lmx_top_eco`), through its repair, fill and final files; it needs the release top's final database |
-| `make signoff-eco` | `signoff run signoff/lmx_top_eco.toml --record` on the ECO top |
-| `make own-checks-eco` | The own checks on the ECO top with the partition: flat timing, clock trees, capture tables, SLVT share, the partition's utilization, unannotated nets (`build/checks_eco`), the floorplan and scan check on the ECO database (`check-eco`), and every endpoint's slack against release 1.0 (`slack-eco`) |
-| `make scan-eco`, `make xcheck-eco` | Scan shift through every chain of the ECO top's netlist; the four-state simulation of the patched copy |
-| `make handoff` | Release 1.1's hand-off files: GDS, netlist, SPEF, SDC of each mode, LEF and Liberty at SS, TT and FF of the partition (release 1.0's) and of the ECO top, into `build/handoff`; it stops if the ECO top has not been built. `make -f flow/Makefile handoff HANDOFF_TOP=build/flow/lmx_top` writes release 1.0's |
-| `make -f flow/Makefile picture-eco` | The picture of the ECO top with its new cells ringed, `runs/lmx_top_eco.png` |
+| `make signoff` | Both levels to GDS, the sign-off command on each, and the project's own checks (`xcheck`, `scan-rxpart`, `scan-top`, `check`, `own-checks`); the top's synthesis runs beside the partition's layout, and the partition's sign-off (on `PART_SIDE_JOBS` = 4 cores), its scan shift and `xcheck` beside the top's layout; the full runs record their figures in `runs/signoff.csv` |
+| `make handoff` | The hand-off files of both levels: GDS, netlist, SPEF, SDC of each mode, LEF and Liberty at SS, TT and FF, into `build/handoff` |
 | `make -f flow/Makefile capture-tables LMX_RUN_NAME=...` | The per-lane capture tables in `doc/capture`, headed by the run they come from |
 | `make -f flow/Makefile cell-classes` | The cells that each level gained after placement, by cause (`scripts/post_place_cells.tcl`) |
 
-Built files go to `build/`, which may be a link to a cache folder. Every make target runs on 10 threads unless `THREADS` is given; the signed-off runs used 10, and the routers' results depend on the count. The ECO's stages have fixed counts of their own whatever `THREADS` says: 8 for the change stage's edit, 11 for its route rounds and for the repair and final stages.
+Built files go to `build/`, which may be a link to a cache folder. Every make target runs on 10 threads unless `THREADS` is given; the signed-off runs used 10, and the routers' results depend on the count.
