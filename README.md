@@ -14,14 +14,14 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 |---|---|---|---|
 | 1.0 | `73034bd` (flow files of `413098f`) | Both levels built from the RTL | `lmx_rxpart/route@413098f` and `lmx_top/route@413098f`: SIGNOFF PASS, also with `--release` (28 and 30 checks passed) |
 | 1.1 | not released | `ERROR.LOCK_LOST` (bit 8), made as an ECO on the release 1.0 top | none passed: the ECO top of `1a3235e` fails sign-off's `routing` check (67 spacing markers); the ECO is no longer built (see Status) |
-| next | not released (main) | `LOCK_LOST` in the RTL and five reset fixes; both levels laid out again | `lmx_rxpart` of `126c09f`: SIGNOFF FAIL on `slack` alone (setup -3.2 ps); `lmx_top`: TOPVERDICT |
+| next | not released (main) | `LOCK_LOST` in the RTL and five reset fixes; both levels laid out again | `lmx_rxpart` of `126c09f`: SIGNOFF FAIL on `slack` alone (setup -3.2 ps); `lmx_top` of `126c09f` (flow files of `4c4b5c4`): not signed off; its flow misses core_clk setup at global route (-89.3 ps) |
 
 ## Status
 
 **Main is not signed off.** The `LOCK_LOST` flag of release 1.1 and the fixes of five reset faults are in `rtl/`, and both levels were laid out again from it (runs/README.rst, "Reset fixes: both levels laid out again"). The fixes: the register file ignores the acknowledge of a domain that it sees in reset, so a stopped clock no longer holds `PRBS_CTRL.BUSY` or a pending transfer high; each two-clock FIFO sends its sides' reset levels across beside the clear requests, so the other side clears when a reset asserts whether or not that side's clock runs; the partition FIFO writes nothing while it clears; and the PRBS snapshot register holds its value through a reset. The bench tests each fix, and each fault patch in `faults/` (the design before its fix) fails its test in sign-off's `faults` check.
 
 - The partition laid out from `126c09f` fails sign-off on one endpoint: setup -3.2 ps at SS, `pop` to a head register of the FIFO, where an `AOI22x1` drives 92 um of wire that the hold ECO's sizing-only repair cannot buffer. Every other check of its run passed (27), with hold +2.7 ps, 18.66 mW and a die of 9,845.2 um2 (`runs/lmx_rxpart_signoff.txt`).
-- TOPSTATUS
+- The top laid out from the same RTL misses core_clk setup on the paths from partition 3's `out_resync` and `out_level` through the bond to the partitions' `pop`: -82.1 ps after the clock tree and -89.3 ps at global route (release 1.0: -10.4 ps at global route, +20.6 ps after detailed routing). Its detailed route was still running when this was written, and its sign-off has not run (runs/README.rst, "Reset fixes: both levels laid out again").
 
 The ECO of release 1.1 is no longer built, since the flag is now in the RTL. Its patch (`eco/lock_lost.patch`), scripts (`flow/eco_cones.py`, `flow/eco_design.py`, `flow/eco_change.tcl`, `flow/eco_route.sh`, `flow/eco_route.tcl`, `flow/eco_check.tcl`, `flow/eco_freeze.tcl`, `flow/eco_repair.tcl`, `flow/lmx_top_eco.mk`, `flow/picture_eco.tcl`) and sign-off configuration (`signoff/lmx_top_eco.toml`) stay in the tree outside the build and CI; they run with the Makefiles of commit `aa86edb`, where `make eco` and `make signoff-eco` drive them. Its last ECO top (`1a3235e`) failed sign-off's `routing` and `drc` checks and its rerouted-net goal (runs/README.rst, "Third continuation").
 
@@ -75,11 +75,11 @@ Every figure names the run that made it; the runs are described in [runs/README.
 ## Open items
 
 - The partition of `126c09f` misses setup by 3.2 ps at SS on `pop` to `u_fifo.out_data[248]` (row `lmx_rxpart:slack:setup/func/SS`). The head select's last gate drives the head register over about 92 um of wire, and the routed hold ECO repairs setup by sizing only. The next run should buffer such a net, in the ECO's setup repair or by a wire-length bound before the tree.
-- TOPOPEN
+- The top misses core_clk setup on partition 3's `out_resync` and `out_level` to the partitions' `pop`, across the die through the bond. A buffer at each partition's `out_resync` pin, inserted after placement in a trial, took the miss from -82.1 to -31.4 ps after the clock tree and from -89.3 to -77.0 ps at global route, where `out_level[4]` then leads; the bond's logic sits near x = 145 um, left of the band's centre. The next run needs the bond placed between the partitions or the bond's path shortened, and the top's sign-off.
 - The ECO of release 1.1 stays unsigned and outside the build (its routing, drc and rerouted-net misses, and `slack-eco`'s, are in runs/README.rst, "Third continuation"). Its rows in `signoff/pending` belong to `signoff/lmx_top_eco.toml`, which CI and `make signoff` no longer run.
 - The hand-off files of main have not been written (`make handoff`), and no `--release` run was made.
 - `runs/signoff.csv` still holds release 1.0's figures, since no run of main has passed; the partition run's figures are in `runs/lmx_rxpart_signoff.txt`.
-- Surviving mutants (see `signoff/pending`): at the top one of 30 in release 1.0 (TOPMUT). At the partition all 30 are caught, and of the 20 control mutants 17 in the run of `126c09f`: the head-ready hold of `out_data` survives, and two that earlier runs proved equivalent count as survivors whenever the tool's proof of them stops undecided at its frame limit (in release 1.0's run one of them did not). The bar is 14.
+- Surviving mutants (see `signoff/pending`): at the top one of 30 (the inverted toggle delay flop of partition 1's `RX_OVERFLOW` flag), with all 20 control mutants caught, in release 1.0 and in CI's run of main. At the partition all 30 are caught, and of the 20 control mutants 17 in the run of `126c09f`: the head-ready hold of `out_data` survives, and two that earlier runs proved equivalent count as survivors whenever the tool's proof of them stops undecided at its frame limit (in release 1.0's run one of them did not). The bar is 14.
 - The partition's worst hold is +2.7 ps at SS in the sign-off run of `126c09f` (+3.0 ps, at a capture input, in release 1.0's; +20.2 ps flat at the top there). Hold repair does not touch them, so their margin rests on the capture trunk's target alone.
 - The hold ECO's first route attempt stopped with DRT-1231 on earlier top runs; the closing run routed at its first attempt. The scripted retry stays; the cause is not settled.
 - The slew passes name output ports over the 288 ps pre-route margin (`pt_out_data[81]`, `[179]`) as left, since they swap only cell drivers; no port was over its limit at sign-off.
