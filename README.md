@@ -18,7 +18,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-**Main is not signed off.** The `LOCK_LOST` flag of release 1.1 and the fixes of five reset faults are in `rtl/`, and both levels were laid out again from it (runs/README.rst, "Reset fixes: both levels laid out again"). The fixes: the register file ignores the acknowledge of a domain that it sees in reset, so a stopped clock no longer holds `PRBS_CTRL.BUSY` or a pending transfer high; each two-clock FIFO sends its sides' reset levels across beside the clear requests, so the other side clears when a reset asserts whether or not that side's clock runs; the partition FIFO writes nothing while it clears; and the PRBS snapshot register holds its value through a reset. The bench tests each fix, and each fault patch in `faults/` (the design before its fix) fails its test in sign-off's `faults` check.
+**Main is not signed off.** The `LOCK_LOST` flag of release 1.1 and the fixes of five reset faults are in `rtl/`, and both levels were laid out again from it (runs/README.rst, "Reset fixes: both levels laid out again"). The fixes: the register file ignores the acknowledge of a domain that it sees in reset, so a stopped clock no longer holds `PRBS_CTRL.BUSY` or a pending transfer high; each two-clock FIFO sends its sides' reset levels across beside the clear requests, so the other side clears when a reset asserts whether or not that side's clock runs; the partition FIFO writes nothing while it clears; and the PRBS snapshot register holds its value through a reset. The bench tests each fix, and each fault patch in `faults/` (the design before its fix) fails its own test in a bench run with the patch applied; sign-off's `faults` check ran the partition's two and caught both.
 
 - The partition laid out from `126c09f` fails sign-off on one endpoint: setup -3.2 ps at SS, `pop` to a head register of the FIFO, where an `AOI22x1` drives 92 um of wire that the hold ECO's sizing-only repair cannot buffer. Every other check of its run passed (27), with hold +2.7 ps, 18.66 mW and a die of 9,845.2 um2 (`runs/lmx_rxpart_signoff.txt`).
 - The top laid out from the same RTL misses core_clk setup on the paths from partition 3's `out_resync` and `out_level` through the bond to the partitions' `pop`: -82.1 ps after the clock tree and -89.3 ps at global route (release 1.0: -10.4 ps at global route, +20.6 ps after detailed routing). Its detailed route ended at 0 markers, and its timing on the extracted route read -48.6 ps at 3 endpoints (core_clk hold -8.1 ps before the hold ECO). Its later stages were running at landing, and its sign-off has not run (runs/README.rst, "Reset fixes: both levels laid out again").
@@ -40,7 +40,7 @@ The RTL was frozen at commit cde6978 for release 1.0. The changes since (`LOCK_L
 
 ## Targets and results
 
-The table is release 1.0's, since release 1.1 has no signed-off figures yet. All figures come from the closing run above: `lmx_rxpart/route@413098f` and `lmx_top/route@413098f`, made by `make signoff` at `413098f` (sign-off read at `73034bd`), unless a row says otherwise.
+The table is release 1.0's, since neither release 1.1 nor main has signed-off figures yet; main's figures are in Status above. All figures come from the closing run above: `lmx_rxpart/route@413098f` and `lmx_top/route@413098f`, made by `make signoff` at `413098f` (sign-off read at `73034bd`), unless a row says otherwise.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
