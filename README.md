@@ -21,7 +21,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 **Main is not signed off.** The `LOCK_LOST` flag of release 1.1 and the fixes of five reset faults are in `rtl/`, and both levels were laid out again from it (runs/README.rst, "Reset fixes: both levels laid out again"). The fixes: the register file ignores the acknowledge of a domain that it sees in reset, so a stopped clock no longer holds `PRBS_CTRL.BUSY` or a pending transfer high; each two-clock FIFO sends its sides' reset levels across beside the clear requests, so the other side clears when a reset asserts whether or not that side's clock runs; the partition FIFO writes nothing while it clears; and the PRBS snapshot register holds its value through a reset. The bench tests each fix, and each fault patch in `faults/` (the design before its fix) fails its own test in a bench run with the patch applied; sign-off's `faults` check ran the partition's two and caught both.
 
 - The partition laid out from `126c09f` fails sign-off on one endpoint: setup -3.2 ps at SS, `pop` to a head register of the FIFO, where an `AOI22x1` drives 92 um of wire that the hold ECO's sizing-only repair cannot buffer. Every other check of its run passed (27), with hold +2.7 ps, 18.66 mW and a die of 9,845.2 um2 (`runs/lmx_rxpart_signoff.txt`).
-- The top laid out from the same RTL misses core_clk setup on the paths from partition 3's `out_resync` and `out_level` through the bond to the partitions' `pop`: -82.1 ps after the clock tree and -89.3 ps at global route (release 1.0: -10.4 ps at global route, +20.6 ps after detailed routing). Its detailed route ended at 0 markers, and its timing on the extracted route read -48.6 ps at 3 endpoints (core_clk hold -8.1 ps before the hold ECO). Its later stages were running at landing, and its sign-off has not run (runs/README.rst, "Reset fixes: both levels laid out again").
+- The top laid out from the same RTL misses core_clk setup on the paths from partition 3's `out_resync` and `out_level` through the bond to the partitions' `pop`: -82.1 ps after the clock tree and -89.3 ps at global route (release 1.0: -10.4 ps at global route, +20.6 ps after detailed routing). Its detailed route ended at 0 markers, and its timing on the extracted route read -48.6 ps at 3 endpoints (core_clk hold -8.1 ps before the hold ECO). Its hold ECO's route was ended for landing (217 markers after three passes of its retry), so there is no final top database, and its sign-off has not run (runs/README.rst, "Reset fixes: both levels laid out again").
 
 The ECO of release 1.1 is no longer built, since the flag is now in the RTL. Its patch (`eco/lock_lost.patch`), scripts (`flow/eco_cones.py`, `flow/eco_design.py`, `flow/eco_change.tcl`, `flow/eco_route.sh`, `flow/eco_route.tcl`, `flow/eco_check.tcl`, `flow/eco_freeze.tcl`, `flow/eco_repair.tcl`, `flow/lmx_top_eco.mk`, `flow/picture_eco.tcl`) and sign-off configuration (`signoff/lmx_top_eco.toml`) stay in the tree outside the build and CI; they run with the Makefiles of commit `aa86edb`, where `make eco` and `make signoff-eco` drive them. Its last ECO top (`1a3235e`) failed sign-off's `routing` and `drc` checks and its rerouted-net goal (runs/README.rst, "Third continuation").
 
