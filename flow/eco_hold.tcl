@@ -66,6 +66,50 @@ if {[info exists ::env(LMX_ECO_HOLD_CELLS)]} {
     repair_timing -setup -setup_margin $::env(LMX_ECO_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
       -skip_buffering -skip_buffer_removal
   }
+  # long nets on the paths that still miss setup with the margin (LMX_ECO_SETUP_BUFFERS: buffer
+  # cell, the distance in um and the slew in ps): sizing cannot mend a gate that has no larger
+  # size, such as the AOI22x1 of the head select whose 92 um net to a head register took 72 ps
+  # and left 192 ps of slew at the register (-3.4 ps at SS on lmx_rxpart/route@126c09f); each
+  # stage whose load lies farther than the distance from its driver and sees more than that slew
+  # gets a buffer beside the driver for that load
+  set setup_buffers {}
+  if {[info exists ::env(LMX_ECO_SETUP_BUFFERS)] && [info exists ::env(LMX_ECO_SETUP_MARGIN)]} {
+    lassign $::env(LMX_ECO_SETUP_BUFFERS) buffer_cell reach_um slew_ps
+    set dbu [$block getDbUnitsPerMicron]
+    set stages {}
+    foreach path [find_timing_paths -path_delay max -slack_max $::env(LMX_ECO_SETUP_MARGIN) -group_path_count 200 -endpoint_path_count 1] {
+      set previous ""
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {$previous ne "" && [get_property $previous direction] eq "output" && [get_property $pin direction] eq "input"} {
+          set driver [sta::sta_to_db_pin $previous]
+          set load [sta::sta_to_db_pin $pin]
+          set slew [get_property $pin slew_max]
+          if {$driver ne "NULL" && $load ne "NULL" && ![[[$load getInst] getMaster] isBlock] && $slew > $slew_ps} {
+            lassign [$driver getAvgXY] - dx dy
+            lassign [$load getAvgXY] - lx ly
+            set distance [expr {(abs($dx - $lx) + abs($dy - $ly)) / double($dbu)}]
+            if {$distance > $reach_um} {
+              dict set stages [get_full_name $pin] [list [[$driver getNet] getName] [expr {$dx + ($lx - $dx) / 8}] \
+                [expr {$dy + ($ly - $dy) / 8}] $distance [get_full_name $previous] $slew $pin]
+            }
+          }
+        }
+        set previous $pin
+      }
+    }
+    set index 0
+    foreach {load stage} $stages {
+      lassign $stage net x y distance driver slew load_pin
+      set name lmx_eco_setup_buffer_$index
+      insert_buffer -buffer_cell $buffer_cell -load_pins $load_pin \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name
+      lappend setup_buffers $name
+      puts [format "eco hold: setup buffer %s on %s for %s, %.1f um from %s, %.0f ps of slew" $name $net $load $distance $driver $slew]
+      incr index
+    }
+    puts "eco hold: [llength $setup_buffers] setup buffers"
+  }
   # scan outputs (LMX_ECO_PORT_BUFFERS, a port pattern): once the chains are stitched again after
   # the tree, a chain's last register lies up to 50 um from its port, and the port buffer placed
   # for the old chain stood between them; the partition's scan_out[1] then came 592 ps after the
@@ -141,7 +185,7 @@ if {[info exists ::env(LMX_ECO_HOLD_CELLS)]} {
   }
   set unrouted [lmx_eco_unroute $block $new_cells]
   set port_buffers [llength [lmap inst $moved { expr {[string match BUF* [[$inst getMaster] getName]] ? $inst : [continue]} }]]
-  puts "eco hold: $inserted delay cells, $resized cells resized, $port_buffers port buffers moved and [expr {[llength $new_cells] - $inserted - $resized - $port_buffers}] buffers added by slew repair, $unrouted nets to route again"
+  puts "eco hold: $inserted delay cells, $resized cells resized, $port_buffers port buffers moved, [llength $setup_buffers] setup buffers and [expr {[llength $new_cells] - $inserted - $resized - $port_buffers - [llength $setup_buffers]}] buffers added by slew repair, $unrouted nets to route again"
   global_route -end_incremental -allow_congestion
   detailed_route -output_drc $::env(LMX_DRC_REPORT) -droute_end_iter 64 -verbose 1
 
