@@ -44,19 +44,21 @@ PART_ROUTE := $(PART_PLACE) LMX_HOLD_MARGIN=8 LMX_SETUP_MARGIN=15 LMX_CORNERS='S
 # cell on them in SLVT (lmx_rxpart/route@7a7c2ac); the ECO's two-corner session reads those budgets
 # about 4 ps looser than the sign-off command, which picks their reference register at each corner
 # alone; hold cells at a 3 ps margin catch what the repair costs
-# the scan outputs' port buffers move to their pins (see flow/eco_hold.tcl)
-PART_ECO := LMX_ECO_HOLD_CELLS='BUFx2_ASAP7_75t_R 10 25 3' LMX_ECO_HOLD_ROUNDS=3 LMX_ECO_SETUP_MARGIN=8 LMX_ECO_PORT_BUFFERS='scan_out*'
+# the scan outputs' port buffers move to their pins, and a net longer than 30 um on a path within
+# the setup margin takes a buffer beside its driver where its load sees over 80 ps of slew (see
+# flow/eco_hold.tcl)
+PART_ECO := LMX_ECO_HOLD_CELLS='BUFx2_ASAP7_75t_R 10 25 3' LMX_ECO_HOLD_ROUNDS=3 LMX_ECO_SETUP_MARGIN=8 LMX_ECO_SETUP_BUFFERS='BUFx4f_ASAP7_75t_SL 30 80' LMX_ECO_PORT_BUFFERS='scan_out*'
 # a slew margin for the data slew that routing added (lmx_top/route@d26f4ec), a setup margin for
 # the partitions' inner paths that flat timing reads worse than their views (20 ps, since flat
 # timing read core_clk 21.6 ps short where the flow read 18.0 ps of slack on
 # lmx_top/route@b323b13), clock leaves of 16
 # sinks within 30 um with their far registers moved to nearer leaves (leaves of 12 sinks within
-# 20 um had still spread over 96 um and widened the skew on lmx_top/route@b323b13), and buffers
-# at the partitions' core_clk pins; each SRAM clock pin lands at least 10 ps after the earliest
-# register of its clock (the read clocks of lanes 11 and 10 had come 21.5 and 10.9 ps before it at
-# SS on lmx_top/route@a280091)
+# 20 um had still spread over 96 um and widened the skew on lmx_top/route@b323b13), buffers
+# at the partitions' core_clk pins with repeaters at most 60 um apart; each SRAM clock pin lands
+# at least 10 ps after the earliest register of its clock (the read clocks of lanes 11 and 10 had
+# come 21.5 and 10.9 ps before it at SS on lmx_top/route@a280091)
 TOP_ROUTE := $(TOP_PLACE) LMX_HOLD_MARGIN=10 LMX_SETUP_MARGIN=20 LMX_SLEW_MARGIN=20 LMX_CORNERS='SS FF' LMX_BALANCE_GATED=hclk \
-  LMX_HOLD_EXTRA='serdes_tx_clk 10' LMX_LEAF_REACH=20 LMX_BLOCK_CLOCK_BUFFERS=1 LMX_SRAM_CLOCK_WINDOW=10 \
+  LMX_HOLD_EXTRA='serdes_tx_clk 10' LMX_LEAF_REACH=20 LMX_BLOCK_CLOCK_BUFFERS=60 LMX_SRAM_CLOCK_WINDOW=10 \
   LMX_RESTITCH=1 LMX_SCAN_CHAINS='$(TOP_CHAINS)' LMX_HOLD_CELLS='HB*_ASAP7_75t_*'
 # hold at the top: delay cells at the pins that miss with global-route parasitics (cell, its hold
 # step and setup cost, margin in ps), since repair_timing -hold there did not finish a pass
@@ -279,11 +281,13 @@ ci: $(PART)/5_place.odb
 	  LMX_MODE=$$mode LMX_INPUT=$< LMX_SDC=constraints/lmx_rxpart.sdc $(OPENROAD) flow/ci_check.tcl || exit 1; \
 	done
 
-# buffers at the clock ports that reach only partitions
+# buffers at the clock ports that reach only partitions, and at the partition outputs that the
+# bond reads (see flow/clock_ports.tcl)
+TOP_OUTPUT_BUFFERS := BUFx4f_ASAP7_75t_SL out_resync out_level* out_marker
 $(TOP)/ports.inputs: FORCE $(TOP)/5_place.odb flow/clock_ports.tcl
-	$(stamp)
+	$(call stamp,$(TOP_OUTPUT_BUFFERS))
 $(TOP)/5_1_ports.odb: $(TOP)/ports.inputs
-	$(TOP_MACROS) LMX_MODE=func LMX_SDC=constraints/lmx_top.sdc LMX_INPUT=$(TOP)/5_place.odb LMX_OUTPUT=$@ \
+	$(TOP_MACROS) LMX_BLOCK_OUTPUT_BUFFERS='$(TOP_OUTPUT_BUFFERS)' LMX_MODE=func LMX_SDC=constraints/lmx_top.sdc LMX_INPUT=$(TOP)/5_place.odb LMX_OUTPUT=$@ \
 	  $(OPENROAD) flow/clock_ports.tcl > $(TOP)/5_1_ports.log 2>&1
 
 $(eval $(call route_stages,lmx_top,$(TOP),$(TOP_ROUTE),$(TOP_MACROS),$(TOP)/5_1_ports.odb,$(TOP_GROUTE),$(foreach corner,$(CORNERS),$(PART)/lmx_rxpart_$(corner).lib),$(TOP_ECO)))

@@ -36,6 +36,34 @@ foreach name $clock_ports {
   puts "clock port $name: buffer at the pin for [llength $loads] partition pins"
 }
 
+# partition outputs that the bond reads (LMX_BLOCK_OUTPUT_BUFFERS: buffer cell, then pin
+# patterns) get a buffer at the pin: the partition drives its port from a small cell, which took
+# 334 ps from core_clk to out_resync with the 19 fF of a 50 um net to the bond's first gate, and
+# the top's timing repair does not buffer a net that a partition drives (lmx_top/route@d558327);
+# a trial of this buffer at out_resync alone took the worst core_clk setup after the tree from
+# -82.1 to -31.4 ps on that run's placement
+if {[info exists ::env(LMX_BLOCK_OUTPUT_BUFFERS)]} {
+  set patterns [lassign $::env(LMX_BLOCK_OUTPUT_BUFFERS) buffer_cell]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffered 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" ||
+          ![llength [lmap pattern $patterns { expr {[string match $pattern $name] ? 1 : [continue]} }]]} continue
+      # beside the pin, in the first row above the partition's top edge
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {[[$inst getBBox] yMax] / double($dbu) + 1.08}]
+      insert_buffer -buffer_cell $buffer_cell -net [[$iterm getNet] getName] -location [list $x $y] \
+        -buffer_name [$inst getName]_${name}_buffer
+      incr buffered
+    }
+  }
+  puts "ports: $buffered partition outputs buffered at their pins"
+}
+
 detailed_placement
 check_placement -verbose
 global_connect

@@ -467,9 +467,14 @@ foreach clock [expr {[info exists ::env(LMX_BALANCE_GATED)] ? $::env(LMX_BALANCE
 # the tree builder reached each pair of partition core_clk pins from one buffer, up to 123 um
 # away, and the clock arrived at the pin with about 94 ps of slew, where the partition's view is
 # written for a sharp edge: flat timing read the partition's launch 20 ps later than its view
-# (lmx_top/route@b323b13); each pin gets a repeater halfway from its driver and a buffer at the
-# pin, two stages for every pin, so that the partitions stay level with one another
+# (lmx_top/route@b323b13); each pin gets a buffer at the pin and repeaters evenly along the way
+# from its driver, one at least and as many as keep each stretch within LMX_BLOCK_CLOCK_BUFFERS
+# (um); with one repeater halfway on 225 um, partition 3's first stretch of 112 um reached its
+# repeater with 223 ps of slew after 74 ps of wire at global route, and the pin came 55 ps after
+# partition 0's, which the placement estimate had put level (lmx_top trial of the flow files of
+# a783f36 with the bond region and the output buffers)
 if {[info exists ::env(LMX_BLOCK_CLOCK_BUFFERS)]} {
+  set reach $::env(LMX_BLOCK_CLOCK_BUFFERS)
   set block_pins {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || [string match fakeregfile* [[$inst getMaster] getName]]} {
@@ -489,14 +494,22 @@ if {[info exists ::env(LMX_BLOCK_CLOCK_BUFFERS)]} {
       lassign [$iterm getAvgXY] ok px py
       set py [expr {$py + 1000}]
       set name [$inst getName]_[[$iterm getMTerm] getName]
-      set middle [new_clock_net ${name}_middle]
+      set distance [expr {(abs($px - $dx) + abs($py - $dy)) / 1000.0}]
+      set repeaters [expr {max(1, int(ceil($distance / $reach)) - 1)}]
       set pin_net [new_clock_net ${name}_pin]
       $iterm disconnect
-      new_buffer BUFx16f_ASAP7_75t_L ${name}_repeater [expr {($dx + $px) / 2}] [expr {($dy + $py) / 2}] $net $middle
-      new_buffer BUFx16f_ASAP7_75t_L ${name}_pin_buffer $px $py $middle $pin_net
+      set input $net
+      for {set index 1} {$index <= $repeaters} {incr index} {
+        set share [expr {double($index) / ($repeaters + 1)}]
+        set middle [new_clock_net ${name}_middle_$index]
+        new_buffer BUFx16f_ASAP7_75t_L ${name}_repeater_$index [expr {round($dx + ($px - $dx) * $share)}] \
+          [expr {round($dy + ($py - $dy) * $share)}] $input $middle
+        set input $middle
+      }
+      new_buffer BUFx16f_ASAP7_75t_L ${name}_pin_buffer $px $py $input $pin_net
       $iterm connect $pin_net
-      puts [format "clock pin %s/%s: repeater and pin buffer, %.1f um from %s" [$inst getName] \
-        [[$iterm getMTerm] getName] [expr {(abs($px - $dx) + abs($py - $dy)) / 1000.0}] [$driver getName]]
+      puts [format "clock pin %s/%s: %d repeaters and a pin buffer, %.1f um from %s" [$inst getName] \
+        [[$iterm getMTerm] getName] $repeaters $distance [$driver getName]]
       dict lappend block_pins [[$iterm getMTerm] getName] $iterm
     }
   }

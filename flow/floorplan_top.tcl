@@ -261,6 +261,72 @@ foreach inst [$block getInsts] {
 set regfile_width [expr {1.6 * $regfile_area / ($band_high - $split)}]
 region register_file [list [expr {$edge_um + $port_strip}] $split [expr {$edge_um + $port_strip + $regfile_width}] $band_high] $regfile
 
+# the bond's shared logic sits midway between the partitions' pop pins: every pop waits for
+# every partition's out_level and out_resync, so a path runs from one partition's outputs to
+# another's pop, and from one partition back to its own; placed for wire length, that logic
+# went to x = 145 um, pulled towards the register file, and the core_clk path from partition
+# 3's out_resync to partition 2's pop crossed 335 um of the band, against 207 um by the
+# midpoint (-48.6 ps at SS after routing on lmx_top/route@d558327); cells that the outputs of
+# two or more partitions reach on their way to a pop go into a small region there, above the
+# pins, and the cells of one partition's outputs alone stay free by its pins
+proc bond_cone {iterms forward} {
+  set seen {}
+  set cells {}
+  while {[llength $iterms]} {
+    set iterm [lindex $iterms 0]
+    set iterms [lrange $iterms 1 end]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || ($forward && ![$other isInputSignal]) || (!$forward && ![$other isOutputSignal])} continue
+      dict set cells [$inst getName] $inst
+      if {[$master isSequential]} continue
+      foreach next [$inst getITerms] {
+        if {($forward && [$next isOutputSignal]) || (!$forward && [$next isInputSignal] && [$next getSigType] eq "SIGNAL")} {
+          lappend iterms $next
+        }
+      }
+    }
+  }
+  return $cells
+}
+set pops {}
+set pop_x 0.0
+set reached {}
+foreach m {0 1 2 3} {
+  set outputs {}
+  foreach iterm [[$block findInst u_rxpart$m] getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {$name eq "pop"} {
+      lappend pops $iterm
+      set pop_x [expr {$pop_x + [um [lindex [$iterm getAvgXY] 1]] / 4.0}]
+    } elseif {[regexp {^(out_resync|out_level|out_marker)} $name]} {
+      lappend outputs $iterm
+    }
+  }
+  foreach {name inst} [bond_cone $outputs 1] {
+    dict lappend reached $name $m
+  }
+}
+set bond {}
+set bond_area 0.0
+foreach {name inst} [bond_cone $pops 0] {
+  if {[dict exists $reached $name] && [llength [lsort -unique [dict get $reached $name]]] > 1} {
+    lappend bond $inst
+    set master [$inst getMaster]
+    set bond_area [expr {$bond_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+# eight rows at about a third of their area, from the first row above the partitions
+set bond_height [expr {8 * 0.27}]
+set bond_width [expr {max(4.0, 3.0 * $bond_area / $bond_height)}]
+set bond_y [expr {$band_low + 1.08}]
+region bond [list [expr {$pop_x - $bond_width / 2}] $bond_y [expr {$pop_x + $bond_width / 2}] [expr {$bond_y + $bond_height}]] $bond
+puts [format "floorplan: bond region %.1f x %.2f um at x = %.1f um for %.2f um2 of cells" $bond_width $bond_height $pop_x $bond_area]
+
 # taps and end caps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
 
