@@ -475,6 +475,70 @@ foreach clock [expr {[info exists ::env(LMX_BALANCE_GATED)] ? $::env(LMX_BALANCE
 # a783f36 with the bond region and the output buffers)
 if {[info exists ::env(LMX_BLOCK_CLOCK_BUFFERS)]} {
   set reach $::env(LMX_BLOCK_CLOCK_BUFFERS)
+  # the tree builder splits the four pins of a row up and down: the buffer that fed partitions
+  # 2 and 3 stood at y = 3.8 um below the partitions, and the one for 0 and 1 at the die's top
+  # edge, so that each pin's path ran round a partition (34.7 fF and 55.7 ps in one stretch at
+  # global route, with repeaters every 60 um; the same trial); a buffer whose loads are all
+  # partition clock pins moves to their mean, just above the partitions, and the buffers with a
+  # single load above it go evenly along the way from the first buffer above that has more
+  # loads, so that the branches run along the band's lowest rows
+  set block_drivers {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [string match fakeregfile* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" && $net ne "NULL" && [$net getFirstOutput] ne "NULL" && [$net getITermCount] > 2} {
+        dict lappend block_drivers [[$net getFirstOutput] getInst] $iterm
+      }
+    }
+  }
+  dict for {driver iterms} $block_drivers {
+    set output [[$driver findITerm Y] getNet]
+    if {[$output getITermCount] != [llength $iterms] + 1 || [$driver findITerm A] eq "NULL"} {
+      continue
+    }
+    set mx 0.0
+    set my 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] ok px py
+      set mx [expr {$mx + double($px) / [llength $iterms]}]
+      set my [expr {max($my, $py + 1000)}]
+    }
+    set chain {}
+    set current $driver
+    while {1} {
+      set input [[$current findITerm A] getNet]
+      set above [$input getFirstOutput]
+      if {$above eq "NULL"} {
+        set anchor ""
+        break
+      }
+      set anchor [$above getInst]
+      if {[$input getITermCount] != 2 || ![string match BUF* [[$anchor getMaster] getName]]} {
+        break
+      }
+      lappend chain $anchor
+      set current $anchor
+    }
+    if {$anchor eq ""} {
+      continue
+    }
+    lassign [$anchor getLocation] ax ay
+    $driver setLocation [expr {round($mx)}] $my
+    $driver setPlacementStatus PLACED
+    set count [llength $chain]
+    set index 0
+    foreach buffer $chain {
+      incr index
+      set share [expr {double($index) / ($count + 1)}]
+      $buffer setLocation [expr {round($mx + ($ax - $mx) * $share)}] [expr {round($my + ($ay - $my) * $share)}]
+      $buffer setPlacementStatus PLACED
+    }
+    puts [format "clock driver %s of %d partition pins moved to (%.1f, %.1f) um, %d buffers above it between it and %s" \
+      [$driver getName] [llength $iterms] [expr {$mx / 1000.0}] [expr {$my / 1000.0}] $count [$anchor getName]]
+  }
   set block_pins {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || [string match fakeregfile* [[$inst getMaster] getName]]} {
