@@ -1,18 +1,18 @@
 name,figure,value
 lmx_rxpart,bench_delivered_bits_per_cycle,1024
-lmx_rxpart,cell_area_um2,5406.76
-lmx_rxpart,core_area_um2,9426.03
-lmx_rxpart,die_area_um2,9850.95
-lmx_rxpart,excepted_endpoints,3696
+lmx_rxpart,cell_area_um2,5382.53
+lmx_rxpart,core_area_um2,9420.44
+lmx_rxpart,die_area_um2,9845.25
+lmx_rxpart,excepted_endpoints,3700
 lmx_rxpart,exceptions,10
-lmx_rxpart,hold_slack_ns,0.00302
+lmx_rxpart,hold_slack_ns,0.002808
 lmx_rxpart,max_delays_ns,2.8938
 lmx_rxpart,period_ns,0.941
-lmx_rxpart,power_mw,18.7642
-lmx_rxpart,setup_slack_ns,0.003164
-lmx_rxpart,synth_cells,30998
-lmx_rxpart,timed_endpoints,33254
-lmx_rxpart,wire_length_um,223645
+lmx_rxpart,power_mw,18.6626
+lmx_rxpart,setup_slack_ns,0.004301
+lmx_rxpart,synth_cells,30966
+lmx_rxpart,timed_endpoints,33266
+lmx_rxpart,wire_length_um,219380
 lmx_top,bench_delivered_bits_per_cycle,1024
 lmx_top,cell_area_um2,4500.09
 lmx_top,core_area_um2,80508
