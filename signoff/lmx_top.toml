@@ -101,7 +101,7 @@ reason = "acknowledge levels back into hclk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_misalign_toggle.toggle", "u_marker_drop_toggle.toggle", "u_tx_overflow_toggle.toggle", "u_tx_underrun_toggle.toggle", "u_rxpart*.ovf_toggle"]
+from = ["u_misalign_toggle.toggle", "u_lock_lost_toggle.toggle", "u_marker_drop_toggle.toggle", "u_tx_overflow_toggle.toggle", "u_tx_underrun_toggle.toggle", "u_rxpart*.ovf_toggle"]
 reason = "error events as toggles, each held for 14 cycles of its clock after a flip"
 
 [[crossing]]
