@@ -430,7 +430,17 @@ unannotated-nets: $(CHECK_TOP)/6_final.odb $(PART)/6_final.odb
 	    $(STA) scripts/unannotated_nets.tcl > $$report.log 2>&1; status=$$?; \
 	  grep '^PASS\|^FAIL\|^INFO\|^CHECK' $$report.txt 2>/dev/null || tail -3 $$report.log; exit $$status
 
-own-checks: flat-timing clock-trees capture-lanes slvt-share utilization-rxpart unannotated-nets
+# every cell's input sources against the synthesized netlist, through buffers: the placement
+# stage's repair left two top inputs on other units' nets (lmx_top/route@e9e86cd)
+connectivity: $(CHECK_TOP)/6_final.odb $(PART)/6_final.odb
+	@mkdir -p $(CHECKS)
+	@status=0; for level in $(PART) $(CHECK_TOP); do \
+	  report=$(CHECKS)/connectivity_$$(basename $$level).txt; rm -f $$report; \
+	  python3 scripts/connectivity_check.py $$level/1_synth.v $$level/6_final.v > $$report 2>&1 || status=1; \
+	  grep '^PASS\|^FAIL' $$report || { echo "FAIL: no verdict for $$level"; status=1; }; \
+	done; exit $$status
+
+own-checks: flat-timing clock-trees capture-lanes slvt-share utilization-rxpart unannotated-nets connectivity
 
 # cells that each level gained after placement, by cause
 cell-classes: $(PART)/5_place.odb $(PART)/6_final.odb $(TOP)/5_place.odb $(TOP)/6_final.odb
