@@ -249,6 +249,8 @@ The band between the partitions and the SRAM row is sized by its centre cut. The
 
 The SRAMs form a row along the top edge, in eight mirrored pairs (MY, then R0), so that each pair's pins face a shared channel of about 20 um. The channel holds both lanes' write registers, the SRAM input hold buffers, the read registers and the output registers. The pairs' selects, maps and idle muxes are placed in the band by the placer, which gathers them near the centre, where the four buses cross. Held under their pairs by placement regions, they raised the global-route wire length by 58% and missed setup, since each slot chooses among byte lanes of all four partitions. Pair j sits under the output pins of SerDes lanes 2j and 2j+1. A gap in the row above the channel between partitions 2 and 3 carries the pass-through. Its input pins are on the top edge above the gap, stage one is placed next to them, and stage two sits just above the channel mouth. The register file sits at the left edge beside the AHB pins.
 
+Every partition's ``pop`` waits for every partition's ``out_level`` and ``out_resync`` (see Bond), so the bond's paths run from one partition's outputs to the ``pop`` of any partition, its own included. The bond's shared logic, the cells that the outputs of two or more partitions reach on their way to a ``pop``, sits in a small placement region midway between the four ``pop`` pins, in the band's first rows above the partitions; the cells that only one partition's outputs reach stay free beside its pins. Placed for wire length alone, that logic went towards the register file, 64 um left of the midpoint. Each partition output that the bond reads (``out_resync``, ``out_level``, ``out_marker``) gets a buffer at its pin after placement, since the partition drives its ports from small cells.
+
 Routing is M1 to M6 in the partition and M1 to M7 at the top. Each partition's supply pins are its M6 straps, which the top joins from M7. The SRAMs' supply pins are M4 stripes, crossed by M5 straps. Static IR drop is shared as 1.0% for the partition and 1.5% for the top, counting 3 mW per SRAM.
 
 The synthesized partition has 5,049 um2 of cells, counting each flop as its scan twin. The clock tree, hold and slew repair and the port and ECO cells add about 8% after placement (5,452 um2 after the tree on the rebuilt partition), so the core is sized for 1.08 times the synthesized area at 58%: 5,453 um2 of cells in a core of 91.152 x 103.410 um and, with 1.08 um margins, a partition of 93.312 x 105.570 um (9,851 um2, against the outline goal of 10,800 um2). The centre cut needs 1,440 nets (1,024 bus bits, 288 control and test pins, 128 map bits), which needs a band of 56.4 um. Four partitions, three 10 um channels and the edges set the die's width, and its height is half of that, 203.850 um, which leaves the band 59.9 um with the strip, a partition and the SRAM row. The outline is 407.808 x 203.850 um, a die area of 83,132 um2 (goal 92,200 um2), and the channels come to 10.368 um on the M5 track grid.
@@ -258,7 +260,7 @@ Clock trees
 
 Each level's trees are built by the clock tree builder on M5 wires with LVT buffers, after which the constraints are read again so that the port budgets count from the built tree. In the partition, the UCIe capture registers are taken off ``fclk`` before the tree is built and get a trunk of their own: a root buffer at the ``fclk`` pin with delay stages beside it, a spine to four group buffers, one for each quarter of the capture row, and one leaf buffer at each lane's eight registers (35 leaves with the valid bit). Delay stages are added one at a time until the row's mean late arrival at SS lies within 11 ps of its target, which is 20 ps before the mean arrival of the other ``fclk`` registers: the sign-off command holds registers on port paths to within 5% of the period of that mean, and the rest of the domain then lies within its 80 ps of skew. The row's absolute latency therefore follows the domain's own insertion (about 230 to 270 ps at SS on this tree). Hold repair leaves the UCIe inputs alone, because a delay cell on some bits of a module and not on others widens its data-minus-clock band. The placement and global-route estimates read the row's clock about 13 ps later and its slew about 10 ps slower than extraction does, so they see little of the input hold that the routed partition has (about 40 ps at SS), and sign-off and the capture tables check it in full.
 
-At the top, the SRAM clock pins are taken off before the tree is built, and each is hung afterwards on a buffer of its own at the pin, fed from two levels above the nearest register leaf of its clock (``core_clk`` for writes, ``serdes_tx_clk`` for reads). Delay stages ahead of that buffer then bring each SRAM clock pin to at least 10 ps after the earliest register of its clock (placement estimate at SS), so that the SRAMs count inside their clock's skew, and hold repair pays for the later clock at the SRAM inputs. ``hclk`` gets a buffer at its pin after the tree is built, and each of its branches (the builder's tree of clock-gate pins and its tree of free registers) gets delay stages at its top until its registers' mean arrival, through the gates, is within 11 ps of the latest branch: the builder balances the free registers against the gates' pins, not against the registers behind them. The ``fclk0`` to ``fclk3`` ports reach only their partition and get one buffer at the pin.
+At the top, the SRAM clock pins are taken off before the tree is built, and each is hung afterwards on a buffer of its own at the pin, fed from two levels above the nearest register leaf of its clock (``core_clk`` for writes, ``serdes_tx_clk`` for reads). Delay stages ahead of that buffer then bring each SRAM clock pin to at least 10 ps after the earliest register of its clock (placement estimate at SS), so that the SRAMs count inside their clock's skew, and hold repair pays for the later clock at the SRAM inputs. ``hclk`` gets a buffer at its pin after the tree is built, and each of its branches (the builder's tree of clock-gate pins and its tree of free registers) gets delay stages at its top until its registers' mean arrival, through the gates, is within 11 ps of the latest branch: the builder balances the free registers against the gates' pins, not against the registers behind them. The ``fclk0`` to ``fclk3`` ports reach only their partition and get one buffer at the pin. The builder splits the row of four partition ``core_clk`` pins up and down, and puts the buffer that feeds a pair of them above or below the partitions, so that each branch runs round a partition. After the tree, a buffer whose loads are all partition clock pins moves to their mean, just above the partitions, and the single-load buffers above it go evenly along the way from the tree's first branching buffer; each pin then gets a buffer at the pin and repeaters at most 60 um apart, and delay stages ahead of the pin buffers bring the four pins level with the latest (placement estimate at SS).
 
 The scan chains are stitched first by location, before placement, and again once each tree is built, along its leaves: each domain's leaves are sorted by x and cut into as many columns as it has chains, at the chains' earlier lengths, and each chain runs down the left half of its column and back up the right half a leaf at a time, so that both of its ends lie near the scan ports at the top edge. Within a leaf the flops follow by nearest neighbour. Most shift hops then stay within one leaf and need no hold buffer. Hold repair after the tree may use the kit's delay cells (``HB1xp67`` to ``HB4xp67``), which the flow otherwise bars, and the slew of every pin is repaired again without them.
 
