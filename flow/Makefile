@@ -358,7 +358,7 @@ STA = TMPDIR=/tmp sta -no_init -threads $(THREADS) -exit
 FLAT_INPUTS = LMX_TOP_NETLIST=$(CHECK_TOP)/6_final.v LMX_PARTITION_NETLIST=$(PART)/6_final.v \
   LMX_TOP_SPEF=$(CHECK_TOP)/6_final.spef LMX_PARTITION_SPEF=$(PART)/6_final.spef
 
-.PHONY: flat-timing clock-trees capture-lanes capture-tables slvt-share utilization-rxpart unannotated-nets own-checks cell-classes
+.PHONY: flat-timing clock-trees capture-lanes capture-tables slvt-share utilization-rxpart unannotated-nets connectivity own-checks cell-classes
 
 flat-timing: $(CHECK_TOP)/6_final.odb $(PART)/6_final.odb
 	@mkdir -p $(CHECKS)

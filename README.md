@@ -4,7 +4,7 @@ Rhodonite-LMX is the die-to-SerDes lane-mapping crossbar of a retimer chiplet, b
 
 ![Routed top by unit](runs/lmx_top_units.png)
 
-The routed top (`lmx_top/route@413098f`) with the four partitions, the 16 SRAMs in their mirrored pairs and the top's units in colour. Logic and repeaters take the colour of the registers they feed, so the register file's green cells in the band are its wiring out to the partitions. Clock, reset and scan-enable trees are left black.
+The routed top of main (flow files of `e9e86cd`, not signed off; see Status) with the four partitions, the 16 SRAMs in their mirrored pairs and the top's units in colour. Logic and repeaters take the colour of the registers they feed, so the register file's green cells in the band are its wiring out to the partitions; the bond's cells (magenta) sit above the partitions' middle. Clock, reset and scan-enable trees are left black.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), and the review findings with the runs that cover them are in [doc/design_review.rst](doc/design_review.rst).
 
@@ -14,14 +14,15 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 |---|---|---|---|
 | 1.0 | `73034bd` (flow files of `413098f`) | Both levels built from the RTL | `lmx_rxpart/route@413098f` and `lmx_top/route@413098f`: SIGNOFF PASS, also with `--release` (28 and 30 checks passed) |
 | 1.1 | not released | `ERROR.LOCK_LOST` (bit 8), made as an ECO on the release 1.0 top | none passed: the ECO top of `1a3235e` fails sign-off's `routing` check (67 spacing markers); the ECO is no longer built (see Status) |
-| next | not released (main) | `LOCK_LOST` in the RTL and five reset fixes; both levels laid out again | `lmx_rxpart` of `126c09f`: SIGNOFF FAIL on `slack` alone (setup -3.2 ps); `lmx_top` of `126c09f` (flow files of `4c4b5c4`): not signed off; its flow misses core_clk setup (-89.3 ps at global route, -48.6 ps after detailed routing) |
+| next | not released (main) | `LOCK_LOST` in the RTL and five reset fixes; both levels laid out again | `lmx_rxpart` (partition of `126c09f` with the ECO stage of `92933c7`'s flow files, the same as `e9e86cd`'s): SIGNOFF PASS, 28 checks passed, and with `--release` 29; `lmx_top` (flow files of `e9e86cd`): SIGNOFF FAIL on `equiv`, `rtl`, `gatesim` and `parasitics`, `power` and `ir` in error (see Status) |
 
 ## Status
 
-**Main is not signed off.** The `LOCK_LOST` flag of release 1.1 and the fixes of five reset faults are in `rtl/`, and both levels were laid out again from it (runs/README.rst, "Reset fixes: both levels laid out again"). The fixes: the register file ignores the acknowledge of a domain that it sees in reset, so a stopped clock no longer holds `PRBS_CTRL.BUSY` or a pending transfer high; each two-clock FIFO sends its sides' reset levels across beside the clear requests, so the other side clears when a reset asserts whether or not that side's clock runs; the partition FIFO writes nothing while it clears; and the PRBS snapshot register holds its value through a reset. The bench tests each fix, and each fault patch in `faults/` (the design before its fix) fails its own test in a bench run with the patch applied; sign-off's `faults` check ran the partition's two and caught both.
+**Main (unreleased)**: the `LOCK_LOST` flag of release 1.1 and the fixes of five reset faults are in `rtl/`, and both levels were laid out again from it (runs/README.rst, "Reset fixes: both levels laid out again" and "Reset fixes: both levels closed"). The fixes: the register file ignores the acknowledge of a domain that it sees in reset, so a stopped clock no longer holds `PRBS_CTRL.BUSY` or a pending transfer high; each two-clock FIFO sends its sides' reset levels across beside the clear requests, so the other side clears when a reset asserts whether or not that side's clock runs; the partition FIFO writes nothing while it clears; and the PRBS snapshot register holds its value through a reset. The bench tests each fix, and each fault patch in `faults/` (the design before its fix) fails its own test in a bench run with the patch applied; sign-off's `faults` check runs them.
 
-- The partition laid out from `126c09f` fails sign-off on one endpoint: setup -3.2 ps at SS, `pop` to a head register of the FIFO, where an `AOI22x1` drives 92 um of wire that the hold ECO's sizing-only repair cannot buffer. Every other check of its run passed (27), with hold +2.7 ps, 18.66 mW and a die of 9,845.2 um2 (`runs/lmx_rxpart_signoff.txt`).
-- The top laid out from the same RTL misses core_clk setup on the paths from partition 3's `out_resync` and `out_level` through the bond to the partitions' `pop`: -82.1 ps after the clock tree and -89.3 ps at global route (release 1.0: -10.4 ps at global route, +20.6 ps after detailed routing). Its detailed route ended at 0 markers, and its timing on the extracted route read -48.6 ps at 3 endpoints (core_clk hold -8.1 ps before the hold ECO). Its hold ECO's route was ended for landing (217 markers after three passes of its retry), so there is no final top database, and its sign-off has not run (runs/README.rst, "Reset fixes: both levels laid out again").
+- The partition (`lmx_rxpart` of `126c09f` with the ECO stage of `92933c7`'s flow files, the same as `e9e86cd`'s): `signoff run -j 4 signoff/lmx_rxpart.toml --record` reported **SIGNOFF PASS**, 28 checks passed, and `--release` with its own `--out` **SIGNOFF PASS**, 29 checks passed. Setup +4.3 ps, hold +2.8 ps, 18.66 mW, die 9,845.2 um2. The ECO stage now buffers a long, slow net on a path within its setup margin; the run before missed setup by 3.2 ps where an `AOI22x1` drove 92 um of wire.
+- The top is **not signed off**. Its layout closes timing: core_clk setup +17.5 ps at global route and +40.9 ps in the flow's final timing, and the flat timing across both levels passes at SS and FF in both modes (SS func core_clk setup +39.1 ps, hold +15.9 ps). Its sign-off run (`signoff run -j 10 signoff/lmx_top.toml --record`) ended **SIGNOFF FAIL**, 24 checks passed, failed `equiv`, `rtl`, `gatesim` and `parasitics`, and `power` and `ir` with an error: the placement stage's repair left two input pins on the wrong nets (the inverter of lane 6's SRAM read address bit 4 reads a `u_tx_out` register, and the one of lane 8's write data bit 59 reads a write address register), so lanes 6, 7 and 8 carry wrong data and the workload test that `power` and `ir` need fails on the final netlist; and the 20 new buffers at the `out_level` pins have names with brackets that the timing sessions do not match to the SPEF. `slack`, `lvs`, `drc`, `routing`, `clocks`, `crossings` (with `LOCK_LOST`'s toggle now listed), `mutants` and `faults` passed. The same misconnection is in the placement of the run before (`d558327`), so it comes from the flow's repair on this RTL, not from this session's changes. See Open items.
+- The top's timing was mended in the floorplan, the ports stage and the clock tree: the bond's shared logic now sits in a small region midway between the partitions' `pop` pins (it had gone 64 um left of that, towards the register file), each partition output that the bond reads gets a buffer at its pin, and the buffers that feed only partition clock pins move above those pins, where the tree builder had put them under the partitions and at the die's top edge, with repeaters at most 60 um apart. core_clk setup went from -89.3 ps to +17.5 ps at global route.
 
 The ECO of release 1.1 is no longer built, since the flag is now in the RTL. Its patch (`eco/lock_lost.patch`), scripts (`flow/eco_cones.py`, `flow/eco_design.py`, `flow/eco_change.tcl`, `flow/eco_route.sh`, `flow/eco_route.tcl`, `flow/eco_check.tcl`, `flow/eco_freeze.tcl`, `flow/eco_repair.tcl`, `flow/lmx_top_eco.mk`, `flow/picture_eco.tcl`) and sign-off configuration (`signoff/lmx_top_eco.toml`) stay in the tree outside the build and CI; they run with the Makefiles of commit `aa86edb`, where `make eco` and `make signoff-eco` drive them. Its last ECO top (`1a3235e`) failed sign-off's `routing` and `drc` checks and its rerouted-net goal (runs/README.rst, "Third continuation").
 
@@ -40,7 +41,7 @@ The RTL was frozen at commit cde6978 for release 1.0. The changes since (`LOCK_L
 
 ## Targets and results
 
-The table is release 1.0's, since neither release 1.1 nor main has signed-off figures yet; main's figures are in Status above. All figures come from the closing run above: `lmx_rxpart/route@413098f` and `lmx_top/route@413098f`, made by `make signoff` at `413098f` (sign-off read at `73034bd`), unless a row says otherwise.
+The table is release 1.0's, since main's top is not signed off; main's figures (the partition signed off, the top's timing and failed checks) are in Status above and in runs/README.rst. All figures come from the closing run above: `lmx_rxpart/route@413098f` and `lmx_top/route@413098f`, made by `make signoff` at `413098f` (sign-off read at `73034bd`), unless a row says otherwise.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -74,13 +75,16 @@ Every figure names the run that made it; the runs are described in [runs/README.
 
 ## Open items
 
-- The partition of `126c09f` misses setup by 3.2 ps at SS on `pop` to `u_fifo.out_data[248]` (row `lmx_rxpart:slack:setup/func/SS`). The head select's last gate drives the head register over about 92 um of wire, and the routed hold ECO repairs setup by sizing only. The next run should buffer such a net, in the ECO's setup repair or by a wire-length bound before the tree.
-- The top misses core_clk setup on partition 3's `out_resync` and `out_level` to the partitions' `pop`, across the die through the bond. A buffer at each partition's `out_resync` pin, inserted after placement in a trial, took the miss from -82.1 to -31.4 ps after the clock tree and from -89.3 to -77.0 ps at global route, where `out_level[4]` then leads; the bond's logic sits near x = 145 um, left of the band's centre. The next run needs the bond placed between the partitions or the bond's path shortened, and the top's sign-off.
+- **The top is not signed off** (issue 27 stays open). Its sign-off run of this session failed `equiv`, `rtl`, `gatesim` and `parasitics`, and `power` and `ir` with an error (runs/README.rst, "Reset fixes: both levels closed"):
+  - Two input pins on wrong nets, from the placement stage (`flow/place.tcl`, whose `repair_design` and `repair_timing` buffer the nets): `_15932_/A`, the inverter that makes `g_lane[6].u_ebuf_ram.read_address[4]`, reads `u_tx_out.tx_data[509]` through `wire8504` instead of `u_ebuf_read.g_pair[3].address_q[4]`, and `_18864_/A` reads `u_ebuf_write.g_pair[3].address_q[3]` instead of `u_ebuf_write.sram_write_data[571]`. `equiv` names the five points that follow from them, and `gatesim` fails every test on lanes 6, 7 and 8. A comparison of every cell's input sources between the synthesized and the final netlist, through buffers (`scripts/connectivity_check.py`), finds these two and no other. The placed database of the run before (`d558327`) has the first one too. Which repair step moves the pin is not settled. The mend is either a scripted stage on the routed top that puts the two pins back on their nets and routes them again, or a rerun from placement with the repair step that moves them found and avoided; `scripts/connectivity_check.py` should then pass on the placed and the final netlists.
+  - The ports stage names each new buffer after its pin (`u_rxpart3_out_level[4]_buffer8765`); the timing sessions that read the database and the SPEF (the flow's own ECO and final stages, and sign-off's) do not match those names (STA-1648, STA-1650), so 40 nets read no parasitics there. The flat timing, which reads the netlist, finds them all. The buffers need names without brackets (rename on the routed database, or a change to `flow/clock_ports.tcl`, which reruns the top from its ports stage).
+  - `crossings` failed in the first run; the top's configuration now lists `LOCK_LOST`'s toggle, and the second run passed it.
+  - The `rtl` check (RTL against the final netlist) also fails: besides the same five points, `ahb_hrdata[4]` and `[5]`, `u_map_shadow.select_q[1][0]`, `[1][1]`, `u_map_active.select[2]` and one more register differ, and `u_map_shadow.select_q[0][2]` and `[0][3]` have no partner. `equiv` (synthesized against final) and the connectivity check do not name those, so they lie between the RTL and the synthesized netlist or in the check's pairing of registers; the cause was not read.
+  - Passed on this top: the scan shift (44 chains, 36,932 flops), the floorplan and scan check, flat timing, clock trees (core_clk 481.6 ps insertion and 80.5 ps skew at SS), the capture tables' check at SS and FF, the SLVT share, the partition's utilization, and the unannotated-net check; the connectivity check fails as above. Not run: `make handoff` (ended) and `--release`.
+- The top's floorplan, grid, scan, placement and ports stages of this run ran on 4 threads in a trial and were kept; whether 10 threads give the same placement was not run.
 - The ECO of release 1.1 stays unsigned and outside the build (its routing, drc and rerouted-net misses, and `slack-eco`'s, are in runs/README.rst, "Third continuation"). Its rows in `signoff/pending` belong to `signoff/lmx_top_eco.toml`, which CI and `make signoff` no longer run.
-- The hand-off files of main have not been written (`make handoff`), and no `--release` run was made.
-- `runs/signoff.csv` still holds release 1.0's figures, since no run of main has passed; the partition run's figures are in `runs/lmx_rxpart_signoff.txt`.
 - Surviving mutants (see `signoff/pending`): at the top one of 30 (the inverted toggle delay flop of partition 1's `RX_OVERFLOW` flag), with all 20 control mutants caught, in release 1.0 and in CI's run of main. At the partition all 30 are caught, and of the 20 control mutants 17 in the run of `126c09f`: the head-ready hold of `out_data` survives, and two that earlier runs proved equivalent count as survivors whenever the tool's proof of them stops undecided at its frame limit (in release 1.0's run one of them did not). The bar is 14.
-- The partition's worst hold is +2.7 ps at SS in the sign-off run of `126c09f` (+3.0 ps, at a capture input, in release 1.0's; +20.2 ps flat at the top there). Hold repair does not touch them, so their margin rests on the capture trunk's target alone.
+- The partition's worst hold is +2.8 ps at SS in its sign-off run of this session (+3.0 ps, at a capture input, in release 1.0's; +20.2 ps flat at the top there). Hold repair does not touch them, so their margin rests on the capture trunk's target alone.
 - The hold ECO's first route attempt stopped with DRT-1231 on earlier top runs; the closing run routed at its first attempt. The scripted retry stays; the cause is not settled.
 - The slew passes name output ports over the 288 ps pre-route margin (`pt_out_data[81]`, `[179]`) as left, since they swap only cell drivers; no port was over its limit at sign-off.
 - Release 1.0's `make signoff` took 4 h 11 min on 10 threads and `make handoff` 38 minutes on 2 threads, on the machine of that release. The machine of the three sessions before this one ran the flow about half as fast; the present one runs it at about release 1.0's speed (the release stages of both levels, without their sign-off, in 2 h 57 min on 10 threads).
