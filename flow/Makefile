@@ -157,7 +157,7 @@ views-rxpart: $(PART)/lmx_rxpart.lef
 # clock tree, global route, detailed route, final files and GDS of a level
 # $(1) level, $(2) its folder, $(3) settings, $(4) macro views, $(5) the placed database,
 # $(6) global route settings, $(7) timing views that the clock tree and later stages read,
-# $(8) settings of the hold ECO on the routed database
+# $(8) settings of the hold ECO on the routed database, $(9) the database that the final stage reads
 define route_stages
 $(2)/cts.inputs: FORCE $(5) $(7) flow/cts.tcl flow/restitch.tcl flow/constraints.tcl flow/libraries.tcl flow/timing_report.tcl constraints/$(1).sdc
 	$$(call stamp,$(3) $(LMX_PLACE_DONT_USE))
@@ -207,14 +207,14 @@ $(2)/6_4_eco.odb: $(2)/eco.inputs
 	  mv $(2)/6_4_slew.odb $$@; \
 	done)
 
-$(2)/final.inputs: FORCE $(2)/6_4_eco.odb flow/final.tcl
+$(2)/final.inputs: FORCE $(9) flow/final.tcl
 	$$(call stamp,$(3))
 $(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef &: $(2)/final.inputs
-	$(4) $(3) LMX_MODE=func LMX_SDC=constraints/$(1).sdc LMX_INPUT=$(2)/6_4_eco.odb LMX_OUTPUT_PREFIX=$(2)/6_final \
+	$(4) $(3) LMX_MODE=func LMX_SDC=constraints/$(1).sdc LMX_INPUT=$(9) LMX_OUTPUT_PREFIX=$(2)/6_final \
 	  LMX_TIMING_REPORT=$(2)/final_timing.txt LMX_PATH_REPORT=$(2)/final_paths.txt \
 	  $$(OPENROAD) flow/final.tcl > $(2)/6_final.log 2>&1
 endef
-$(eval $(call route_stages,lmx_rxpart,$(PART),$(PART_ROUTE),,$(PART)/5_place.odb,,,$(PART_ECO)))
+$(eval $(call route_stages,lmx_rxpart,$(PART),$(PART_ROUTE),,$(PART)/5_place.odb,,,$(PART_ECO),$(PART)/6_4_eco.odb))
 
 # GDS, streamed from the DEF beside a layer technology generated for its folder
 KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -290,7 +290,25 @@ $(TOP)/5_1_ports.odb: $(TOP)/ports.inputs
 	$(TOP_MACROS) LMX_BLOCK_OUTPUT_BUFFERS='$(TOP_OUTPUT_BUFFERS)' LMX_MODE=func LMX_SDC=constraints/lmx_top.sdc LMX_INPUT=$(TOP)/5_place.odb LMX_OUTPUT=$@ \
 	  $(OPENROAD) flow/clock_ports.tcl > $(TOP)/5_1_ports.log 2>&1
 
-$(eval $(call route_stages,lmx_top,$(TOP),$(TOP_ROUTE),$(TOP_MACROS),$(TOP)/5_1_ports.odb,$(TOP_GROUTE),$(foreach corner,$(CORNERS),$(PART)/lmx_rxpart_$(corner).lib),$(TOP_ECO)))
+$(eval $(call route_stages,lmx_top,$(TOP),$(TOP_ROUTE),$(TOP_MACROS),$(TOP)/5_1_ports.odb,$(TOP_GROUTE),$(foreach corner,$(CORNERS),$(PART)/lmx_rxpart_$(corner).lib),$(TOP_ECO),$(TOP)/6_5_connect.odb))
+
+# connection ECO on the routed top, between the hold ECO and the final files (flow/eco_connect.tcl):
+# the pins that flow/lmx_top_connect.txt lists go back to their synthesized drivers' nets, the
+# partition output buffers lose the brackets of their names, and hold and the route are mended;
+# then one data slew pass as after the hold ECO
+$(TOP)/connect.inputs: FORCE $(TOP)/6_4_eco.odb flow/extract.tcl flow/eco_connect.tcl flow/eco_slew.tcl flow/eco_slew_route.tcl \
+  flow/hold_cells.tcl flow/lmx_top_connect.txt constraints/lmx_top.sdc
+	$(call stamp,$(TOP_ROUTE) $(LMX_PLACE_DONT_USE) $(TOP_ECO))
+$(TOP)/6_5_connect.odb: $(TOP)/connect.inputs
+	$(TOP_MACROS) $(TOP_ROUTE) LMX_INPUT=$(TOP)/6_4_eco.odb LMX_OUTPUT=$(TOP)/6_5_connect_in.spef $(OPENROAD) flow/extract.tcl > $(TOP)/6_5_extract.log 2>&1
+	$(TOP_MACROS) $(TOP_ROUTE) $(TOP_ECO) LMX_ECO_CONNECT=flow/lmx_top_connect.txt LMX_MODE=func LMX_SDC=constraints/lmx_top.sdc \
+	  LMX_INPUT=$(TOP)/6_4_eco.odb LMX_SPEF=$(TOP)/6_5_connect_in.spef LMX_OUTPUT=$@ LMX_DRC_REPORT=$(TOP)/eco_connect_drc.rpt \
+	  $(OPENROAD) flow/eco_connect.tcl > $(TOP)/6_5_connect.log 2>&1
+	rm -f $(TOP)/6_5_slew.odb
+	$(TOP_MACROS) $(TOP_ROUTE) LMX_INPUT=$@ LMX_OUTPUT=$(TOP)/6_5_connect.spef $(OPENROAD) flow/extract.tcl > $(TOP)/6_5_slew_extract.log 2>&1
+	$(TOP_MACROS) $(TOP_ROUTE) $(TOP_ECO) LMX_MODE=func LMX_SDC=constraints/lmx_top.sdc LMX_INPUT=$@ LMX_SPEF=$(TOP)/6_5_connect.spef \
+	  LMX_OUTPUT=$(TOP)/6_5_slew.odb LMX_DRC_REPORT=$(TOP)/eco_connect_slew_drc.rpt $(OPENROAD) flow/eco_slew_route.tcl > $(TOP)/6_5_slew.log 2>&1
+	if [ -f $(TOP)/6_5_slew.odb ]; then mv $(TOP)/6_5_slew.odb $@; fi
 
 # the top's GDS takes in the partition's; the SRAM has no layout and stays an empty cell
 $(TOP)/6_final.gds: $(TOP)/6_final.def $(PART)/6_final.gds
