@@ -10,7 +10,8 @@ since the flow stitches the chains again and builds the trees. Instances that on
 holds (buffers, tie and fill cells) are not compared.
 
 The top of the reset-fix run (flow files of e9e86cd) fails it: two inverters read a register
-of another unit after the placement stage's repair.
+of another unit after the placement stage's repair. The connection ECO stage
+(flow/eco_connect.tcl, 60195ed) puts them back, and the top of that stage passes.
 
 Usage: connectivity_check.py SYNTH.v FINAL.v   (exit 0 only when every compared instance
 matches; any unparsed instance or an empty netlist fails the check)
