@@ -4,7 +4,7 @@ Rhodonite-LMX is the die-to-SerDes lane-mapping crossbar of a retimer chiplet, b
 
 ![Routed top by unit](runs/lmx_top_units.png)
 
-The routed top of main (flow files of `e9e86cd`, not signed off; see Status) with the four partitions, the 16 SRAMs in their mirrored pairs and the top's units in colour. Logic and repeaters take the colour of the registers they feed, so the register file's green cells in the band are its wiring out to the partitions; the bond's cells (magenta) sit above the partitions' middle. Clock, reset and scan-enable trees are left black.
+The routed top of main (flow files of `60195ed`, signed off; see Status) with the four partitions, the 16 SRAMs in their mirrored pairs and the top's units in colour. Logic and repeaters take the colour of the registers they feed, so the register file's green cells in the band are its wiring out to the partitions; the bond's cells (magenta) sit above the partitions' middle. Clock, reset and scan-enable trees are left black.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), and the review findings with the runs that cover them are in [doc/design_review.rst](doc/design_review.rst).
 
@@ -14,14 +14,15 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 |---|---|---|---|
 | 1.0 | `73034bd` (flow files of `413098f`) | Both levels built from the RTL | `lmx_rxpart/route@413098f` and `lmx_top/route@413098f`: SIGNOFF PASS, also with `--release` (28 and 30 checks passed) |
 | 1.1 | not released | `ERROR.LOCK_LOST` (bit 8), made as an ECO on the release 1.0 top | none passed: the ECO top of `1a3235e` fails sign-off's `routing` check (67 spacing markers); the ECO is no longer built (see Status) |
-| next | not released (main) | `LOCK_LOST` in the RTL and five reset fixes; both levels laid out again | `lmx_rxpart` (partition of `126c09f` with the ECO stage of `92933c7`'s flow files, the same as `e9e86cd`'s): SIGNOFF PASS, 28 checks passed, and with `--release` 29; `lmx_top` (flow files of `e9e86cd`): SIGNOFF FAIL on `equiv`, `rtl`, `gatesim` and `parasitics`, `power` and `ir` in error (see Status) |
+| next | not released (main) | `LOCK_LOST` in the RTL and five reset fixes; both levels laid out again | `lmx_rxpart` (partition of `126c09f` with the ECO stage of `92933c7`'s flow files, the same as `60195ed`'s): SIGNOFF PASS, 28 checks passed, and with `--release` 29; `lmx_top/route@60195ed` (the top of `e9e86cd`'s flow files with the connection ECO stage of `60195ed`): SIGNOFF PASS, 30 checks passed, and with `--release` 31 (see Status) |
 
 ## Status
 
 **Main (unreleased)**: the `LOCK_LOST` flag of release 1.1 and the fixes of five reset faults are in `rtl/`, and both levels were laid out again from it (runs/README.rst, "Reset fixes: both levels laid out again" and "Reset fixes: both levels closed"). The fixes: the register file ignores the acknowledge of a domain that it sees in reset, so a stopped clock no longer holds `PRBS_CTRL.BUSY` or a pending transfer high; each two-clock FIFO sends its sides' reset levels across beside the clear requests, so the other side clears when a reset asserts whether or not that side's clock runs; the partition FIFO writes nothing while it clears; and the PRBS snapshot register holds its value through a reset. The bench tests each fix, and each fault patch in `faults/` (the design before its fix) fails its own test in a bench run with the patch applied; sign-off's `faults` check runs them.
 
-- The partition (`lmx_rxpart` of `126c09f` with the ECO stage of `92933c7`'s flow files, the same as `e9e86cd`'s): `signoff run -j 4 signoff/lmx_rxpart.toml --record` reported **SIGNOFF PASS**, 28 checks passed, and `--release` with its own `--out` **SIGNOFF PASS**, 29 checks passed. Setup +4.3 ps, hold +2.8 ps, 18.66 mW, die 9,845.2 um2. The ECO stage now buffers a long, slow net on a path within its setup margin; the run before missed setup by 3.2 ps where an `AOI22x1` drove 92 um of wire.
-- The top is **not signed off**. Its layout closes timing: core_clk setup +17.5 ps at global route and +40.9 ps in the flow's final timing, and the flat timing across both levels passes at SS and FF in both modes (SS func core_clk setup +39.1 ps, hold +15.9 ps). Its sign-off run (`signoff run -j 10 signoff/lmx_top.toml --record`) ended **SIGNOFF FAIL**, 24 checks passed, failed `equiv`, `rtl`, `gatesim` and `parasitics`, and `power` and `ir` with an error: the placement stage's repair left two input pins on the wrong nets (the inverter of lane 6's SRAM read address bit 4 reads a `u_tx_out` register, and the one of lane 8's write data bit 59 reads a write address register), so lanes 6, 7 and 8 carry wrong data and the workload test that `power` and `ir` need fails on the final netlist; and the 20 new buffers at the `out_level` pins have names with brackets that the timing sessions do not match to the SPEF. `slack`, `lvs`, `drc`, `routing`, `clocks`, `crossings` (with `LOCK_LOST`'s toggle now listed), `mutants` and `faults` passed. The same misconnection is in the placement of the run before (`d558327`), so it comes from the flow's repair on this RTL, not from this session's changes. See Open items.
+- The partition (`lmx_rxpart` of `126c09f` with the ECO stage of `92933c7`'s flow files, the same as those of `e9e86cd` and `60195ed`): `signoff run -j 4 signoff/lmx_rxpart.toml --record` reported **SIGNOFF PASS**, 28 checks passed, and `--release` with its own `--out` **SIGNOFF PASS**, 29 checks passed. Setup +4.3 ps, hold +2.8 ps, 18.66 mW, die 9,845.2 um2. The ECO stage now buffers a long, slow net on a path within its setup margin; the run before missed setup by 3.2 ps where an `AOI22x1` drove 92 um of wire.
+- The top (`lmx_top/route@60195ed`: the layout of `e9e86cd`'s flow files, then the connection ECO stage of `60195ed`): `signoff run -j 10 signoff/lmx_top.toml --record` reported **SIGNOFF PASS**, 30 checks passed (07:17 to 08:02 UTC, 2026-12-27), and `--release` with its own `--out` **SIGNOFF PASS**, 31 checks passed (08:03 to 08:54). Setup +30.5 ps (SS), hold +7.9 ps (FF), 240.25 mW, IR drop 1.23%, die 82,933.6 um2. Every own check passes on the pair (flat timing, clock trees, capture lanes, SLVT share, utilization, unannotated nets, connectivity, scan shift, floorplan and scan), and `make handoff` wrote the hand-off files from these databases.
+- The top's first sign-off of this layout failed `equiv`, `rtl`, `gatesim` and `parasitics`. The placement stage's first `repair_design` had left two inverter inputs on other registers' buffered nets (lane 6 and 7's SRAM read address bit 4, and lane 8's write data bit 59). The ports stage had also named 20 buffers with brackets, which the SPEF readers do not match. A new stage on the routed top, `flow/eco_connect.tcl`, mends both. It puts the pins that `flow/lmx_top_connect.txt` lists back on their synthesized drivers' nets, renames the bracketed buffers, puts delay cells where hold then misses (11 cells), and routes the touched nets again (runs/README.rst, "Reset fixes: the connection ECO and the top's sign-off").
 - The top's timing was mended in the floorplan, the ports stage and the clock tree: the bond's shared logic now sits in a small region midway between the partitions' `pop` pins (it had gone 64 um left of that, towards the register file), each partition output that the bond reads gets a buffer at its pin, and the buffers that feed only partition clock pins move above those pins, where the tree builder had put them under the partitions and at the die's top edge, with repeaters at most 60 um apart. core_clk setup went from -89.3 ps to +17.5 ps at global route.
 
 The ECO of release 1.1 is no longer built, since the flag is now in the RTL. Its patch (`eco/lock_lost.patch`), scripts (`flow/eco_cones.py`, `flow/eco_design.py`, `flow/eco_change.tcl`, `flow/eco_route.sh`, `flow/eco_route.tcl`, `flow/eco_check.tcl`, `flow/eco_freeze.tcl`, `flow/eco_repair.tcl`, `flow/lmx_top_eco.mk`, `flow/picture_eco.tcl`) and sign-off configuration (`signoff/lmx_top_eco.toml`) stay in the tree outside the build and CI; they run with the Makefiles of commit `aa86edb`, where `make eco` and `make signoff-eco` drive them. Its last ECO top (`1a3235e`) failed sign-off's `routing` and `drc` checks and its rerouted-net goal (runs/README.rst, "Third continuation").
@@ -41,7 +42,27 @@ The RTL was frozen at commit cde6978 for release 1.0. The changes since (`LOCK_L
 
 ## Targets and results
 
-The table is release 1.0's, since main's top is not signed off; main's figures (the partition signed off, the top's timing and failed checks) are in Status above and in runs/README.rst. All figures come from the closing run above: `lmx_rxpart/route@413098f` and `lmx_top/route@413098f`, made by `make signoff` at `413098f` (sign-off read at `73034bd`), unless a row says otherwise.
+Main, with both levels signed off in issue 27's runs (UTC 2026-12-27): the partition of `126c09f` with the ECO stage of `92933c7`'s flow files (record run 01:43 to 02:33, `--release` 02:34 to 03:15), and `lmx_top/route@60195ed` (record run 07:17 to 08:02, `--release` 08:03 to 08:54). The own checks ran on that pair from 07:17 to 08:01. runs/README.rst, "Reset fixes: both levels closed" and "Reset fixes: the connection ECO and the top's sign-off", describes the runs.
+
+| Target | Specification | Main |
+|---|---|---|
+| Sign-off, partition / top | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (`--release` 29) / SIGNOFF PASS, 30 checks passed (`--release` 31) |
+| Setup at SS / hold, partition | met | +4.3 ps / +2.8 ps |
+| Setup at SS / hold, top | met | +30.5 ps / +7.9 ps (FF) |
+| Power (workload, TT), partition / top | reported | 18.66 mW / 240.25 mW (the SRAMs' share is an estimate) |
+| IR drop, partition (1.0%) / top (1.5%) | within | 0.56% / 1.23% |
+| Outline, partition / top | at most 10,800 / 92,200 um2 | 9,845.2 / 82,933.6 um2 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | partition 30 of 30 / 17 of 20; top 29 of 30 / 20 of 20 |
+| Coverage, lines and branches | 90% | 100% at both levels |
+| Flat timing across both levels | met | passes at SS and FF in both modes: SS func core_clk setup +39.1 ps, worst hold +3.1 ps (FF, core_clk) |
+| Clock trees across both levels | within the specification's bounds | pass: at SS core_clk 80.9 ps skew and 482.0 ps insertion, serdes_tx_clk 60.3 and 268.7 ps, fclk 55.7 and 250.2 ps |
+| UCIe capture (per lane) | spread 15 ps, band 50 ps | pass in all 136 lanes and the valids: spread 2.5 ps, band 34.6 ps at SS and 24.1 ps at FF, hold +26.7 ps at SS (tables in `doc/capture`) |
+| Scan shift through every chain | passes | top 44 chains, 36,932 flops; partition 9 chains, 8,149 flops |
+| Input sources of every cell against synthesis (own check) | none differs | 0 of 20,167 top and 0 of 29,505 partition instances |
+| SLVT share | at most 32% | partition 13.3% of cells, top 9.3% |
+| Cells routed, partition / top | locked limits 46,000 / 38,000 | 32,458 / 32,902 |
+
+The table below is release 1.0's. All its figures come from the closing run above: `lmx_rxpart/route@413098f` and `lmx_top/route@413098f`, made by `make signoff` at `413098f` (sign-off read at `73034bd`), unless a row says otherwise.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -62,7 +83,7 @@ The table is release 1.0's, since main's top is not signed off; main's figures (
 | Top global route overflow | none | 0 edges; 0 markers after detailed routing, the ECO and the slew pass | same |
 | Flat timing across both levels | met | passes: SS func core_clk setup +29.3 ps, worst hold +6.7 ps at FF (fclk, inside the partitions), +20.2 ps at SS; shift mode passes | `scripts/flat_timing.tcl` on the pair |
 | Clock trees across both levels | within the specification's bounds | pass: at SS core_clk 63.8 ps skew and 501.2 ps insertion, serdes_tx_clk 69.8 ps and 270.2 ps, fclk 62.6 ps and 250.8 ps; at FF 54.8, 70.3 and 43.0 ps of skew (estimates where the SRAM pins count) | `scripts/clock_trees.tcl` on the pair |
-| UCIe capture (per lane) | spread 15 ps, band 50 ps, setup and hold at SS and FF | pass in all 136 lanes and the valids: clock spread 5.5 ps, band 30.2 ps at SS and 18.1 ps at FF, capture hold +22.7 ps at SS and +102.6 ps at FF | `scripts/capture_lanes.tcl` on the pair; tables in `doc/capture` |
+| UCIe capture (per lane) | spread 15 ps, band 50 ps, setup and hold at SS and FF | pass in all 136 lanes and the valids: clock spread 5.5 ps, band 30.2 ps at SS and 18.1 ps at FF, capture hold +22.7 ps at SS and +102.6 ps at FF | `scripts/capture_lanes.tcl` on the pair; `doc/capture` now holds main's tables |
 | Scan shift through every chain | passes | top 44 chains, 36,911 flops; partition 9 chains, 8,147 flops | `make scan-top`, `make scan-rxpart` |
 | Floorplan and scan check | passes | passes at both levels: top 407.8 x 203.8 um (2.001:1), channels 10.37 um | `make check` |
 | No unknown control output after reset (four-state) | passes | passes | `make xcheck` |
@@ -75,13 +96,8 @@ Every figure names the run that made it; the runs are described in [runs/README.
 
 ## Open items
 
-- **The top is not signed off** (issue 27 stays open). Its sign-off run of this session failed `equiv`, `rtl`, `gatesim` and `parasitics`, and `power` and `ir` with an error (runs/README.rst, "Reset fixes: both levels closed"):
-  - Two input pins on wrong nets, from the placement stage (`flow/place.tcl`, whose `repair_design` and `repair_timing` buffer the nets): `_15932_/A`, the inverter that makes `g_lane[6].u_ebuf_ram.read_address[4]`, reads `u_tx_out.tx_data[509]` through `wire8504` instead of `u_ebuf_read.g_pair[3].address_q[4]`, and `_18864_/A` reads `u_ebuf_write.g_pair[3].address_q[3]` instead of `u_ebuf_write.sram_write_data[571]`. `equiv` names the five points that follow from them, and `gatesim` fails every test on lanes 6, 7 and 8. A comparison of every cell's input sources between the synthesized and the final netlist, through buffers (`scripts/connectivity_check.py`), finds these two and no other. The placed database of the run before (`d558327`) has the first one too. Which repair step moves the pin is not settled. The mend is either a scripted stage on the routed top that puts the two pins back on their nets and routes them again, or a rerun from placement with the repair step that moves them found and avoided; `scripts/connectivity_check.py` should then pass on the placed and the final netlists.
-  - The ports stage names each new buffer after its pin (`u_rxpart3_out_level[4]_buffer8765`); the timing sessions that read the database and the SPEF (the flow's own ECO and final stages, and sign-off's) do not match those names (STA-1648, STA-1650), so 40 nets read no parasitics there. The flat timing, which reads the netlist, finds them all. The buffers need names without brackets (rename on the routed database, or a change to `flow/clock_ports.tcl`, which reruns the top from its ports stage).
-  - `crossings` failed in the first run; the top's configuration now lists `LOCK_LOST`'s toggle, and the second run passed it.
-  - The `rtl` check (RTL against the final netlist) also fails: besides the same five points, `ahb_hrdata[4]` and `[5]`, `u_map_shadow.select_q[1][0]`, `[1][1]`, `u_map_active.select[2]` and one more register differ, and `u_map_shadow.select_q[0][2]` and `[0][3]` have no partner. `equiv` (synthesized against final) and the connectivity check do not name those, so they lie between the RTL and the synthesized netlist or in the check's pairing of registers; the cause was not read.
-  - Passed on this top: the scan shift (44 chains, 36,932 flops), the floorplan and scan check, flat timing, clock trees (core_clk 481.6 ps insertion and 80.5 ps skew at SS), the capture tables' check at SS and FF, the SLVT share, the partition's utilization, and the unannotated-net check; the connectivity check fails as above. Not run: `make handoff` (ended) and `--release`.
-- The top's floorplan, grid, scan, placement and ports stages of this run ran on 4 threads in a trial and were kept; whether 10 threads give the same placement was not run.
+- Main's top is signed off through a scripted ECO stage (`flow/eco_connect.tcl`), not through a placement that is right by itself. The stage's list of pins (`flow/lmx_top_connect.txt`) belongs to this placement. If a rebuild places the top differently, the stage stops, because a listed pin then already reads its driver or is missing. Its list must then be made again from `make -f flow/Makefile connectivity` on the new placement. Which step inside the placement stage's first `repair_design` moves the two pins was not read. The mend at the cause is a check after that call, or a change to the call, with a rerun of the top from placement. The ports stage (`flow/clock_ports.tcl`) still names its buffers with brackets, and the ECO stage renames them; a change there reruns the top from its ports stage.
+- The top's floorplan, grid, scan, placement and ports stages ran on 4 threads in a trial and were kept; whether 10 threads give the same placement was not run. Main was not built from an empty build folder in one `make signoff`, as release 1.0 was.
 - The ECO of release 1.1 stays unsigned and outside the build (its routing, drc and rerouted-net misses, and `slack-eco`'s, are in runs/README.rst, "Third continuation"). Its rows in `signoff/pending` belong to `signoff/lmx_top_eco.toml`, which CI and `make signoff` no longer run.
 - Surviving mutants (see `signoff/pending`): at the top one of 30 (the inverted toggle delay flop of partition 1's `RX_OVERFLOW` flag), with all 20 control mutants caught, in release 1.0 and in CI's run of main. At the partition all 30 are caught, and of the 20 control mutants 17 in the run of `126c09f`: the head-ready hold of `out_data` survives, and two that earlier runs proved equivalent count as survivors whenever the tool's proof of them stops undecided at its frame limit (in release 1.0's run one of them did not). The bar is 14.
 - The partition's worst hold is +2.8 ps at SS in its sign-off run of this session (+3.0 ps, at a capture input, in release 1.0's; +20.2 ps flat at the top there). Hold repair does not touch them, so their margin rests on the capture trunk's target alone.
