@@ -204,4 +204,4 @@ The late change of release 1.1 (the ``LOCK_LOST`` flag, made as an ECO on the re
      - The ECO's route runs in rounds (``flow/eco_route.sh``, ``flow/eco_route.tcl``): in each, every release net not yet freed is held as special wiring, a copy of its routed shapes, so that the router routes only the free nets; the held wires come back unchanged. The release nets with a shape on M1 or M2 within 0.2 um of a new cell are free from the first round, since a held wire over a new cell is a conflict between two fixed objects that the router does not check. After each round a session of its own (``flow/eco_check.tcl``) reads the routed database again and runs the router's checker in a box around each new cell; the release nets named at a marker are freed for the next round, and when no marker names one, the next round frees the release nets with a shape within 0.2 um of each marker. A route with every net free from the start is the last resort after five rounds. A first form checked in the route's own session, where the checker reads the router's copy with the held nets still special: it passed a top on which sign-off's ``lvs`` found 18 shorts, mostly held M2 wires over the new flops.
      - sign-off ``frozen``, ``goals``, ``lvs`` and ``routing`` on the ECO top, ``eco_change.txt``
 
-The runs named in the last column for the ECO database have been made on the ECO trial (sign-off's ``equiv``, ``crossings``, ``structure`` and ``frozen`` only, ``eco_change.txt``, ``check-eco``, ``scan-eco``) and on the rebuild's first ECO database, which F8 supersedes: the full sign-off (``frozen`` and its goals, ``equiv``, ``crossings``, ``electrical``, which found F8, and the rest), ``eco_change.txt``, ``eco_repair.txt``, ``scan-eco`` and ``xcheck-eco``. ``check-eco`` and ``slack-eco`` did not run on it, since the own checks were ended for the fix; no result of ``slack-eco`` is recorded yet, and no closing run of release 1.1 has been made. The bench, fault, mutant and coverage runs on the patched copy have been made (Runs, "Release 1.1: ECO trial and clean rebuild"). The ECO tops of the route rounds (F9) have been read by sign-off on 2026-12-26: the first (``2b4976b``) failed ``lvs`` with 18 shorts, which led to the check in a session of its own; the second (``1a3235e``) passed ``lvs``, ``frozen``, ``equiv``, ``crossings`` and ``electrical``, failed ``routing`` with 67 corner-spacing and end-of-line markers between free and held nets (45 of them found by ``drc`` in the GDS), and left ``goals`` open at 315 rerouted nets. F9 is therefore still open: its fix keeps held wires unchanged but neither meets the goal nor holds the router to every rule (Runs, "Third continuation").
+The runs named in the last column for the ECO database have been made on the ECO trial (sign-off's ``equiv``, ``crossings``, ``structure`` and ``frozen`` only, ``eco_change.txt``, ``check-eco``, ``scan-eco``) and on the rebuild's first ECO database, which F8 supersedes: the full sign-off (``frozen`` and its goals, ``equiv``, ``crossings``, ``electrical``, which found F8, and the rest), ``eco_change.txt``, ``eco_repair.txt``, ``scan-eco`` and ``xcheck-eco``. ``check-eco`` and ``slack-eco`` did not run on it, since the own checks were ended for the fix; ``slack-eco`` first ran on the ECO top of ``1a3235e`` and failed there (Runs, "Third continuation"), and no closing run of release 1.1 has been made. The bench, fault, mutant and coverage runs on the patched copy have been made (Runs, "Release 1.1: ECO trial and clean rebuild"). The ECO tops of the route rounds (F9) have been read by sign-off on 2026-12-26: the first (``2b4976b``) failed ``lvs`` with 18 shorts, which led to the check in a session of its own; the second (``1a3235e``) passed ``lvs``, ``frozen``, ``equiv``, ``crossings`` and ``electrical``, failed ``routing`` with 67 corner-spacing and end-of-line markers between free and held nets (45 of them found by ``drc`` in the GDS), and left ``goals`` open at 315 rerouted nets. F9 is therefore still open: its fix keeps held wires unchanged but neither meets the goal nor holds the router to every rule (Runs, "Third continuation").

@@ -22,7 +22,6 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 - The partition (`lmx_rxpart` of `126c09f` with the ECO stage of `92933c7`'s flow files, the same as those of `e9e86cd` and `60195ed`): `signoff run -j 4 signoff/lmx_rxpart.toml --record` reported **SIGNOFF PASS**, 28 checks passed, and `--release` with its own `--out` **SIGNOFF PASS**, 29 checks passed. Setup +4.3 ps, hold +2.8 ps, 18.66 mW, die 9,845.2 um2. The ECO stage now buffers a long, slow net on a path within its setup margin; the run before missed setup by 3.2 ps where an `AOI22x1` drove 92 um of wire.
 - The top (`lmx_top/route@60195ed`: the layout of `e9e86cd`'s flow files, then the connection ECO stage of `60195ed`): `signoff run -j 10 signoff/lmx_top.toml --record` reported **SIGNOFF PASS**, 30 checks passed (07:17 to 08:02 UTC, 2026-12-27), and `--release` with its own `--out` **SIGNOFF PASS**, 31 checks passed (08:03 to 08:54). Setup +30.5 ps (SS), hold +7.9 ps (FF), 240.25 mW, IR drop 1.23%, die 82,933.6 um2. Every own check passes on the pair (flat timing, clock trees, capture lanes, SLVT share, utilization, unannotated nets, connectivity, scan shift, floorplan and scan), and `make handoff` wrote the hand-off files from these databases.
-- The top's first sign-off of this layout failed `equiv`, `rtl`, `gatesim` and `parasitics`. The placement stage's first `repair_design` had left two inverter inputs on other registers' buffered nets (lane 6 and 7's SRAM read address bit 4, and lane 8's write data bit 59). The ports stage had also named 20 buffers with brackets, which the SPEF readers do not match. A new stage on the routed top, `flow/eco_connect.tcl`, mends both. It puts the pins that `flow/lmx_top_connect.txt` lists back on their synthesized drivers' nets, renames the bracketed buffers, puts delay cells where hold then misses (11 cells), and routes the touched nets again (runs/README.rst, "Reset fixes: the connection ECO and the top's sign-off").
 - The top's timing was mended in the floorplan, the ports stage and the clock tree: the bond's shared logic now sits in a small region midway between the partitions' `pop` pins (it had gone 64 um left of that, towards the register file), each partition output that the bond reads gets a buffer at its pin, and the buffers that feed only partition clock pins move above those pins, where the tree builder had put them under the partitions and at the die's top edge, with repeaters at most 60 um apart. core_clk setup went from -89.3 ps to +17.5 ps at global route.
 
 The ECO of release 1.1 is no longer built, since the flag is now in the RTL. Its patch (`eco/lock_lost.patch`), scripts (`flow/eco_cones.py`, `flow/eco_design.py`, `flow/eco_change.tcl`, `flow/eco_route.sh`, `flow/eco_route.tcl`, `flow/eco_check.tcl`, `flow/eco_freeze.tcl`, `flow/eco_repair.tcl`, `flow/lmx_top_eco.mk`, `flow/picture_eco.tcl`) and sign-off configuration (`signoff/lmx_top_eco.toml`) stay in the tree outside the build and CI; they run with the Makefiles of commit `aa86edb`, where `make eco` and `make signoff-eco` drive them. Its last ECO top (`1a3235e`) failed sign-off's `routing` and `drc` checks and its rerouted-net goal (runs/README.rst, "Third continuation").
@@ -42,7 +41,7 @@ The RTL was frozen at commit cde6978 for release 1.0. The changes since (`LOCK_L
 
 ## Targets and results
 
-Main, with both levels signed off in issue 27's runs (UTC 2026-12-27): the partition of `126c09f` with the ECO stage of `92933c7`'s flow files (record run 01:43 to 02:33, `--release` 02:34 to 03:15), and `lmx_top/route@60195ed` (record run 07:17 to 08:02, `--release` 08:03 to 08:54). The own checks ran on that pair from 07:17 to 08:01. runs/README.rst, "Reset fixes: both levels closed" and "Reset fixes: the connection ECO and the top's sign-off", describes the runs.
+Main, with both levels signed off on 2026-12-27 (UTC): the partition of `126c09f` with the ECO stage of `92933c7`'s flow files (record run 01:43 to 02:33, `--release` 02:34 to 03:15), and `lmx_top/route@60195ed` (record run 07:17 to 08:02, `--release` 08:03 to 08:54). The own checks ran on that pair from 07:17 to 08:01. runs/README.rst, "Reset fixes: both levels closed" and "Reset fixes: the connection ECO and the top's sign-off", describes the runs.
 
 | Target | Specification | Main |
 |---|---|---|
@@ -96,14 +95,14 @@ Every figure names the run that made it; the runs are described in [runs/README.
 
 ## Open items
 
-- Main's top is signed off through a scripted ECO stage (`flow/eco_connect.tcl`), not through a placement that is right by itself. The stage's list of pins (`flow/lmx_top_connect.txt`) belongs to this placement. If a rebuild places the top differently, the stage stops, because a listed pin then already reads its driver or is missing. Its list must then be made again from `make -f flow/Makefile connectivity` on the new placement. Which step inside the placement stage's first `repair_design` moves the two pins was not read. The mend at the cause is a check after that call, or a change to the call, with a rerun of the top from placement. The ports stage (`flow/clock_ports.tcl`) still names its buffers with brackets, and the ECO stage renames them; a change there reruns the top from its ports stage.
+- Main's top is signed off through a scripted ECO stage, not through a placement that is right by itself. The top's flow ends with a connection stage (`flow/eco_connect.tcl`, after the hold ECO) that puts the pins listed in `flow/lmx_top_connect.txt` back on their synthesized drivers' nets, renames the buffers that the ports stage named with brackets, puts delay cells where hold then misses, and routes the touched nets again. The list belongs to this placement. If a rebuild places the top differently, the stage stops, because a listed pin then already reads its driver or is missing. Its list must then be made again from `make -f flow/Makefile connectivity` on the new placement. Which step inside the placement stage's first `repair_design` moves the two pins was not read. The mend at the cause is a check after that call, or a change to the call, with a rerun of the top from placement. The ports stage (`flow/clock_ports.tcl`) still names its buffers with brackets; a change there reruns the top from its ports stage.
 - The top's floorplan, grid, scan, placement and ports stages ran on 4 threads in a trial and were kept; whether 10 threads give the same placement was not run. Main was not built from an empty build folder in one `make signoff`, as release 1.0 was.
 - The ECO of release 1.1 stays unsigned and outside the build (its routing, drc and rerouted-net misses, and `slack-eco`'s, are in runs/README.rst, "Third continuation"). Its rows in `signoff/pending` belong to `signoff/lmx_top_eco.toml`, which CI and `make signoff` no longer run.
-- Surviving mutants (see `signoff/pending`): at the top one of 30 (the inverted toggle delay flop of partition 1's `RX_OVERFLOW` flag), with all 20 control mutants caught, in release 1.0 and in CI's run of main. At the partition all 30 are caught, and of the 20 control mutants 17 in the run of `126c09f`: the head-ready hold of `out_data` survives, and two that earlier runs proved equivalent count as survivors whenever the tool's proof of them stops undecided at its frame limit (in release 1.0's run one of them did not). The bar is 14.
-- The partition's worst hold is +2.8 ps at SS in its sign-off run of this session (+3.0 ps, at a capture input, in release 1.0's; +20.2 ps flat at the top there). Hold repair does not touch them, so their margin rests on the capture trunk's target alone.
-- The hold ECO's first route attempt stopped with DRT-1231 on earlier top runs; the closing run routed at its first attempt. The scripted retry stays; the cause is not settled.
+- Surviving mutants (see `signoff/pending`): at the top one of 30 (the inverted toggle delay flop of partition 1's `RX_OVERFLOW` flag), with all 20 control mutants caught, in release 1.0 and in the sign-off run of `lmx_top/route@60195ed` (2026-12-27). At the partition all 30 are caught, and of the 20 control mutants 17 in the run of `126c09f`: the head-ready hold of `out_data` survives, and two that earlier runs proved equivalent count as survivors whenever the tool's proof of them stops undecided at its frame limit (in release 1.0's run one of them did not). The bar is 14.
+- The partition's worst hold is +2.8 ps at SS in the sign-off run of `lmx_rxpart` of `126c09f` (2026-12-27), against +3.0 ps, at a capture input, in release 1.0's (+20.2 ps flat at the top there). Hold repair does not touch them, so their margin rests on the capture trunk's target alone.
+- The hold ECO's first route attempt stopped with DRT-1231 on earlier top runs, the last on 2026-12-26; that of `lmx_top/route@60195ed`'s layout (2026-12-27) routed at its first attempt. The scripted retry stays; the cause is not settled.
 - The slew passes name output ports over the 288 ps pre-route margin (`pt_out_data[81]`, `[179]`) as left, since they swap only cell drivers; no port was over its limit at sign-off.
-- Release 1.0's `make signoff` took 4 h 11 min on 10 threads and `make handoff` 38 minutes on 2 threads, on the machine of that release. The machine of the three sessions before this one ran the flow about half as fast; the present one runs it at about release 1.0's speed (the release stages of both levels, without their sign-off, in 2 h 57 min on 10 threads).
+- Release 1.0's `make signoff` took 4 h 11 min on 10 threads and `make handoff` 38 minutes on 2 threads, on the machine of that release. The machine of the runs from 2026-12-25 12:50 to 2026-12-26 06:30 UTC ran the flow about half as fast; the machine of the runs from 2026-12-26 06:47 UTC to 2026-12-27 runs it at about release 1.0's speed (the release stages of both levels, without their sign-off, rebuilt from `9c4ede1` in 2 h 57 min on 10 threads on 2026-12-26).
 
 ## Tools
 
