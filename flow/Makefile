@@ -290,7 +290,7 @@ $(TOP)/5_1_ports.odb: $(TOP)/ports.inputs
 	$(TOP_MACROS) LMX_BLOCK_OUTPUT_BUFFERS='$(TOP_OUTPUT_BUFFERS)' LMX_MODE=func LMX_SDC=constraints/lmx_top.sdc LMX_INPUT=$(TOP)/5_place.odb LMX_OUTPUT=$@ \
 	  $(OPENROAD) flow/clock_ports.tcl > $(TOP)/5_1_ports.log 2>&1
 
-$(eval $(call route_stages,lmx_top,$(TOP),$(TOP_ROUTE),$(TOP_MACROS),$(TOP)/5_1_ports.odb,$(TOP_GROUTE),$(foreach corner,$(CORNERS),$(PART)/lmx_rxpart_$(corner).lib),$(TOP_ECO),$(TOP)/6_5_connect.odb))
+$(eval $(call route_stages,lmx_top,$(TOP),$(TOP_ROUTE),$(TOP_MACROS),$(TOP)/5_1_ports.odb,$(TOP_GROUTE),$(foreach corner,$(CORNERS),$(PART)/lmx_rxpart_$(corner).lib),$(TOP_ECO),$(TOP)/6_6_close.odb))
 
 # connection ECO on the routed top, between the hold ECO and the final files (flow/eco_connect.tcl):
 # the pins that flow/lmx_top_connect.txt lists go back to their synthesized drivers' nets, the
@@ -309,6 +309,42 @@ $(TOP)/6_5_connect.odb: $(TOP)/connect.inputs
 	$(TOP_MACROS) $(TOP_ROUTE) $(TOP_ECO) LMX_MODE=func LMX_SDC=constraints/lmx_top.sdc LMX_INPUT=$@ LMX_SPEF=$(TOP)/6_5_connect.spef \
 	  LMX_OUTPUT=$(TOP)/6_5_slew.odb LMX_DRC_REPORT=$(TOP)/eco_connect_slew_drc.rpt $(OPENROAD) flow/eco_slew_route.tcl > $(TOP)/6_5_slew.log 2>&1
 	if [ -f $(TOP)/6_5_slew.odb ]; then mv $(TOP)/6_5_slew.odb $@; fi
+
+# closing ECO on the routed top, after the connection stage, timed one corner a session as the
+# sign-off command times it (flow/eco_close.tcl): the sessions before it time the slow and the
+# fast corner together, and the top of 9f1695c, built from an empty build folder, missed the hclk
+# budget from ahb_hwdata[16] to ahb_hresp by 6.2 ps at SS in sign-off, with a register clock pin
+# at 73.6 ps of slew at TT against the bound of 60; setup within LMX_CLOSE_SETUP_MARGIN (ps) at SS
+# takes SLVT cells and then stronger drives where a stage's output slew is over
+# LMX_CLOSE_SETUP_SLEW (ps), clock pins within LMX_CLOSE_CLOCK_SLEW_MARGIN (ps) of the bound at TT
+# get a buffer of their own, and hold is mended after both, in one route
+TOP_CLOSE := LMX_CLOSE_SETUP_MARGIN=5 LMX_CLOSE_SETUP_SLEW=80 LMX_CLOSE_CLOCK_SLEW_BOUND=60 LMX_CLOSE_CLOCK_SLEW_MARGIN=8 \
+  LMX_CLOSE_CLOCK_BUFFER=BUFx4_ASAP7_75t_L
+$(TOP)/close.inputs: FORCE $(TOP)/6_5_connect.odb flow/extract.tcl flow/eco_close.tcl flow/eco_slew.tcl flow/hold_cells.tcl \
+  constraints/lmx_top.sdc
+	$(call stamp,$(TOP_ROUTE) $(LMX_PLACE_DONT_USE) $(TOP_ECO) $(TOP_CLOSE))
+$(TOP)/6_6_close.odb: $(TOP)/close.inputs
+	rm -f $(TOP)/6_6_hold.odb $(TOP)/close_clock_pins.txt $(TOP)/close_resized.txt
+	$(TOP_MACROS) $(TOP_ROUTE) LMX_INPUT=$(TOP)/6_5_connect.odb LMX_OUTPUT=$(TOP)/6_6_close_in.spef $(OPENROAD) flow/extract.tcl > $(TOP)/6_6_extract.log 2>&1
+	$(TOP_MACROS) $(TOP_ROUTE) $(TOP_CLOSE) LMX_CORNERS=SS LMX_CLOSE_STEP=setup LMX_MODE=func LMX_SDC=constraints/lmx_top.sdc \
+	  LMX_INPUT=$(TOP)/6_5_connect.odb LMX_SPEF=$(TOP)/6_6_close_in.spef LMX_OUTPUT=$(TOP)/6_6_setup.odb \
+	  LMX_CLOSE_RESIZED=$(TOP)/close_resized.txt $(OPENROAD) flow/eco_close.tcl > $(TOP)/6_6_setup.log 2>&1
+	$(TOP_MACROS) $(TOP_ROUTE) $(TOP_CLOSE) LMX_CORNERS=TT LMX_CLOSE_STEP=clocks LMX_MODE=func LMX_SDC=constraints/lmx_top.sdc \
+	  LMX_INPUT=$(TOP)/6_6_setup.odb LMX_SPEF=$(TOP)/6_6_close_in.spef LMX_CLOSE_CLOCK_PINS=$(TOP)/close_clock_pins.txt \
+	  $(OPENROAD) flow/eco_close.tcl > $(TOP)/6_6_clocks.log 2>&1
+	test -f $(TOP)/close_clock_pins.txt && test -f $(TOP)/close_resized.txt
+	$(TOP_MACROS) $(TOP_ROUTE) $(TOP_ECO) $(TOP_CLOSE) LMX_CLOSE_STEP=hold LMX_MODE=func LMX_SDC=constraints/lmx_top.sdc \
+	  LMX_INPUT=$(TOP)/6_6_setup.odb LMX_SPEF=$(TOP)/6_6_close_in.spef LMX_CLOSE_CLOCK_PINS=$(TOP)/close_clock_pins.txt \
+	  LMX_CLOSE_RESIZED=$(TOP)/close_resized.txt LMX_OUTPUT=$(TOP)/6_6_hold.odb LMX_DRC_REPORT=$(TOP)/eco_close_drc.rpt $(OPENROAD) flow/eco_close.tcl > $(TOP)/6_6_hold.log 2>&1
+	if [ -f $(TOP)/6_6_hold.odb ]; then mv $(TOP)/6_6_hold.odb $(TOP)/6_6_closed.odb; else cp $(TOP)/6_6_setup.odb $(TOP)/6_6_closed.odb; fi
+	# the figures of the closed database, each corner alone on its own extraction
+	$(TOP_MACROS) $(TOP_ROUTE) LMX_INPUT=$(TOP)/6_6_closed.odb LMX_OUTPUT=$(TOP)/6_6_close.spef $(OPENROAD) flow/extract.tcl > $(TOP)/6_6_close_extract.log 2>&1
+	for corner in SS TT; do \
+	  $(TOP_MACROS) $(TOP_ROUTE) $(TOP_CLOSE) LMX_CORNERS=$$corner LMX_CLOSE_STEP=report LMX_MODE=func LMX_SDC=constraints/lmx_top.sdc \
+	    LMX_INPUT=$(TOP)/6_6_closed.odb LMX_SPEF=$(TOP)/6_6_close.spef $(OPENROAD) flow/eco_close.tcl > $(TOP)/6_6_report_$$corner.log 2>&1 || exit 1; \
+	  grep '^eco close:' $(TOP)/6_6_report_$$corner.log || exit 1; \
+	done
+	mv $(TOP)/6_6_closed.odb $@
 
 # the top's GDS takes in the partition's; the SRAM has no layout and stays an empty cell
 $(TOP)/6_final.gds: $(TOP)/6_final.def $(PART)/6_final.gds
