@@ -21,7 +21,8 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 **Main (unreleased)**: the `LOCK_LOST` flag of release 1.1 and the fixes of five reset faults are in `rtl/`, and both levels were laid out again from it (runs/README.rst, "Reset fixes: both levels laid out again" and "Reset fixes: both levels closed"). The fixes: the register file ignores the acknowledge of a domain that it sees in reset, so a stopped clock no longer holds `PRBS_CTRL.BUSY` or a pending transfer high; each two-clock FIFO sends its sides' reset levels across beside the clear requests, so the other side clears when a reset asserts whether or not that side's clock runs; the partition FIFO writes nothing while it clears; and the PRBS snapshot register holds its value through a reset. The bench tests each fix, and each fault patch in `faults/` (the design before its fix) fails its own test in a bench run with the patch applied; sign-off's `faults` check runs them.
 
 - The partition (`lmx_rxpart` of `126c09f` with the ECO stage of `92933c7`'s flow files, the same as those of `e9e86cd` and `60195ed`): `signoff run -j 4 signoff/lmx_rxpart.toml --record` reported **SIGNOFF PASS**, 28 checks passed, and `--release` with its own `--out` **SIGNOFF PASS**, 29 checks passed. Setup +4.3 ps, hold +2.8 ps, 18.66 mW, die 9,845.2 um2. The ECO stage now buffers a long, slow net on a path within its setup margin; the run before missed setup by 3.2 ps where an `AOI22x1` drove 92 um of wire.
-- The top (`lmx_top/route@60195ed`: the layout of `e9e86cd`'s flow files, then the connection ECO stage of `60195ed`): `signoff run -j 10 signoff/lmx_top.toml --record` reported **SIGNOFF PASS**, 30 checks passed (07:17 to 08:02 UTC, 2026-12-27), and `--release` with its own `--out` **SIGNOFF PASS**, 31 checks passed (08:03 to 08:54). Setup +30.5 ps (SS), hold +7.9 ps (FF), 240.25 mW, IR drop 1.23%, die 82,933.6 um2. Every own check passes on the pair (flat timing, clock trees, capture lanes, SLVT share, utilization, unannotated nets, connectivity, scan shift, floorplan and scan), and `make handoff` wrote the hand-off files from these databases.
+- `make signoff` from a clean checkout of `9f1695c` was reported, from two other machines, to fail at the top: `ahb_hwdata[16]` to `ahb_hresp` misses its hclk output budget by 6.19 ps at SS (`lmx_top:slack:output_setup/func/SS`), and the clock pin of `u_regfile.rx_program_q[189]` has 73.6 ps of slew at TT against 60 ps (`lmx_top:clocks:slew/func/TT` and `/shift/TT`). That build runs the top's floorplan-to-ports stages on 10 threads, where the signed-off top below ran them on 4, and gives another top. The same rebuild here (empty build folder, 10 threads, from 20:23 UTC on 2026-12-27) gave the signed-off partition again (SIGNOFF PASS, 27 checks, the same figures), and a top whose hclk setup after its route was -5.1 ps on that path, every cell of it already SLVT. Main now ends the top's flow with a closing ECO stage (`flow/eco_close.tcl`, from `5d53828`): it times one corner a session as sign-off does, gives slow stages on paths within 5 ps of setup a stronger drive, gives clock pins within 8 ps of the 60 ps bound at TT a buffer of their own, and mends hold after both. It has run only as a trial on the rebuild's database before the hold ECO (runs/README.rst, "Clean rebuild of 9f1695c and the closing ECO stage"). **Main's top is not signed off**: the rebuild's last stages, the closing stage and the top's sign-off have not run on it.
+- The top signed off on 2026-12-27 (`lmx_top/route@60195ed`: the layout of `e9e86cd`'s flow files, then the connection ECO stage of `60195ed`), which main's flow no longer gives from an empty build folder: `signoff run -j 10 signoff/lmx_top.toml --record` reported **SIGNOFF PASS**, 30 checks passed (07:17 to 08:02 UTC, 2026-12-27), and `--release` with its own `--out` **SIGNOFF PASS**, 31 checks passed (08:03 to 08:54). Setup +30.5 ps (SS), hold +7.9 ps (FF), 240.25 mW, IR drop 1.23%, die 82,933.6 um2. Every own check passes on the pair (flat timing, clock trees, capture lanes, SLVT share, utilization, unannotated nets, connectivity, scan shift, floorplan and scan), and `make handoff` wrote the hand-off files from these databases.
 - The top's timing was mended in the floorplan, the ports stage and the clock tree: the bond's shared logic now sits in a small region midway between the partitions' `pop` pins (it had gone 64 um left of that, towards the register file), each partition output that the bond reads gets a buffer at its pin, and the buffers that feed only partition clock pins move above those pins, where the tree builder had put them under the partitions and at the die's top edge, with repeaters at most 60 um apart. core_clk setup went from -89.3 ps to +17.5 ps at global route.
 
 The ECO of release 1.1 is no longer built, since the flag is now in the RTL. Its patch (`eco/lock_lost.patch`), scripts (`flow/eco_cones.py`, `flow/eco_design.py`, `flow/eco_change.tcl`, `flow/eco_route.sh`, `flow/eco_route.tcl`, `flow/eco_check.tcl`, `flow/eco_freeze.tcl`, `flow/eco_repair.tcl`, `flow/lmx_top_eco.mk`, `flow/picture_eco.tcl`) and sign-off configuration (`signoff/lmx_top_eco.toml`) stay in the tree outside the build and CI; they run with the Makefiles of commit `aa86edb`, where `make eco` and `make signoff-eco` drive them. Its last ECO top (`1a3235e`) failed sign-off's `routing` and `drc` checks and its rerouted-net goal (runs/README.rst, "Third continuation").
@@ -41,7 +42,7 @@ The RTL was frozen at commit cde6978 for release 1.0. The changes since (`LOCK_L
 
 ## Targets and results
 
-Main, with both levels signed off on 2026-12-27 (UTC): the partition of `126c09f` with the ECO stage of `92933c7`'s flow files (record run 01:43 to 02:33, `--release` 02:34 to 03:15), and `lmx_top/route@60195ed` (record run 07:17 to 08:02, `--release` 08:03 to 08:54). The own checks ran on that pair from 07:17 to 08:01. runs/README.rst, "Reset fixes: both levels closed" and "Reset fixes: the connection ECO and the top's sign-off", describes the runs.
+The Main column gives the runs signed off on 2026-12-27 (UTC): the partition of `126c09f` with the ECO stage of `92933c7`'s flow files (record run 01:43 to 02:33, `--release` 02:34 to 03:15), and `lmx_top/route@60195ed` (record run 07:17 to 08:02, `--release` 08:03 to 08:54). That top was built stage by stage, with its floorplan-to-ports stages on 4 threads. Main's flow from an empty build folder gives the same partition and another top, which failed sign-off on two items and is not signed off with the closing stage (Status). The own checks ran on that pair from 07:17 to 08:01. runs/README.rst, "Reset fixes: both levels closed" and "Reset fixes: the connection ECO and the top's sign-off", describes the runs.
 
 | Target | Specification | Main |
 |---|---|---|
@@ -96,7 +97,8 @@ Every figure names the run that made it; the runs are described in [runs/README.
 ## Open items
 
 - Main's top is signed off through a scripted ECO stage, not through a placement that is right by itself. The top's flow ends with a connection stage (`flow/eco_connect.tcl`, after the hold ECO) that puts the pins listed in `flow/lmx_top_connect.txt` back on their synthesized drivers' nets, renames the buffers that the ports stage named with brackets, puts delay cells where hold then misses, and routes the touched nets again. The list belongs to this placement. If a rebuild places the top differently, the stage stops, because a listed pin then already reads its driver or is missing. Its list must then be made again from `make -f flow/Makefile connectivity` on the new placement. Which step inside the placement stage's first `repair_design` moves the two pins was not read. The mend at the cause is a check after that call, or a change to the call, with a rerun of the top from placement. The ports stage (`flow/clock_ports.tcl`) still names its buffers with brackets; a change there reruns the top from its ports stage.
-- The top's floorplan, grid, scan, placement and ports stages ran on 4 threads in a trial and were kept; whether 10 threads give the same placement was not run. Main was not built from an empty build folder in one `make signoff`, as release 1.0 was.
+- Main's top is not signed off. `make signoff` from an empty build folder (10 threads) gives another top than `lmx_top/route@60195ed`, whose floorplan-to-ports stages ran on 4 threads, and that top failed sign-off: `ahb_hwdata[16]` to `ahb_hresp` by 6.19 ps at SS, and 73.6 ps of clock slew at TT at `u_regfile.rx_program_q[189]` against 60 ps (Status). The closing ECO stage (`flow/eco_close.tcl`) is meant to mend both; it has run only as a trial on the rebuild's routed database before the hold ECO. There its sizing took the hresp path from -5.09 ps to +15.03 ps at SS in its own session, before its route, and it found no clock pin within 8 ps of the bound, since the clock pins were as in the signed-off top (worst 32.9 ps at TT) before the hold ECO. Which of the ECO stages after the route lengthened the clock net at 73.6 ps was not read. The rebuild's hold ECO, connection stage, closing stage and final files, the top's sign-off and the own checks on that top have not run.
+- The connection stage's pin list (`flow/lmx_top_connect.txt`) served the top that 10 threads give, since the reported `make signoff` reached the top's sign-off.
 - The ECO of release 1.1 stays unsigned and outside the build (its routing, drc and rerouted-net misses, and `slack-eco`'s, are in runs/README.rst, "Third continuation"). Its rows in `signoff/pending` belong to `signoff/lmx_top_eco.toml`, which CI and `make signoff` no longer run.
 - Surviving mutants (see `signoff/pending`): at the top one of 30 (the inverted toggle delay flop of partition 1's `RX_OVERFLOW` flag), with all 20 control mutants caught, in release 1.0 and in the sign-off run of `lmx_top/route@60195ed` (2026-12-27). At the partition all 30 are caught, and of the 20 control mutants 17 in the run of `126c09f`: the head-ready hold of `out_data` survives, and two that earlier runs proved equivalent count as survivors whenever the tool's proof of them stops undecided at its frame limit (in release 1.0's run one of them did not). The bar is 14.
 - The partition's worst hold is +2.8 ps at SS in the sign-off run of `lmx_rxpart` of `126c09f` (2026-12-27), against +3.0 ps, at a capture input, in release 1.0's (+20.2 ps flat at the top there). Hold repair does not touch them, so their margin rests on the capture trunk's target alone.
