@@ -333,9 +333,19 @@ $(TOP)/6_6_close.odb: $(TOP)/close.inputs
 	  LMX_INPUT=$(TOP)/6_6_setup.odb LMX_SPEF=$(TOP)/6_6_close_in.spef LMX_CLOSE_CLOCK_PINS=$(TOP)/close_clock_pins.txt \
 	  $(OPENROAD) flow/eco_close.tcl > $(TOP)/6_6_clocks.log 2>&1
 	test -f $(TOP)/close_clock_pins.txt && test -f $(TOP)/close_resized.txt
-	$(TOP_MACROS) $(TOP_ROUTE) $(TOP_ECO) $(TOP_CLOSE) LMX_CLOSE_STEP=hold LMX_MODE=func LMX_SDC=constraints/lmx_top.sdc \
-	  LMX_INPUT=$(TOP)/6_6_setup.odb LMX_SPEF=$(TOP)/6_6_close_in.spef LMX_CLOSE_CLOCK_PINS=$(TOP)/close_clock_pins.txt \
-	  LMX_CLOSE_RESIZED=$(TOP)/close_resized.txt LMX_OUTPUT=$(TOP)/6_6_hold.odb LMX_DRC_REPORT=$(TOP)/eco_close_drc.rpt $(OPENROAD) flow/eco_close.tcl > $(TOP)/6_6_hold.log 2>&1
+	# the hold session again, up to twice, with the pins that its router found without access
+	# (DRT-1231), as in the ECO stage: the trial of this session on the rebuild of 9f1695c stopped
+	# at the same pin as that rebuild's hold ECO
+	pins=''; for attempt in 1 2 3; do \
+	  LMX_ECO_REROUTE_PINS="$$pins" $(TOP_MACROS) $(TOP_ROUTE) $(TOP_ECO) $(TOP_CLOSE) LMX_CLOSE_STEP=hold LMX_MODE=func \
+	    LMX_SDC=constraints/lmx_top.sdc LMX_INPUT=$(TOP)/6_6_setup.odb LMX_SPEF=$(TOP)/6_6_close_in.spef \
+	    LMX_CLOSE_CLOCK_PINS=$(TOP)/close_clock_pins.txt LMX_CLOSE_RESIZED=$(TOP)/close_resized.txt LMX_OUTPUT=$(TOP)/6_6_hold.odb \
+	    LMX_DRC_REPORT=$(TOP)/eco_close_drc.rpt $(OPENROAD) flow/eco_close.tcl > $(TOP)/6_6_hold.log 2>&1 && break; \
+	  cp $(TOP)/6_6_hold.log $(TOP)/6_6_hold_$$attempt.log; \
+	  found=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(TOP)/6_6_hold.log); \
+	  if [ -z "$$found" ] || [ $$attempt -eq 3 ]; then exit 1; fi; \
+	  pins="$$pins $$found"; \
+	done
 	if [ -f $(TOP)/6_6_hold.odb ]; then mv $(TOP)/6_6_hold.odb $(TOP)/6_6_closed.odb; else cp $(TOP)/6_6_setup.odb $(TOP)/6_6_closed.odb; fi
 	# the figures of the closed database, each corner alone on its own extraction
 	$(TOP_MACROS) $(TOP_ROUTE) LMX_INPUT=$(TOP)/6_6_closed.odb LMX_OUTPUT=$(TOP)/6_6_close.spef $(OPENROAD) flow/extract.tcl > $(TOP)/6_6_close_extract.log 2>&1
