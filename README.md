@@ -97,7 +97,7 @@ Every figure names the run that made it; the runs are described in [runs/README.
 ## Open items
 
 - Main's top is signed off through a scripted ECO stage, not through a placement that is right by itself. The top's flow ends with a connection stage (`flow/eco_connect.tcl`, after the hold ECO) that puts the pins listed in `flow/lmx_top_connect.txt` back on their synthesized drivers' nets, renames the buffers that the ports stage named with brackets, puts delay cells where hold then misses, and routes the touched nets again. The list belongs to this placement. If a rebuild places the top differently, the stage stops, because a listed pin then already reads its driver or is missing. Its list must then be made again from `make -f flow/Makefile connectivity` on the new placement. Which step inside the placement stage's first `repair_design` moves the two pins was not read. The mend at the cause is a check after that call, or a change to the call, with a rerun of the top from placement. The ports stage (`flow/clock_ports.tcl`) still names its buffers with brackets; a change there reruns the top from its ports stage.
-- Main's top is not signed off. `make signoff` from an empty build folder (10 threads) gives another top than `lmx_top/route@60195ed`, whose floorplan-to-ports stages ran on 4 threads, and that top failed sign-off: `ahb_hwdata[16]` to `ahb_hresp` by 6.19 ps at SS, and 73.6 ps of clock slew at TT at `u_regfile.rx_program_q[189]` against 60 ps (Status). The closing ECO stage (`flow/eco_close.tcl`) is meant to mend both; it has run only as a trial on the rebuild's routed database before the hold ECO. There its sizing took the hresp path from -5.09 ps to +15.03 ps at SS in its own session, before its route, and it found no clock pin within 8 ps of the bound, since the clock pins were as in the signed-off top (worst 32.9 ps at TT) before the hold ECO. Which of the ECO stages after the route lengthened the clock net at 73.6 ps was not read. The rebuild's hold ECO, connection stage, closing stage and final files, the top's sign-off and the own checks on that top have not run.
+- Main's top is not signed off. `make signoff` from an empty build folder (10 threads) gives another top than `lmx_top/route@60195ed`, whose floorplan-to-ports stages ran on 4 threads, and that top failed sign-off: `ahb_hwdata[16]` to `ahb_hresp` by 6.19 ps at SS, and 73.6 ps of clock slew at TT at `u_regfile.rx_program_q[189]` against 60 ps (Status). The closing ECO stage (`flow/eco_close.tcl`) is meant to mend both; it has run only as a trial on the rebuild's routed database before the hold ECO. There its sizing took the hresp path from -5.09 ps to +15.03 ps at SS in its own session, before its route, and it found no clock pin within 8 ps of the bound, since the clock pins were as in the signed-off top (worst 32.9 ps at TT) before the hold ECO. Its route did not finish (ended for landing), so no figure after the route is known. Which of the ECO stages after the route lengthened the clock net at 73.6 ps was not read. The rebuild's hold ECO, connection stage, closing stage and final files, the top's sign-off and the own checks on that top have not run.
 - The connection stage's pin list (`flow/lmx_top_connect.txt`) served the top that 10 threads give, since the reported `make signoff` reached the top's sign-off.
 - The ECO of release 1.1 stays unsigned and outside the build (its routing, drc and rerouted-net misses, and `slack-eco`'s, are in runs/README.rst, "Third continuation"). Its rows in `signoff/pending` belong to `signoff/lmx_top_eco.toml`, which CI and `make signoff` no longer run.
 - Surviving mutants (see `signoff/pending`): at the top one of 30 (the inverted toggle delay flop of partition 1's `RX_OVERFLOW` flag), with all 20 control mutants caught, in release 1.0 and in the sign-off run of `lmx_top/route@60195ed` (2026-12-27). At the partition all 30 are caught, and of the 20 control mutants 17 in the run of `126c09f`: the head-ready hold of `out_data` survives, and two that earlier runs proved equivalent count as survivors whenever the tool's proof of them stops undecided at its frame limit (in release 1.0's run one of them did not). The bar is 14.
