@@ -65,7 +65,7 @@ While locked, in a cycle in which all four partitions show a word:
 
 The bond leaves the locked state on a resync of any partition or on a mixture. From release 1.1 a register follows the locked state one cycle behind, and the cycle in which it is locked while the bond is not raises the ``LOCK_LOST`` event, whatever the cause. A resync in the same cycle as a mixture therefore raises ``LOCK_LOST`` alone, because the resync takes the bond back to aligning whatever the heads show, and ``MISALIGN`` stays clear. A loss of lock of a single cycle (a resync while all four heads are markers, which locks the bond again at once) raises it too. A resync while the bond is aligning raises nothing. The drop of the locked state when ``core_clk`` enters reset raises the event while the event toggle is held in reset, so it is not recorded. A receive ``UPDATE`` that keeps framing raises no ``out_resync``, so it does not unlock the bond.
 
-A lost or a one-sided marker therefore costs one marker period, and markers of different periods are never paired, because the held markers are dropped long before the next marker period. A lost marker, or a partition that shows no words after its reset, can fill the FIFOs of the partitions that hold their markers for the whole window, at any skew, so ``RX_OVERFLOW`` can be raised with ``MARKER_DROP``. The words lost that way lie in the marker period that is discarded anyway.
+A lost or one-sided marker costs the rest of its marker period. The partitions that held markers through the window are then up to 8 words behind the others, and they catch up only while the bond aligns, in about 130 ``fclk`` cycles of data. Where the bond starts aligning later than that before the next marker (a one-sided marker late in a period, or one that waited at its head through idle cycles, since the locked bond acts only when all four partitions show a word), that marker can be dropped as well. It can also be paired with a one-sided marker that is still held, and then the words of that partition up to its own marker leave beside the other partitions' words until its own marker raises ``MISALIGN``. A lost marker, or a partition that shows no words after its reset, can fill the FIFOs of the partitions that hold their markers for the whole window, at any skew, so ``RX_OVERFLOW`` can be raised with ``MARKER_DROP``. The words lost that way lie in the marker period that is discarded anyway.
 
 Lane maps and crossbar
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -104,7 +104,7 @@ Pass-through
 What the far die must send
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* A marker on all four modules after the same number of data words, at least 256 and at most 4,096 ``fclk`` cycles apart. The markers are the non-data cycles that the elastic buffers delete to absorb a clock offset: one in 4,096 cycles is 244 ppm, above the 200 ppm between ``fclk`` and ``serdes_tx_clk`` that the block absorbs. The lower bound lets a partition that fell behind during alignment (up to the 8 words of the marker window) drain its backlog, at the 6% by which ``core_clk`` is faster than ``fclk``, before the next marker, so that a lost or one-sided marker costs one marker period.
+* A marker on all four modules after the same number of data words, at least 256 and at most 4,096 ``fclk`` cycles apart. The markers are the non-data cycles that the elastic buffers delete to absorb a clock offset: one in 4,096 cycles is 244 ppm, above the 200 ppm between ``fclk`` and ``serdes_tx_clk`` that the block absorbs. The lower bound lets a partition that fell behind during alignment (up to the 8 words of the marker window) drain its backlog, at the 6% by which ``core_clk`` is faster than ``fclk``, before the next marker, where the alignment starts at a marker (see Bond).
 * In x16 degrade, an even number of half-words between markers.
 * The marker code ``0xB5`` on every active lane, and data whose lanes are not all ``0xB5`` in a cycle with valid low only as a marker.
 * Skew between modules at the bond of at most 6 ``fclk`` cycles (see the FIFO depth below).
