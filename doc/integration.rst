@@ -13,7 +13,7 @@ Release     Contents
 1.1         ``ERROR.LOCK_LOST`` (bit 8), made as an ECO on the release 1.0 top. Not released: the ECO top fails sign-off
 =========== ========================================================================================================
 
-Release 1.1 is to keep the outline, the pins and their order, the supplies and the partition of release 1.0, and to move no release cell of the top; its top's hand-off views are to replace those of release 1.0, and the partition's views are the same files in both releases. It has not been signed off (its last ECO top, of ``1a3235e``, fails sign-off's ``routing`` check; Runs, "Third continuation"), so every figure and view in these notes is of release 1.0, from ``lmx_rxpart/route@413098f`` and ``lmx_top/route@413098f``. The design on main has ``LOCK_LOST`` and the reset fixes in its RTL and both levels laid out again, with a partition of 93.3 by 105.6 um and a top of 407.4 by 203.6 um; its partition and the top ``lmx_top/route@60195ed`` were signed off on 2026-12-27, but main's flow from an empty build folder gives another top, which is not signed off (README, Status); the figures and views of these notes were not taken from either. The figures of the ECO's trial and of its rebuilds are in Runs, "Release 1.1: ECO trial and clean rebuild".
+Release 1.1 is to keep the outline, the pins and their order, the supplies and the partition of release 1.0, and to move no release cell of the top; its top's hand-off views are to replace those of release 1.0, and the partition's views are the same files in both releases. It has not been signed off (its last ECO top, of ``1a3235e``, fails sign-off's ``routing`` check; Runs, "Third continuation"), so every figure and view in these notes is of release 1.0, from ``lmx_rxpart/route@413098f`` and ``lmx_top/route@413098f``. The design on main has ``LOCK_LOST`` and the reset fixes in its RTL and both levels laid out again, with a partition of 93.3 by 105.6 um and a top of 407.4 by 203.6 um; its partition and the top ``lmx_top/route@60195ed`` were signed off on 2026-12-27, and main's flow from an empty build folder gives another top, ``lmx_top/route@a320415``, signed off on 2026-12-28 (README, Status); the figures and views of these notes were not taken from any of them. The figures of the ECO's trial and of its rebuilds are in Runs, "Release 1.1: ECO trial and clean rebuild".
 
 Outline and pins
 ----------------

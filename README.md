@@ -4,7 +4,7 @@ Rhodonite-LMX is the die-to-SerDes lane-mapping crossbar of a retimer chiplet, b
 
 ![Routed top by unit](runs/lmx_top_units.png)
 
-The routed top of main (flow files of `60195ed`, signed off; see Status) with the four partitions, the 16 SRAMs in their mirrored pairs and the top's units in colour. Logic and repeaters take the colour of the registers they feed, so the register file's green cells in the band are its wiring out to the partitions; the bond's cells (magenta) sit above the partitions' middle. Clock, reset and scan-enable trees are left black.
+The routed top of main (`lmx_top/route@a320415`, signed off; see Status) with the four partitions, the 16 SRAMs in their mirrored pairs and the top's units in colour. Logic and repeaters take the colour of the registers they feed, so the register file's green cells in the band are its wiring out to the partitions; the bond's cells (magenta) sit above the partitions' middle. Clock, reset and scan-enable trees are left black.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), and the review findings with the runs that cover them are in [doc/design_review.rst](doc/design_review.rst).
 
@@ -14,15 +14,16 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 |---|---|---|---|
 | 1.0 | `73034bd` (flow files of `413098f`) | Both levels built from the RTL | `lmx_rxpart/route@413098f` and `lmx_top/route@413098f`: SIGNOFF PASS, also with `--release` (28 and 30 checks passed) |
 | 1.1 | not released | `ERROR.LOCK_LOST` (bit 8), made as an ECO on the release 1.0 top | none passed: the ECO top of `1a3235e` fails sign-off's `routing` check (67 spacing markers); the ECO is no longer built (see Status) |
-| next | not released (main) | `LOCK_LOST` in the RTL and five reset fixes; both levels laid out again | `lmx_rxpart` (partition of `126c09f` with the ECO stage of `92933c7`'s flow files, the same as `60195ed`'s): SIGNOFF PASS, 28 checks passed, and with `--release` 29; `lmx_top/route@60195ed` (the top of `e9e86cd`'s flow files with the connection ECO stage of `60195ed`): SIGNOFF PASS, 30 checks passed, and with `--release` 31 (see Status) |
+| next | not released (main) | `LOCK_LOST` in the RTL and five reset fixes; both levels laid out again | `lmx_rxpart` (partition of `126c09f` with the ECO stage of `92933c7`'s flow files, the same as `60195ed`'s): SIGNOFF PASS, 28 checks passed, and with `--release` 29; `lmx_top/route@a320415` (main's flow from an empty build folder, with the closing ECO stage): SIGNOFF PASS, 29 checks passed; no `--release` run yet (see Status) |
 
 ## Status
 
 **Main (unreleased)**: the `LOCK_LOST` flag of release 1.1 and the fixes of five reset faults are in `rtl/`, and both levels were laid out again from it (runs/README.rst, "Reset fixes: both levels laid out again" and "Reset fixes: both levels closed"). The fixes: the register file ignores the acknowledge of a domain that it sees in reset, so a stopped clock no longer holds `PRBS_CTRL.BUSY` or a pending transfer high; each two-clock FIFO sends its sides' reset levels across beside the clear requests, so the other side clears when a reset asserts whether or not that side's clock runs; the partition FIFO writes nothing while it clears; and the PRBS snapshot register holds its value through a reset. The bench tests each fix, and each fault patch in `faults/` (the design before its fix) fails its own test in a bench run with the patch applied; sign-off's `faults` check runs them.
 
 - The partition (`lmx_rxpart` of `126c09f` with the ECO stage of `92933c7`'s flow files, the same as those of `e9e86cd` and `60195ed`): `signoff run -j 4 signoff/lmx_rxpart.toml --record` reported **SIGNOFF PASS**, 28 checks passed, and `--release` with its own `--out` **SIGNOFF PASS**, 29 checks passed. Setup +4.3 ps, hold +2.8 ps, 18.66 mW, die 9,845.2 um2. The ECO stage now buffers a long, slow net on a path within its setup margin; the run before missed setup by 3.2 ps where an `AOI22x1` drove 92 um of wire.
-- `make signoff` from a clean checkout of `9f1695c` was reported, from two other machines, to fail at the top: `ahb_hwdata[16]` to `ahb_hresp` misses its hclk output budget by 6.19 ps at SS (`lmx_top:slack:output_setup/func/SS`), and the clock pin of `u_regfile.rx_program_q[189]` has 73.6 ps of slew at TT against 60 ps (`lmx_top:clocks:slew/func/TT` and `/shift/TT`). That build runs the top's floorplan-to-ports stages on 10 threads, where the signed-off top below ran them on 4, and gives another top. The same rebuild here (empty build folder, 10 threads, from 20:23 UTC on 2026-12-27) gave the signed-off partition again (SIGNOFF PASS, 27 checks, the same figures), and a top whose hclk setup after its route was -5.1 ps on that path, every cell of it already SLVT. Main now ends the top's flow with a closing ECO stage (`flow/eco_close.tcl`, from `5d53828`): it times one corner a session as sign-off does, gives slow stages on paths within 5 ps of setup a stronger drive, gives clock pins within 8 ps of the 60 ps bound at TT a buffer of their own, and mends hold after both. It has run only as a trial on the rebuild's database before the hold ECO (runs/README.rst, "Clean rebuild of 9f1695c and the closing ECO stage"). **Main's top is not signed off**: the rebuild's last stages, the closing stage and the top's sign-off have not run on it.
-- The top signed off on 2026-12-27 (`lmx_top/route@60195ed`: the layout of `e9e86cd`'s flow files, then the connection ECO stage of `60195ed`), which main's flow no longer gives from an empty build folder: `signoff run -j 10 signoff/lmx_top.toml --record` reported **SIGNOFF PASS**, 30 checks passed (07:17 to 08:02 UTC, 2026-12-27), and `--release` with its own `--out` **SIGNOFF PASS**, 31 checks passed (08:03 to 08:54). Setup +30.5 ps (SS), hold +7.9 ps (FF), 240.25 mW, IR drop 1.23%, die 82,933.6 um2. Every own check passes on the pair (flat timing, clock trees, capture lanes, SLVT share, utilization, unannotated nets, connectivity, scan shift, floorplan and scan), and `make handoff` wrote the hand-off files from these databases.
+- `make signoff` from a clean checkout of `9f1695c` was reported, from two other machines, to fail at the top: `ahb_hwdata[16]` to `ahb_hresp` missed its hclk output budget by 6.19 ps at SS (`lmx_top:slack:output_setup/func/SS`), and the clock pin of `u_regfile.rx_program_q[189]` had 73.6 ps of slew at TT against 60 ps (`lmx_top:clocks:slew/func/TT` and `/shift/TT`). That build runs the top's floorplan-to-ports stages on 10 threads and gives another top than the one signed off on 2026-12-27. Main ends the top's flow with a closing ECO stage (`flow/eco_close.tcl`), which times one corner a session as sign-off does: it gives slow stages on paths within 5 ps of setup at SS a stronger drive, gives clock pins within 8 ps of the 60 ps bound at TT a buffer of their own, and mends hold after both. The 73.6 ps pin comes from the hold ECO: its slew step gave that register a stronger drive (`SDFHx4`), the legalizer moved it 14 um, and its rerouted leaf rose from 4.0 to 16.4 fF.
+- **Main's top is signed off** (`lmx_top/route@a320415`, UTC 2026-12-28): `make signoff` at `a320415` on 10 threads, in a clone whose build folder held both levels from an empty folder up to the top's routed database (the rebuild of `9f1695c`), reran the top from its ECO stage. The closing stage found the two reported figures again (-6.19 ps and 73.64 ps), gave `input26` and `_26006_` a `BUFx4` drive and the pin a `BUFx4` of its own, and routed 17 nets to 0 markers. `signoff run -j 10 signoff/lmx_top.toml --record` then reported **SIGNOFF PASS**, 29 checks passed (08:31 to 09:19): `output_setup/func/SS` +14.2 ps, clock slew at TT 32.9 ps (0 of 4,388 pins over), setup +29.7 ps (SS), hold +8.4 ps (FF), 240.3 mW, IR drop 1.23%, die 82,933.6 um2. The partition's sign-off in the same run reported **SIGNOFF PASS**, 27 checks passed, with the same figures as below (runs/README.rst, "Main's top from an empty build folder: the closing stage and the top's sign-off").
+- The top signed off on 2026-12-27 (`lmx_top/route@60195ed`: the layout of `e9e86cd`'s flow files, then the connection ECO stage of `60195ed`, with its floorplan-to-ports stages on 4 threads), which main's flow does not give from an empty build folder: `signoff run -j 10 signoff/lmx_top.toml --record` reported **SIGNOFF PASS**, 30 checks passed (07:17 to 08:02 UTC, 2026-12-27), and `--release` with its own `--out` **SIGNOFF PASS**, 31 checks passed (08:03 to 08:54). Setup +30.5 ps (SS), hold +7.9 ps (FF), 240.25 mW, IR drop 1.23%, die 82,933.6 um2. Every own check passes on the pair (flat timing, clock trees, capture lanes, SLVT share, utilization, unannotated nets, connectivity, scan shift, floorplan and scan), and `make handoff` wrote the hand-off files from these databases.
 - The top's timing was mended in the floorplan, the ports stage and the clock tree: the bond's shared logic now sits in a small region midway between the partitions' `pop` pins (it had gone 64 um left of that, towards the register file), each partition output that the bond reads gets a buffer at its pin, and the buffers that feed only partition clock pins move above those pins, where the tree builder had put them under the partitions and at the die's top edge, with repeaters at most 60 um apart. core_clk setup went from -89.3 ps to +17.5 ps at global route.
 
 The ECO of release 1.1 is no longer built, since the flag is now in the RTL. Its patch (`eco/lock_lost.patch`), scripts (`flow/eco_cones.py`, `flow/eco_design.py`, `flow/eco_change.tcl`, `flow/eco_route.sh`, `flow/eco_route.tcl`, `flow/eco_check.tcl`, `flow/eco_freeze.tcl`, `flow/eco_repair.tcl`, `flow/lmx_top_eco.mk`, `flow/picture_eco.tcl`) and sign-off configuration (`signoff/lmx_top_eco.toml`) stay in the tree outside the build and CI; they run with the Makefiles of commit `aa86edb`, where `make eco` and `make signoff-eco` drive them. Its last ECO top (`1a3235e`) failed sign-off's `routing` and `drc` checks and its rerouted-net goal (runs/README.rst, "Third continuation").
@@ -42,25 +43,25 @@ The RTL was frozen at commit cde6978 for release 1.0. The changes since (`LOCK_L
 
 ## Targets and results
 
-The Main column gives the runs signed off on 2026-12-27 (UTC): the partition of `126c09f` with the ECO stage of `92933c7`'s flow files (record run 01:43 to 02:33, `--release` 02:34 to 03:15), and `lmx_top/route@60195ed` (record run 07:17 to 08:02, `--release` 08:03 to 08:54). That top was built stage by stage, with its floorplan-to-ports stages on 4 threads. Main's flow from an empty build folder gives the same partition and another top, which failed sign-off on two items and is not signed off with the closing stage (Status). The own checks ran on that pair from 07:17 to 08:01. runs/README.rst, "Reset fixes: both levels closed" and "Reset fixes: the connection ECO and the top's sign-off", describes the runs.
+The Main column gives main's runs: the partition signed off on 2026-12-27 (UTC; the partition of `126c09f` with the ECO stage of `92933c7`'s flow files, record run 01:43 to 02:33, `--release` 02:34 to 03:15), which `make signoff` at `a320415` gave again and signed off again (`lmx_rxpart/route@a320415`, 27 checks passed), and the top `lmx_top/route@a320415` (record run 08:31 to 09:19 UTC, 2026-12-28), made by main's flow from an empty build folder with the closing ECO stage. The own checks on that pair ran after its sign-off, in the same `make signoff`. runs/README.rst, "Main's top from an empty build folder: the closing stage and the top's sign-off", describes the runs; "Reset fixes: both levels closed" describes the partition's.
 
 | Target | Specification | Main |
 |---|---|---|
-| Sign-off, partition / top | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (`--release` 29) / SIGNOFF PASS, 30 checks passed (`--release` 31) |
+| Sign-off, partition / top | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (`--release` 29), and 27 again at `a320415` / SIGNOFF PASS, 29 checks passed (no `--release` run) |
 | Setup at SS / hold, partition | met | +4.3 ps / +2.8 ps |
-| Setup at SS / hold, top | met | +30.5 ps / +7.9 ps (FF) |
-| Power (workload, TT), partition / top | reported | 18.66 mW / 240.25 mW (the SRAMs' share is an estimate) |
+| Setup at SS / hold, top | met | +29.7 ps / +8.4 ps (FF); hclk output budget +14.2 ps |
+| Power (workload, TT), partition / top | reported | 18.66 mW / 240.3 mW (the SRAMs' share is an estimate) |
 | IR drop, partition (1.0%) / top (1.5%) | within | 0.56% / 1.23% |
 | Outline, partition / top | at most 10,800 / 92,200 um2 | 9,845.2 / 82,933.6 um2 |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | partition 30 of 30 / 17 of 20; top 29 of 30 / 20 of 20 |
 | Coverage, lines and branches | 90% | 100% at both levels |
-| Flat timing across both levels | met | passes at SS and FF in both modes: SS func core_clk setup +39.1 ps, worst hold +3.1 ps (FF, core_clk) |
-| Clock trees across both levels | within the specification's bounds | pass: at SS core_clk 80.9 ps skew and 482.0 ps insertion, serdes_tx_clk 60.3 and 268.7 ps, fclk 55.7 and 250.2 ps |
+| Flat timing across both levels | met | passes at SS and FF in both modes: SS func core_clk setup +30.9 ps, worst hold +4.7 ps (FF, fclk) |
+| Clock trees across both levels | within the specification's bounds | pass: at SS core_clk 73.7 ps skew and 480.0 ps insertion, serdes_tx_clk 57.3 and 265.7 ps, fclk 55.7 and 250.2 ps |
 | UCIe capture (per lane) | spread 15 ps, band 50 ps | pass in all 136 lanes and the valids: spread 2.5 ps, band 34.6 ps at SS and 24.1 ps at FF, hold +26.7 ps at SS (tables in `doc/capture`) |
 | Scan shift through every chain | passes | top 44 chains, 36,932 flops; partition 9 chains, 8,149 flops |
 | Input sources of every cell against synthesis (own check) | none differs | 0 of 20,167 top and 0 of 29,505 partition instances |
-| SLVT share | at most 32% | partition 13.3% of cells, top 9.3% |
-| Cells routed, partition / top | locked limits 46,000 / 38,000 | 32,458 / 32,902 |
+| SLVT share | at most 32% | partition 13.3% of cells, top 9.0% |
+| Cells routed, partition / top | locked limits 46,000 / 38,000 | 32,458 / 34,142 (the SLVT check's count); sign-off's `size` counts 18,624 top cells, buffers and ties aside |
 
 The table below is release 1.0's. All its figures come from the closing run above: `lmx_rxpart/route@413098f` and `lmx_top/route@413098f`, made by `make signoff` at `413098f` (sign-off read at `73034bd`), unless a row says otherwise.
 
@@ -97,12 +98,12 @@ Every figure names the run that made it; the runs are described in [runs/README.
 ## Open items
 
 - Main's top is signed off through a scripted ECO stage, not through a placement that is right by itself. The top's flow ends with a connection stage (`flow/eco_connect.tcl`, after the hold ECO) that puts the pins listed in `flow/lmx_top_connect.txt` back on their synthesized drivers' nets, renames the buffers that the ports stage named with brackets, puts delay cells where hold then misses, and routes the touched nets again. The list belongs to this placement. If a rebuild places the top differently, the stage stops, because a listed pin then already reads its driver or is missing. Its list must then be made again from `make -f flow/Makefile connectivity` on the new placement. Which step inside the placement stage's first `repair_design` moves the two pins was not read. The mend at the cause is a check after that call, or a change to the call, with a rerun of the top from placement. The ports stage (`flow/clock_ports.tcl`) still names its buffers with brackets; a change there reruns the top from its ports stage.
-- Main's top is not signed off. `make signoff` from an empty build folder (10 threads) gives another top than `lmx_top/route@60195ed`, whose floorplan-to-ports stages ran on 4 threads, and that top failed sign-off: `ahb_hwdata[16]` to `ahb_hresp` by 6.19 ps at SS, and 73.6 ps of clock slew at TT at `u_regfile.rx_program_q[189]` against 60 ps (Status). The closing ECO stage (`flow/eco_close.tcl`) is meant to mend both; it has run only as a trial on the rebuild's routed database before the hold ECO. There its sizing took the hresp path from -5.09 ps to +15.03 ps at SS in its own session, before its route, and it found no clock pin within 8 ps of the bound, since the clock pins were as in the signed-off top (worst 32.9 ps at TT) before the hold ECO. Its route did not finish (ended for landing), so no figure after the route is known. Which of the ECO stages after the route lengthened the clock net at 73.6 ps was not read. The rebuild's hold ECO, connection stage, closing stage and final files, the top's sign-off and the own checks on that top have not run.
-- The connection stage's pin list (`flow/lmx_top_connect.txt`) served the top that 10 threads give, since the reported `make signoff` reached the top's sign-off.
+- Main's top closes only through the closing ECO stage: the hold ECO's slew step still gives registers a stronger drive and lets the legalizer move them, which took one hclk leaf's clock pin from 32.9 to 73.6 ps at TT in the rebuild of `9f1695c`, and the flow before the closing stage has no sizing for setup after the route. The closing stage has run on this one top (`lmx_top/route@a320415`), where its route passed at its first attempt. No `--release` run and no `make handoff` have been made of that top; the hand-off files and the release figures below are release 1.0's.
+- The connection stage's pin list (`flow/lmx_top_connect.txt`) serves the top that 10 threads give (`lmx_top/route@a320415`: the 2 listed pins reconnected).
 - The ECO of release 1.1 stays unsigned and outside the build (its routing, drc and rerouted-net misses, and `slack-eco`'s, are in runs/README.rst, "Third continuation"). Its rows in `signoff/pending` belong to `signoff/lmx_top_eco.toml`, which CI and `make signoff` no longer run.
-- Surviving mutants (see `signoff/pending`): at the top one of 30 (the inverted toggle delay flop of partition 1's `RX_OVERFLOW` flag), with all 20 control mutants caught, in release 1.0 and in the sign-off run of `lmx_top/route@60195ed` (2026-12-27). At the partition all 30 are caught, and of the 20 control mutants 17 in the run of `126c09f`: the head-ready hold of `out_data` survives, and two that earlier runs proved equivalent count as survivors whenever the tool's proof of them stops undecided at its frame limit (in release 1.0's run one of them did not). The bar is 14.
+- Surviving mutants (see `signoff/pending`): at the top one of 30 (the inverted toggle delay flop of partition 1's `RX_OVERFLOW` flag), with all 20 control mutants caught, in release 1.0 and in the sign-off runs of `lmx_top/route@60195ed` (2026-12-27) and `lmx_top/route@a320415` (2026-12-28). At the partition all 30 are caught, and of the 20 control mutants 17 in the run of `126c09f` and in that of `a320415`: the head-ready hold of `out_data` survives, and two that earlier runs proved equivalent count as survivors whenever the tool's proof of them stops undecided at its frame limit (in release 1.0's run one of them did not). The bar is 14.
 - The partition's worst hold is +2.8 ps at SS in the sign-off run of `lmx_rxpart` of `126c09f` (2026-12-27), against +3.0 ps, at a capture input, in release 1.0's (+20.2 ps flat at the top there). Hold repair does not touch them, so their margin rests on the capture trunk's target alone.
-- The hold ECO's first route attempt stopped with DRT-1231 on earlier top runs, the last on 2026-12-26; that of `lmx_top/route@60195ed`'s layout (2026-12-27) routed at its first attempt. The scripted retry stays; the cause is not settled.
+- The hold ECO's first route attempt stopped with DRT-1231 on earlier top runs, the last on 2026-12-26; that of `lmx_top/route@60195ed`'s layout (2026-12-27) routed at its first attempt. The hold ECO of `lmx_top/route@a320415` (2026-12-28) stopped with it too, at `u_passthru.out_data[250]$_DFF_P_/SE`, and its retry routed to 0 markers. The scripted retry stays; the cause is not settled.
 - The slew passes name output ports over the 288 ps pre-route margin (`pt_out_data[81]`, `[179]`) as left, since they swap only cell drivers; no port was over its limit at sign-off.
 - Release 1.0's `make signoff` took 4 h 11 min on 10 threads and `make handoff` 38 minutes on 2 threads, on the machine of that release. The machine of the runs from 2026-12-25 12:50 to 2026-12-26 06:30 UTC ran the flow about half as fast; the machine of the runs from 2026-12-26 06:47 UTC to 2026-12-27 runs it at about release 1.0's speed (the release stages of both levels, without their sign-off, rebuilt from `9c4ede1` in 2 h 57 min on 10 threads on 2026-12-26).
 
